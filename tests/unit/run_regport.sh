@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# Register port unit run
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build="$root/build/unit_regport"
+mkdir -p "$build"
+
+sources=(
+  "$root/rtl/iso_pkg.sv"
+  "$root/rtl/iso_sync.sv"
+  "$root/rtl/iso_reset_sync.sv"
+  "$root/rtl/iso_reg_bridge.sv"
+  "$root/rtl/iso_regs.sv"
+  "$root/tests/unit/iso_regport_tb.sv"
+)
+
+# Build the bench
+# The bench drives the request with nonblocking assignments and times resets from variables.
+echo "run_regport: building in $build"
+verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-INITIALDLY -Wno-ZERODLY \
+  --top-module iso_regport_tb -Mdir "$build/obj" -o iso_regport_tb \
+  "${sources[@]}" > "$build/build.log" 2>&1 || {
+  tail -n 40 "$build/build.log"
+  echo "run_regport: build failed"
+  exit 1
+}
+
+# Run it under a time limit
+echo "run_regport: running"
+status=0
+timeout 20 "$build/obj/iso_regport_tb" | tee "$build/run.log" || status=$?
+if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS" "$build/run.log"; then
+  echo "run_regport: failed"
+  exit 1
+fi
+echo "run_regport: passed"
