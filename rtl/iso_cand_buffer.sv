@@ -239,11 +239,11 @@ module iso_cand_buffer
     end
 
     // Every pair of a region is on its bus by the edge that starts its drain
-    property loaded_before_drain;
-      @(posedge clk) disable iff (!rst_n)
-        drain_go |-> (pairs_loaded[h] == 3'd4) || ((pairs_loaded[h] == 3'd3) && load_now[h]);
-    endproperty
-    assert property (loaded_before_drain);
+    always_ff @(posedge clk) begin
+      if (rst_n && drain_go) begin
+        assert ((pairs_loaded[h] == 3'd4) || ((pairs_loaded[h] == 3'd3) && load_now[h]));
+      end
+    end
   end
 
   // The shadows are busy until the previous region's first beat has moved them

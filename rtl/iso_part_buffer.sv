@@ -137,10 +137,10 @@ module iso_part_buffer
   end
 
   // One port per macro
-  property no_read_while_writing;
-    @(posedge clk) disable iff (!rst_n)
-      !(write_enable && read_enable && (write_bank == read_bank));
-  endproperty
-  assert property (no_read_while_writing);
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(write_enable && read_enable && (write_bank == read_bank)));
+    end
+  end
 
 endmodule
