@@ -1,0 +1,30 @@
+# Tool commands
+#
+# Every command that the flow runs is named here, so that a change of tool
+# touches this file and the scripts beside it only.
+
+THREADS ?= 8
+
+# Synthesis
+SYNTH_TOOL    := gatesyn
+SYNTH_SCRIPT  := tools/synth.tcl
+export SYNTH_THREADS = $(THREADS)
+SYNTH_RUN     = $(SYNTH_TOOL) --run-record $(1)/synth.run.json $(SYNTH_SCRIPT)
+SYNTH_SUMMARY = grep -h "FLOW-040"
+
+# Place and route, with OpenROAD's commands
+PNR_TOOL      := laypnr
+PNR_RUN       = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
+export PNR_HOOKS = tools/pnr_hooks.tcl
+
+# Pictures of a DEF
+VIEW_RUN      = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# Equivalence
+EQCHECK_TOOL  := eqcheck
+
+# Simulation
+SIM_TOOL      := poppy
+
+# Versions, as each tool prints them
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; $(EQCHECK_TOOL) --version; $(SIM_TOOL) --version; openroad -version
