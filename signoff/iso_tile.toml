@@ -1,0 +1,37 @@
+# Comparator tile: sign-off configuration
+include = "signoff/iso_tile.limits.toml"
+design = "designs/iso_tile.json"
+patience = 2
+
+[files]
+synth = "build/iso_tile/synth/iso_tile.v"
+def = "build/iso_tile/final/iso_tile.def"
+gds = "build/iso_tile/final/iso_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iso_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iso_tile_shift.sdc"]
+
+# Tile port budgets: half the period on each side of the boundary
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.4455]
+output_ns = [0.0, 0.4455]
+against = "mean"
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+against = "mean"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
