@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed before the RTL was written, by reviewers who had only the
+requirements and the plan, and again later from the plan and the requirements
+alone. Each row gives the failing case, its severity, the fix now in the design
+(or the reason for none), and the bench run or sign-off run that covers it.
+Bench runs are named by their plusargs in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A drain that waits for the tile shadows, when a shadow can load only after
+       the previous swap, gives intervals of 8 and 10 cycles.
+     - serious
+     - A drain starts once the particles are written and the last candidate beat
+       is taken. Candidates load over one bus per half, and the queue holds two
+       regions ahead of the draining one.
+     - ``test=workload``: interval 8 in lock step and with candidates ahead
+       (figure ``bench_region_interval_cycles``).
+   * - 2
+     - With every tile input registered, beat 0 met the previous region's
+       candidates, so a beat-0 particle inside a new cone was lost.
+     - serious
+     - A beat flagged first is compared with the shadow, which moves to the
+       active copy on the same edge. Thresholds move in the same way at the
+       window stage.
+     - ``test=late_candidates``: candidates that change every region with
+       particles on beat 0 inside the new cones.
+   * - 3
+     - A divisor normalized during the drain was overwritten by the next regions
+       before the dividers used it (192 expected, 48 seen).
+     - serious
+     - The candidate queue keeps each region's pT until its dividers start, and
+       the divisor is normalized in the divider's alignment step.
+     - ``test=pt_queue``: a different candidate pT in every region.
+   * - 4
+     - Without a region start flag, a compute reset misaligned both streams for
+       good.
+     - serious
+     - Bit 63 flags a region's first beat on both ports. After a compute reset
+       each ingest discards beats until a first beat, and a contradicting flag is
+       a counted framing error.
+     - ``test=compute_reset`` and ``test=framing``.
+   * - 5
+     - A compute reset cleared the thresholds and stalled the register port.
+     - serious
+     - The register file and the ``clk`` side of the bridge belong to the register
+       reset, synchronized into ``clk``.
+     - ``test=compute_reset``: thresholds kept, and writes while ``rst_n`` is held.
+   * - 6
+     - The register port's 5 ns budgets cannot be met at a 5 ns shift clock.
+     - serious
+     - Port budgets apply in ``func`` only. In ``shift`` only scan ports have
+       budgets, and outputs are constrained at half the period.
+     - Sign-off timing in ``shift`` (not yet run).
+   * - 7
+     - One reset synchronizer gating both ready outputs misses the 445 ps budget
+       across the die.
+     - serious
+     - A copy of the reset synchronizer stands beside each ready and acknowledge
+       register.
+     - Sign-off port budgets at the top (not yet run), and the reset runs.
+   * - 8
+     - The top's grid could not reach the SRAMs' M4 stripes or its own rows.
+     - serious
+     - Top M5 straps wherever there is no tile, M6 over the die, M7 in the free
+       tracks only.
+     - Sign-off grid, macros and ir at the top (not yet run).
+   * - 9
+     - The clamp note gave the wrong largest distance (32,258, not 16,129).
+     - minor
+     - The rule is stated once, as the sum of two clamped squares.
+     - ``tests/test_model.py`` and ``test=extremes``.
+   * - 10
+     - A compute reset cuts a region's results short.
+     - minor
+     - The specification says so, and receivers frame on ``res_index_0`` = 0.
+     - ``test=compute_reset`` checks the output after the cut.
+   * - 11
+     - The SRAM inputs' 50 ps hold needs 1,300 to 6,400 buffers that were not
+       budgeted.
+     - minor
+     - The estimate shows them, the channels keep room, and the SRAM clocks hang
+       on the register tree.
+     - Hold at FF of the routed top (not yet run).
+   * - 12
+     - M6 cannot cross the tile rows, so every north-south net uses M7.
+     - minor
+     - The crossing budget is on M7 alone, and the M7 strap density over the
+       north row is capped.
+     - Global route of the top with no overflow (not yet run).
+   * - 13
+     - Sign-off adds the macro power to the SRAM's Liberty power.
+     - minor
+     - Kept at 3.5 mW added, so no macro is modelled below 3.5 mW. Reported power
+       includes both parts.
+     - Power and ir at the top (not yet run).
+   * - 14
+     - Candidates two regions ahead at full particle rate keep five regions live,
+       so a four-entry pT queue lets the fifth overwrite the first before its
+       dividers read it.
+     - serious
+     - The queue has five entries, and ``cand_ready`` falls when all five are in
+       use.
+     - ``test=pt_queue``.
+   * - 15
+     - After one framing error, regions pair by order with the wrong partner for
+       good, and the results look well formed.
+     - serious
+     - A framing error sets a sticky status bit and stops all later results until
+       a compute reset.
+     - ``test=framing``.
+   * - 16
+     - With the engine idle and candidates arriving last, a drain could start
+       before the last pairs reached the tile shadows.
+     - serious
+     - A drain starts at least 2 cycles after the last candidate beat, and the
+       loader fills a shadow only once the previous region has moved it. Every
+       pair is then on its bus by the drain's first edge, which an assertion in
+       the candidate buffer checks.
+     - ``test=late_candidates``.
+   * - 17
+     - Reset synchronizer copies that release on different edges could open a
+       ready before its ingest leaves reset.
+     - serious
+     - Ready registers reset to 0 and rise only after the main reset; the local
+       copy only forces the port low, and the ingest takes a beat on the same
+       gated ready that the source sees.
+     - ``test=compute_reset``. Static timing does not cover the release order.
+   * - 18
+     - A register reset in the middle of a threshold round gave one region old
+       values for some classes and reset values for others.
+     - serious
+     - All eight thresholds are taken into a snapshot at one edge, and a tile
+       switches only to a complete set. The specification gives the window in
+       which a change applies.
+     - ``test=register_reset``.

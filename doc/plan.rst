@@ -1,0 +1,300 @@
+Waitara-ISO implementation plan
+===============================
+
+Waitara-ISO is one isolation engine of the Level-1 correlator. For every detector
+region it compares each of up to 16 candidates with each of up to 128 particles,
+sums the pT of the particles inside each candidate's cone, and divides that cone
+sum by the candidate's pT. It is built in ASAP7 at 891 ps (1.122 GHz, 28 times the
+40.08 MHz bunch clock) and takes one region every 8 cycles. What you see at the
+ports and registers is specified in the interface document (``interface.rst``);
+this plan covers how the engine is built.
+
+The engine is hardened as two levels. The comparator tile (``iso_tile``) is placed
+eight times inside the top (``iso_top``), which holds the particle buffer, the
+feeders, the candidate buffer, the central reduction, the dividers, the result
+output and the register port.
+
+Clocking and resets
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Registers
+   * - ``clk``
+     - 891 ps
+     - 5 ns
+     - Datapath, SRAMs, tiles, register file, ``clk`` side of the bridge
+   * - ``reg_clk``
+     - 10 ns
+     - 5 ns
+     - ``reg_clk`` side of the register bridge
+
+``reg_clk`` is asynchronous to ``clk``. The bridge crosses with a four-phase level
+handshake, one two-flop synchronizer (``iso_sync``) in each direction, and address,
+data and read data held steady while the handshake is open. Those held buses are
+bounded by a maximum delay in the constraints.
+
+Each reset enters through a reset synchronizer (``iso_reset_sync``) in the domain it
+resets. ASAP7 scan flops have no asynchronous reset, so every register behind a
+synchronizer has a synchronous reset, and pipeline data registers have none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer
+     - Input
+     - Clock
+     - Resets
+   * - ``u_reset_sync``
+     - ``rst_n``
+     - ``clk``
+     - All compute logic and the tiles
+   * - ``u_part_ready_reset_sync``, ``u_cand_ready_reset_sync``
+     - ``rst_n``
+     - ``clk``
+     - Gate ``part_ready`` and ``cand_ready`` at the port
+   * - ``u_reg_clk_reset_sync``
+     - ``reg_rst_n``
+     - ``clk``
+     - Register file and the ``clk`` side of the bridge
+   * - ``u_reg_reset_sync``
+     - ``reg_rst_n``
+     - ``reg_clk``
+     - ``reg_clk`` side of the bridge
+   * - ``u_ack_reset_sync``
+     - ``reg_rst_n``
+     - ``reg_clk``
+     - Gates ``reg_ack`` at the port
+
+A ready register resets to 0 and rises only once the main synchronizer has
+released. The local copy beside the port only forces the port low, and the ingest
+takes a beat on the same gated ready that the source sees. So whichever copy
+releases first, no beat is taken while the logic behind the port is in reset. A
+single synchronizer could not serve both ports, because the wire from the east
+edge to ``cand_ready`` on the west edge takes most of the 445 ps output budget.
+
+Data flow and pipeline
+----------------------
+
+Particles are written into the particle buffer, read 16 per cycle, split into four
+quarters of four particles, and each quarter is sent to the two tiles of its
+column, one per candidate half. Each tile compares its 8 candidates with its 4
+particles and returns 8 row sums. The central reduction adds the four tiles of a
+half for each candidate and accumulates the 21-bit cone sum over the region's 8
+beats. Sixteen dividers then form the ratios.
+
+Edge 0 is the SRAM clock edge of a region's first read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Unit
+   * - 0
+     - SRAM read of beat 0
+     - ``iso_part_buffer``
+   * - 1
+     - Read register after the bank mux (north strip)
+     - ``iso_part_buffer``
+   * - 2
+     - Feeder register (spine)
+     - ``iso_feeder``
+   * - 3
+     - Tile input register
+     - ``iso_tile``
+   * - 4
+     - Eta and phi differences
+     - ``iso_pair``
+   * - 5
+     - Clamp, squares and their sum
+     - ``iso_pair``
+   * - 6
+     - Window test and masked pT
+     - ``iso_pair``
+   * - 7
+     - Row sums (tile output register)
+     - ``iso_tile``
+   * - 8
+     - Row sums captured in the spine
+     - ``iso_reduce``
+   * - 9
+     - Pre-add of columns 0+1 and 2+3
+     - ``iso_reduce``
+   * - 10 to 17
+     - Accumulation of beats 0 to 7
+     - ``iso_reduce``
+   * - 18
+     - Cone sums and pT taken by the dividers
+     - ``iso_divider``
+   * - 19
+     - Alignment and saturation
+     - ``iso_divider``
+   * - 20 to 24
+     - Five radix-4 iterations
+     - ``iso_divider``
+   * - 25
+     - Correction, ratio registered
+     - ``iso_divider``
+   * - 26 to 33
+     - Output beats 0 to 7
+     - ``iso_result_out``
+
+The last result leaves at edge 33, against the bound of 40 cycles. Nothing after
+the drain start can stall, so the latency is the same for every region.
+
+Particle buffer
+~~~~~~~~~~~~~~~
+
+Eight ``fakeram7_64x256`` macros form two banks of four (``u_sram_a0`` to
+``u_sram_a3`` and ``u_sram_b0`` to ``u_sram_b3``). A word holds four 38-bit
+particles in bits [151:0], and the unused data inputs are tied low. Region n is
+written to bank n mod 2 at addresses 0 to 7 while region n-1 is read from the
+other bank, and macro q of the draining bank gives quarter q. A particle beat
+passes one ingest register before its write, so the write follows the transfer by
+one edge.
+
+A bank is never written and read in the same cycle. It is marked full when its
+region's last beat is taken, and released on the edge that issues the read of its
+last address. The first write of the next region in that bank then lands on the
+edge after that last read.
+
+Candidate buffer and drain start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Candidates are stored in a queue of five region entries, each holding the 16
+candidates' pT, eta and phi. An entry is taken by a region's first beat and freed
+when the dividers take its pT at edge 18. Five entries are needed because, with
+candidates two regions ahead at the full particle rate, five regions are live at
+once: the three draining regions whose pT the dividers have not yet taken, one
+complete region and one being received. ``cand_ready`` falls only when all five
+are in use.
+
+A drain starts at the first edge that is at least 2 cycles after both the last
+particle beat and the last candidate beat of the region were taken, and at least 8
+cycles after the previous drain started. Candidates go to the tiles over one load
+bus per half, one pair per cycle, and pass the load register, the feeder register
+and the tile input register before the shadow. A shadow can be loaded from the
+cycle after the previous region's drain started (its first beat moves the shadow
+at edge 4 of that region). The four pairs of each half are then on their bus by
+the edge that starts the drain and in the shadow by edge 3 at the latest, which an
+assertion in ``iso_cand_buffer`` checks.
+
+Thresholds
+~~~~~~~~~~
+
+Every eight cycles the threshold sender takes all eight class thresholds into a
+snapshot on one edge and sends one class per cycle. A tile collects the classes
+in a shadow and takes a complete set when class 7 arrives. The first beat of a
+region moves the complete set into the active set at the window stage. A region
+therefore always uses one set, taken at one instant, and a change applies within
+the window that the interface document gives (between 7 and 14 cycles from the
+register write to the drain start).
+
+Dividers
+~~~~~~~~
+
+Each ``iso_divider`` is an iterative radix-4 SRT divider with digit set {-2, ...,
+2}, a carry-save residual, a selection table addressed by a few bits of the
+residual estimate and of the normalized divisor, and on-the-fly conversion of the
+quotient, after "divgen: a divider unit generator", section 3.3.3. The ratio needs
+8 quotient bits. Five radix-4 iterations give 10, starting from w[0] = x/4 so
+that the residual bound of 2/3 of the divisor holds for x < 2d. One correction
+step uses the sign of the final residual. A divider is busy 8 cycles and takes one
+candidate per region.
+
+Size
+----
+
+The size is set by ``COLUMNS``, the particle columns per tile, in ``iso_pkg``. It
+is planned at 4 and accepted at 3 or 4 (a region every 8 or 11 cycles). The first
+synthesis counts the tile's cells at both values, and the value nearest 25,000
+cells is kept. The counts are in the run records.
+
+Floorplan
+---------
+
+The top is a rectangle of about 450 x 200 um. From north to south it holds the
+SRAM strip, the north tile row, the spine and the south tile row. Each of the four
+columns is one tile wide and carries one quarter of the particles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Height
+     - Contents
+   * - SRAM strip
+     - about 56 um
+     - Per column, macros aq and bq with their pins facing a 30 um logic channel
+       that holds the ingest register, tie-offs, bank mux and read register.
+       ``part_*`` pins on the north edge.
+   * - North tile row
+     - about 50 um
+     - ``u_tile_0_0`` to ``u_tile_0_3`` (candidates 0 to 7), pins facing south
+   * - Spine
+     - about 30 um
+     - Feeders under each column, pre-adders between columns, reduction and
+       dividers at the centre, candidate buffer at the west end, result output and
+       register file at the east end
+   * - South tile row
+     - about 50 um
+     - ``u_tile_1_0`` to ``u_tile_1_3`` (candidates 8 to 15), mirrored, pins facing
+       north
+
+A macro is 33.25 x 46.8 um with every pin on its west edge on M4. A pair of
+macros with their pins facing a 30 um channel takes 96.5 um, which fits a column
+pitch of 108 um with room for the supply straps, so four columns take 432 um.
+Channels between tiles are at most 12 um wide.
+
+Read data crosses the north tile row on M7 without buffers, about 85 um. M6 runs
+horizontally, so every net that crosses a tile row (152 read bits and about 16
+controls per column, the strip's clock, reset and scan) uses the free M7 tracks.
+
+The tile is a 2:1 rectangle at 58% utilization with every signal pin on its south
+edge, routed on M1 to M5. Its outline follows from the cell area of the first full
+pass.
+
+Reserved M7 tracks
+~~~~~~~~~~~~~~~~~~
+
+One third of the M7 tracks over the whole outline belong to the chip, for routes
+between neighbouring engines. Counting M7 tracks (pitch 64 nm) from the die's west
+edge, tracks 0 to 15 of every group of 48 are reserved, so 1.024 um of every
+3.072 um. No shape of the engine lies on them, and a check on the routed top
+proves it for signal shapes.
+
+Power
+-----
+
+Supplies are ``VDD`` and ``VSS``. Each tile has M5 supply straps as block pins. The
+top has M5 straps wherever there is no tile, joined to the cell rails and to the
+SRAMs' horizontal M4 supply stripes, M6 straps over the whole die, which feed each
+tile's M5 pins, and M7 straps in the free tracks only. The static IR drop limit of
+3% per rail is shared between the levels: 1% inside the tile and 2% in the top
+down to the tile pins. Each SRAM is modelled with 3.5 mW added to its Liberty
+power, so the analysis never takes a macro below 3.5 mW.
+
+Timing
+------
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 27 ps of setup
+and 8 ps of hold uncertainty, 5% derates on cells and nets, and 10% on the SRAM,
+whose view is typical only. The tile is timed alone with its inputs and outputs
+registered, and the top owns the wire between the feeder register and the tile
+edge. The top's clock tree is balanced against the tile's clock insertion delay,
+and a flat timing run across both levels checks hold on those paths. Cells are
+RVT and LVT first. SLVT is used for repair only, and at most 28% of the cells of
+each level may be SLVT.
+
+Scan
+----
+
+Each tile has four chains stitched by location, and the top joins them into nine
+chains, one of them for the ``reg_clk`` domain. Reset synchronizer flops are not
+scanned. Scan ports are declared in the RTL with tied outputs, and the chains are
+flushed by a scan shift simulation.
