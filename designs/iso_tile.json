@@ -7,8 +7,18 @@
     "rtl/iso_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.891, "target_ns": 0.891}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.891,
+      "target_ns": 0.891
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "iso_top_tb",
     "files": [
@@ -36,13 +46,39 @@
     "inc": [],
     "instance": "dut.u_tile_0_0",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=gaps +seed=1",
+      "+test=gaps +seed=2",
+      "+test=registers",
+      "+test=compute_reset",
+      "+test=register_reset",
+      "+test=framing",
+      "+test=extremes",
+      "+test=ahead",
+      "+test=idle",
+      "+test=cases"
+    ],
+    "data": [
+      "tests/cases"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/iso_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/iso_tile.mk", "sdc": ["constraints/iso_tile_func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/iso_tile.mk",
+    "sdc": [
+      "constraints/iso_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -32,15 +32,15 @@ Bench runs are named by their plusargs in ``design.json``.
      - A beat flagged first is compared with the shadow, which moves to the
        active copy on the same edge. Thresholds move in the same way at the
        window stage.
-     - ``test=late_candidates``: candidates that change every region with
-       particles on beat 0 inside the new cones.
+     - ``test=idle``: candidates that change between regions with particles on
+       beat 0 inside the new cones.
    * - 3
      - A divisor normalized during the drain was overwritten by the next regions
        before the dividers used it (192 expected, 48 seen).
      - serious
      - The candidate queue keeps each region's pT until its dividers start, and
        the divisor is normalized in the divider's alignment step.
-     - ``test=pt_queue``: a different candidate pT in every region.
+     - ``test=ahead``: a different candidate pT in every region.
    * - 4
      - Without a region start flag, a compute reset misaligned both streams for
        good.
@@ -110,7 +110,7 @@ Bench runs are named by their plusargs in ``design.json``.
      - serious
      - The queue has five entries, and ``cand_ready`` falls when all five are in
        use.
-     - ``test=pt_queue``.
+     - ``test=ahead``: candidates two regions ahead at the full particle rate.
    * - 15
      - After one framing error, regions pair by order with the wrong partner for
        good, and the results look well formed.
@@ -126,7 +126,7 @@ Bench runs are named by their plusargs in ``design.json``.
        loader fills a shadow only once the previous region has moved it. Every
        pair is then on its bus by the drain's first edge, which an assertion in
        the candidate buffer checks.
-     - ``test=late_candidates``.
+     - ``test=idle``: a complete particle region with its candidates last.
    * - 17
      - Reset synchronizer copies that release on different edges could open a
        ready before its ingest leaves reset.

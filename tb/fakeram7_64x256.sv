@@ -1,0 +1,23 @@
+// SRAM macro model with read trace
+module fakeram7_64x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [5:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] memory [64];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) memory[addr_in] <= wd_in;
+    if (ce_in && !we_in) rd_out <= memory[addr_in];
+  end
+
+  // Report reads to the bench
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && we_in === 1'b0) iso_memory_trace_pkg::note_read(addr_in);
+  end
+
+endmodule
