@@ -5,7 +5,7 @@ patience = 2
 
 [files]
 synth = "build/iso_tile/synth/iso_tile.v"
-def = "build/iso_tile/final/iso_tile.def"
+def = "build/iso_tile/final.def"
 gds = "build/iso_tile/final/iso_tile.gds"
 
 [[mode]]
@@ -22,16 +22,21 @@ name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.4455]
 output_ns = [0.0, 0.4455]
-against = "mean"
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
-against = "mean"
 
 [[timing.port]]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# Scan: the layout swaps the flops for scan flops and stitches the chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout adds the scan flops and chains after synthesis; the RTL has the scan ports, with scan_out tied low"

@@ -33,4 +33,3 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
-against = "mean"
