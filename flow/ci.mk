@@ -1,0 +1,55 @@
+# Continuous integration
+
+.PHONY: ci ci-place ci-gate ci-gate-selftest ci-equivalence ci-floorplan-check ci-floorplan-check-selftest ci-early-tile ci-early-top tools-check
+ci:
+	python3 scripts/run_checks.py ci
+
+# Tile through placement, then its gate
+ci-place: iso_tile-place ci-gate
+
+ci-gate:
+	@mkdir -p $(BUILD)/ci
+	env LEVEL=iso_tile STAGE_DIR=$(iso_tile_DIR) SDC_FILE=$(iso_tile_SDC) GATE_STAGE=place \
+	  $(PNR_RUN) -log $(BUILD)/ci/gate_iso_tile.log flow/checks/gate.tcl > /dev/null \
+	  || { grep "^gate:\|^  " $(BUILD)/ci/gate_iso_tile.log | tail -30; exit 1; }
+	@grep "^gate:" $(BUILD)/ci/gate_iso_tile.log
+
+# The gate must fail on constraints broken on purpose
+ci-gate-selftest:
+	@mkdir -p $(BUILD)/ci
+	if env LEVEL=iso_tile STAGE_DIR=$(iso_tile_DIR) SDC_FILE=tests/cases/gate_bad.sdc GATE_STAGE=place GATE_DAMAGE=1 \
+	  $(PNR_RUN) -log $(BUILD)/ci/gate_selftest.log flow/checks/gate.tcl > /dev/null; then \
+	  echo "gate self-test: FAIL (the gate passed a broken input)"; exit 1; fi
+	@grep "^gate:" $(BUILD)/ci/gate_selftest.log
+	@grep -q "^gate: FAIL  every constraint matches an object" $(BUILD)/ci/gate_selftest.log
+	@grep -q "^gate: FAIL  every endpoint is constrained" $(BUILD)/ci/gate_selftest.log
+	@grep -q "^gate: FAIL  every supply pin is connected" $(BUILD)/ci/gate_selftest.log
+	@echo "gate self-test: PASS (the gate failed the broken input)"
+
+# Equivalence of the placed tile with its RTL
+ci-equivalence: iso_tile-place
+	tools/eqcheck_level.sh iso_tile $(iso_tile_DIR)/place.v $(BUILD)/ci/equivalence_iso_tile $(iso_tile_RTL)
+
+# Floorplan and scan targets of the placed tile
+ci-floorplan-check: iso_tile-check
+
+# The check must fail on a placed tile with one flop left unscanned
+ci-floorplan-check-selftest: iso_tile-place
+	@mkdir -p $(BUILD)/ci
+	sed '0,/ SDFHx1_ASAP7_75t_\([RL]\) /s// DFFHQNx1_ASAP7_75t_\1 /' $(iso_tile_DIR)/place.def > $(BUILD)/ci/place_unscanned.def
+	if $(PYTHON) scripts/check_floorplan.py $(BUILD)/ci/place_unscanned.def --lef $(CELL_LEFS) $(iso_tile_CHECK_ARGS); then \
+	  echo "floorplan check self-test: FAIL (the check passed a broken input)"; exit 1; fi
+	@echo "floorplan check self-test: PASS (the check failed the broken input)"
+
+# Constraints and taps before routing, on the placed tile and the top's netlist
+ci-early-tile: iso_tile-place
+	signoff run signoff/iso_tile.toml --early $(iso_tile_DIR)/place.def --out $(BUILD)/ci/early_iso_tile
+
+ci-early-top: iso_top-synth
+	signoff run signoff/iso_top.toml --early $(iso_top_DIR)/synth/iso_top.v --out $(BUILD)/ci/early_iso_top
+
+# Every tool that the flow names must be installed
+tools-check:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(EQCHECK_TOOL) $(SIM_TOOL); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "tools: all installed"
