@@ -1,0 +1,65 @@
+Top function checks
+===================
+
+Run: ``signoff run signoff/iso_top.toml --only lock,design,bench`` and then
+``--only coverage,mutants``, on commit 8165ec9 (the bench's first landing),
+with the RTL as committed there.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figures
+   * - lock
+     - PASS
+     - 2 of 2 locked files equal
+   * - design
+     - PASS
+     - 14 of 14 items
+   * - bench
+     - PASS
+     - 11 runs; ``bench_region_interval_cycles`` = 8,
+       ``bench_latency_min_cycles`` = ``bench_latency_max_cycles`` = 33
+   * - coverage
+     - PASS
+     - lines and branches over 90%, 65 s
+   * - mutants
+     - PASS
+     - 2 of 2 bars, 175 s, 5 survivors
+
+Survivors
+---------
+
+The prover could not try the survivors for equivalence, because the design
+holds cells that it cannot model (the memory cells and the clock-gate
+latches). Each survivor was therefore examined by reading the RTL. All five
+change nothing that a port can show, so no test can catch them. They stay
+listed here, and the design was not changed for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Why no test catches it
+   * - ``iso_feeder.sv:30``, ``thr_load`` stuck at 1
+     - The threshold bus is idle only in the first cycle after a compute reset,
+       and the sender's snapshot follows the registers throughout the reset, so
+       the extra load writes the right class 7 value.
+   * - ``iso_threshold_sender.sv:39``, ``slot != 3'd7`` stuck at 1
+     - The same first cycle after reset, seen from the sender.
+   * - ``iso_reset_sync.sv:11``, first stage of ``u_part_ready_reset_sync``
+       never reset
+     - The copy beside ``part_ready`` then releases a cycle early. The ready
+       register stays 0 until the main synchronizer releases, which is the
+       ordering that the design is built to tolerate.
+   * - ``iso_result_out.sv:30``, ``&ratio_done`` stuck at 1
+     - Every divider finishes exactly when the result window opens, so the
+       AND with the dividers' done flags never decides anything.
+   * - ``iso_divider.sv:162``, ``iterating`` stuck at 1 in divider 15
+     - The carry register then also changes on the correction edge and while
+       idle. The correction reads the value from before that edge, and the
+       alignment step overwrites it before the next iteration.
