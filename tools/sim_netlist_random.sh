@@ -1,0 +1,6 @@
+#!/bin/sh
+# Run a netlist bench in the four-state simulator from a random start of module $2, seed $1
+seed=$1
+module=$2
+shift 2
+exec poppy sim --threads 4 --build-threads 4 -nospecify --seed "$seed" --two-state=random:"$seed" --two-state-module "$module" "$@"
