@@ -1,0 +1,189 @@
+Own checks of the tile and the top
+==================================
+
+These checks cover what sign-off leaves to the project: the scan chains, unknown
+values after reset, flat timing across the tile boundary, the figures of each
+level and the latency of every region on the netlist. Each takes its inputs
+from the latest stage that the flow has saved, so it can be rerun as the
+layouts change. Each prints its progress, ends with a PASS or FAIL line and
+exits nonzero on failure; a missing input, a line it cannot read, a crash or a
+time-out fails it. Work files go to ``build/checks/``.
+
+==================  ==============================================  ==============================
+Target              Script                                          Tools
+==================  ==============================================  ==============================
+``scan-flush``      ``scripts/scan_flush.py``,                      the simulator, four states,
+                    ``tests/scan/scan_flush_tb.sv``                 kit cell models
+``xcheck``          ``scripts/xcheck.sh``,                          the simulator, four states
+                    ``tests/xcheck/iso_top_xcheck_tb.sv``
+``flat-timing``     ``scripts/flat_timing.py``,                     the layout tool's timer
+                    ``scripts/flat_timing.tcl``,
+                    ``scripts/write_parasitics.tcl``
+``measure``         ``scripts/measure_level.py``,                   the layout tool
+                    ``scripts/measure_level.tcl``
+``region-latency``  ``scripts/region_latency.py``                   Verilator and the simulator,
+                                                                    kit cell models
+==================  ==============================================  ==============================
+
+The kit models RVT cells only, so the first simulation target writes renamed
+LVT and SLVT copies of the kit's models to ``build/checks/cells/``, together
+with the list ``models.f``. ``scan-flush`` and ``measure`` have ``-tile`` and
+``-top`` targets of their own.
+
+Results on the current layouts
+------------------------------
+
+Both levels were at their final databases: the tile's of 16:45 and the top's
+of 17:57.
+
+==================  ======  =======================================================
+Check               Result  Figures
+==================  ======  =======================================================
+scan-flush (tile)   PASS    4 chains of 788, 788, 788 and 789 flops
+scan-flush (top)    PASS    8 chains of 4,408 or 4,409 flops through the tiles,
+                            and 77 flops on ``reg_clk``
+xcheck              PASS    472 clk and 41 reg_clk samples, 24 result beats
+flat-timing         FAIL    func SS setup -24.8 ps (TNS -157.5 ps), in the top's
+                            own logic; every other check meets
+measure (tile)      PASS    17,858 cells, SLVT 0%, utilization 60.6%
+measure (top)       PASS    61,440 cells, SLVT 6.1%, utilization 71.9%
+region-latency      PASS    24 regions, 33 cycles on the RTL and the netlist
+                            (runs/region_latency.rst)
+==================  ======  =======================================================
+
+Scan shift
+~~~~~~~~~~
+
+The chains are traced in the netlist from each ``scan_in`` through the scan
+inputs, buffers and inverters to ``scan_out``; at the top a chain that enters a
+tile takes the length and inversions of that tile chain, traced in the tile's
+netlist. A scan flop on no chain, a net that leads to no scan input or to two,
+or a chain that ends on the wrong port fails the check. The bench then shifts
+a pseudo-random pattern with ``scan_en`` high, from an unknown state, through
+every chain. A chain passes when its output turns known after exactly its
+traced length and every later bit equals the bit shifted in that many clocks
+before, inverted when the chain has an odd count of inversions::
+
+    scan_flush: iso_top chain 0: 4408 flops, 4434 inversions, through u_tile_0_0[0] u_tile_0_0[1] u_tile_0_0[2] u_tile_0_0[3]
+    scan_flush: iso_top chain 1: length 4409, invert 1, first known after 4409 shifts, 257 bits checked, 0 wrong, 0 unknown
+    scan_flush: iso_top chain 8: length 77, invert 1, first known after 77 shifts, 4589 bits checked, 0 wrong, 0 unknown
+    SCAN FLUSH PASS: iso_top, 9 chains
+
+The top's shift took 3 to 5 s in the simulator, the tile's 1 s.
+
+Unknown values
+~~~~~~~~~~~~~~
+
+The RTL top starts from X with every input known, asserts both resets by an
+edge at 0.1 ns and holds them. From the fourth clk edge on, the bench samples
+``part_ready``, ``cand_ready`` and ``res_valid`` on every falling clk edge,
+every ``res_*`` data port whenever ``res_valid`` is low, and ``reg_ack`` on every
+falling ``reg_clk`` edge. After the release it reads and writes registers,
+sends three regions and a fourth that a compute reset cuts off. It fails on any
+unknown sample, and also when no result beat or acknowledge was seen::
+
+    472 clk samples (448 with res_valid low), 24 result beats, 41 reg_clk samples, 4 acknowledges
+    0 errors
+    XCHECK PASS
+
+Flat timing
+~~~~~~~~~~~
+
+Both levels' netlists are linked into one design, the tile's parasitics are
+read into each of the eight tiles (``read_spef -path``) and the top's into the
+rest. No level's flow writes a SPEF yet, so ``write_parasitics.tcl`` extracts
+each from the latest routed database with the platform's ``rcx_patterns.rules``,
+and writes the netlist from the same database; an unrouted level gets
+estimated wires. Each mode and corner runs in a session of its own (10 to 15 s
+each on 4 threads).
+
+======  ======  =====  ======  =======  ===========  =============
+Mode    Corner  Check  WNS ps  TNS ps   Into tiles   Out of tiles
+======  ======  =====  ======  =======  ===========  =============
+func    SS      setup  -24.8   -157.5   \+223.8      \+334.3
+func    SS      hold   \+31.5  0.0      \+137.3      \+80.9
+shift   SS      setup  \+499.7 0.0      \+4,332.8    \+1,879.0
+shift   SS      hold   \+31.5  0.0      \+137.3      \+80.9
+func    FF      hold   \+10.5  0.0      \+50.5       \+32.6
+shift   FF      hold   \+10.5  0.0      \+50.5       \+32.6
+======  ======  =====  ======  =======  ===========  =============
+
+The last two columns are the worst slack of a path through a tile's input or
+output pins. The failure is the top's own: the worst setup path runs from
+``cand_data[63]`` to the enable of a candidate buffer clock gate, as in the
+top's final report (-28.3 ps on the tile's views). An earlier top database of
+17:18 also missed shift hold at FF by 1.9 ps, from ``scan_in[8]`` to
+``u_reg_bridge.reg_rdata[28]``. Every path across the tile boundary meets; the
+worst hold path into a tile at FF::
+
+    Startpoint: g_column[1].u_feeder.cand_data[53]$_DFF_P_
+    Endpoint: u_tile_1_1/input_cand_data[13]$_DFF_P_
+                50.5   slack (MET)
+
+The timer warns that the tile's SPEF gives 24 nets more than once, and sums
+their entries. On the top's placed database of 17:05, with estimated wires,
+it also warned of 868 nets without parasitics, all unread input bits, unread
+memory outputs, tie cells and open adder outputs; on the routed top it does
+not.
+
+Figures
+~~~~~~~
+
+``build/checks/measure_iso_tile.txt`` and ``measure_iso_top.txt`` hold the
+tables. Cells leave out taps, fill and decaps. Insertion delay and skew are
+taken without derates at the flops' clock pins, clock gates and macros left
+out, as the earliest early and the latest late arrival of each clock.
+
+=====  ======  ======  =====  ========  ===========  ======================  =========
+Level  Cells   SLVT    Util.  Clock     Registers    Insertion, SS / FF ps   Skew, SS
+=====  ======  ======  =====  ========  ===========  ======================  =========
+tile   17,858  0%      60.6%  clk       3,153        159-185 / 91-107        26.8 ps
+top    61,440  6.1%    71.9%  clk       10,054       385-468 / 231-272       82.8 ps
+top                           reg_clk   83           68-74 / 39-42           6.2 ps
+=====  ======  ======  =====  ========  ===========  ======================  =========
+
+The top's count includes its 867 tie cells, which its own report leaves out.
+
+Region latency
+~~~~~~~~~~~~~~
+
+The bench's ``+test=workload`` prints the latency of each of its 24 regions.
+On the RTL (Verilator) and on the top's final netlist with the tile's inside,
+every region took 33 cycles. The netlist run uses the four-state simulator from
+a random start of the top's registers, 1.5 to 2 minutes. The same run in
+Verilator (``REGION_LATENCY_SIMULATOR=verilator``), on the top database of
+17:18, also gave 33 cycles for every region, but its build took 35 minutes and
+5.6 GB, and one C++ compile in it stopped with an internal compiler error
+before a retry finished; the run itself took 9 s.
+
+Checks shown to fail
+--------------------
+
+Each check was run once on a broken copy in ``build/checks/broken/``:
+
+* ``scan_flush.py`` on a tile netlist with the ``SE`` pin of
+  ``active_eta[0][0]$_DFF_P_`` tied to 0: chain 0 stayed unknown
+  (``258 unknown``), ``SCAN FLUSH FAIL``. With one ``SI`` tied to 0 instead,
+  the trace fails (``net _01753_ in iso_tile leads to 0 scan inputs``).
+* ``xcheck.sh`` with a copy of ``iso_result_out.sv`` whose reset loads the
+  result data rather than zeros: ``res_sum_0 is unknown`` from the fourth
+  edge on, 200 errors, ``XCHECK FAIL``.
+* ``measure_level.py`` on a copy of the tile's final database with every third
+  cell swapped to SLVT: ``SLVT is 33.3% of the cells, over 28%``,
+  ``MEASURE FAIL``.
+* ``flat_timing.py`` on a truncated copy of the tile's database: the layout
+  tool stops (``ORD-0054``), ``FLAT TIMING FAIL``.
+* ``region_latency.py`` on a copy of the top's final netlist with the ``D``
+  pin of ``u_result_out.res_valid$_DFF_P_`` tied to 1: the bench saw result
+  beats during the reset (``BENCH FAIL``), ``REGION LATENCY FAIL``. A build
+  stopped by a signal also ended in ``REGION LATENCY FAIL``.
+
+Limits of these checks
+----------------------
+
+In the RTL an ``if`` on an unknown condition takes its ``else`` branch, so an
+unknown reset or enable can still drive known values; the unknown-value check
+sees only what reaches the ports. The scan bench leaves the functional inputs
+floating, so a flop that misses the scan enable shows as unknown bits rather
+than wrong ones. Flat timing uses one extraction for both corners, since the
+platform's rules hold one, and the SRAM's only Liberty at both corners.

@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+# Flat timing sessions by mode and corner
+import argparse
+import os
+import shlex
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+STAGES = ["final", "fill", "route", "global_route", "cts", "place"]
+WIRES = {"final": "extracted", "fill": "extracted", "route": "extracted", "global_route": "global_routing",
+         "cts": "placement", "place": "placement"}
+SESSIONS = [("func", "ss"), ("shift", "ss"), ("func", "ff"), ("shift", "ff")]
+
+
+class TimingError(Exception):
+    pass
+
+
+def say(text):
+    print(f"flat_timing: {text}", flush=True)
+
+
+def run_session(args, script, env, log, what):
+    command = shlex.split(args.pnr) + ["-log", str(log), str(ROOT / script)]
+    say(f"{what}: {' '.join(command)}")
+    start = time.time()
+    try:
+        result = subprocess.run(command, cwd=ROOT, env=dict(os.environ, **env), stdout=subprocess.DEVNULL,
+                                stderr=subprocess.STDOUT, timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        raise TimingError(f"{what} timed out after {args.timeout} s (log {log})")
+    say(f"{what}: exit {result.returncode} after {time.time() - start:.0f} s")
+    if result.returncode != 0:
+        for line in (log.read_text(errors="replace").splitlines()[-10:] if log.exists() else []):
+            print(f"    {line}")
+        raise TimingError(f"{what} failed (log {log})")
+
+
+def level_parasitics(args, level, work):
+    """The SPEF and netlist of a level's latest database, written here unless current"""
+    level_dir = Path(args.build) / level
+    stage = next((name for name in STAGES if (level_dir / f"{name}.odb").exists()), None)
+    if stage is None:
+        raise TimingError(f"no placed or later database of {level} in {level_dir}")
+    database = level_dir / f"{stage}.odb"
+    spef = work / f"{level}.{stage}.spef"
+    netlist = work / f"{level}.{stage}.v"
+    if spef.exists() and netlist.exists() and spef.stat().st_mtime > database.stat().st_mtime:
+        say(f"{level}: {spef} is newer than {database}, kept")
+    else:
+        spef.unlink(missing_ok=True)
+        env = {"LIBERTY": args.liberty_slow, "DATABASE": str(database), "WIRES": WIRES[stage],
+               "SPEF_FILE": str(spef), "NETLIST_FILE": str(netlist), "PLATFORM_DIR": args.platform}
+        run_session(args, "scripts/write_parasitics.tcl", env, work / f"{level}.parasitics.log",
+                    f"{level} parasitics from {stage} ({WIRES[stage]})")
+    if not spef.exists() or spef.stat().st_size == 0 or not netlist.exists():
+        raise TimingError(f"no parasitics or netlist of {level} in {work}")
+    return stage, netlist, spef
+
+
+def read_summary(path):
+    slack = {}
+    boundary = {}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if fields[:1] == ["slack"] and len(fields) == 4:
+            slack[fields[1]] = (float(fields[2]), float(fields[3]))
+        elif fields[:1] == ["boundary"] and len(fields) == 4:
+            boundary[(fields[1], fields[2])] = None if fields[3] == "none" else float(fields[3])
+        else:
+            raise TimingError(f"unread line in {path}: {line}")
+    return slack, boundary
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default=str(ROOT / "build"))
+    parser.add_argument("--pnr", required=True, help="command of the layout tool")
+    parser.add_argument("--liberty-slow", required=True, help="cells and memories at SS")
+    parser.add_argument("--liberty-fast", required=True, help="cells and memories at FF")
+    parser.add_argument("--func-sdc", required=True)
+    parser.add_argument("--shift-sdc", required=True)
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--work", default=str(ROOT / "build/checks/flat_timing"))
+    parser.add_argument("--timeout", type=int, default=1800)
+    args = parser.parse_args()
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+
+    results = {}
+    try:
+        for path in [args.func_sdc, args.shift_sdc] + args.liberty_slow.split() + args.liberty_fast.split():
+            if not Path(path).exists():
+                raise TimingError(f"missing input {path}")
+
+        # Parasitics of both levels
+        tile_stage, tile_netlist, tile_spef = level_parasitics(args, "iso_tile", work)
+        top_stage, top_netlist, top_spef = level_parasitics(args, "iso_top", work)
+        say(f"tile from {tile_stage} ({WIRES[tile_stage]} wires), top from {top_stage} ({WIRES[top_stage]} wires)")
+        if top_stage not in ("final", "fill", "route"):
+            say(f"note: the top is not routed; its wires are estimated from its {top_stage} database")
+
+        # One session for each mode and corner
+        for mode, corner in SESSIONS:
+            summary = work / f"{mode}_{corner}.summary"
+            summary.unlink(missing_ok=True)
+            env = {"LIBERTY": args.liberty_slow if corner == "ss" else args.liberty_fast,
+                   "TILE_NETLIST": str(tile_netlist), "TOP_NETLIST": str(top_netlist),
+                   "TILE_SPEF": str(tile_spef), "TOP_SPEF": str(top_spef),
+                   "SDC_FILE": args.func_sdc if mode == "func" else args.shift_sdc,
+                   "TREE_BUILT": "0" if top_stage == "place" else "1", "MODE": mode, "CORNER": corner,
+                   "SUMMARY_FILE": str(summary), "REPORT_PREFIX": str(work / f"{mode}_{corner}"),
+                   "PLATFORM_DIR": args.platform}
+            run_session(args, "scripts/flat_timing.tcl", env, work / f"{mode}_{corner}.log", f"{mode} at {corner}")
+            if not summary.exists():
+                raise TimingError(f"{mode} at {corner} wrote no summary")
+            results[(mode, corner)] = read_summary(summary)
+    except (TimingError, OSError, ValueError) as error:
+        say(f"error: {error}")
+        print("FLAT TIMING FAIL")
+        return 1
+
+    # Tables
+    problems = []
+    print(f"\n{'Mode':<7}{'Corner':<8}{'Check':<7}{'WNS ps':>10}{'TNS ps':>12}"
+          f"{'Into tiles':>12}{'Out of tiles':>14}")
+    expected = {"ss": ["setup", "hold"], "ff": ["hold"]}
+    for mode, corner in SESSIONS:
+        slack, boundary = results[(mode, corner)]
+        for kind in expected[corner]:
+            if kind not in slack:
+                problems.append(f"{mode} {corner} has no {kind} slack")
+                continue
+            worst, total = slack[kind]
+            into = boundary.get((kind, "into"))
+            out_of = boundary.get((kind, "out_of"))
+            text = [f"{value:.1f}" if value is not None else "none" for value in (into, out_of)]
+            print(f"{mode:<7}{corner:<8}{kind:<7}{worst:>10.1f}{total:>12.1f}{text[0]:>12}{text[1]:>14}")
+            if worst < 0:
+                problems.append(f"{mode} {corner} {kind}: worst slack {worst:.1f} ps, total {total:.1f} ps")
+            if into is None or out_of is None:
+                problems.append(f"{mode} {corner} {kind}: no path found across the tile boundary")
+    print(f"\nWorst paths across the tile boundary: {work}/MODE_CORNER.CHECK.into.rpt and .out_of.rpt")
+    for problem in problems:
+        say(f"error: {problem}")
+    if problems:
+        print("FLAT TIMING FAIL")
+        return 1
+    print(f"FLAT TIMING PASS: tile from {tile_stage}, top from {top_stage}")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"flat_timing: crashed: {error!r}")
+        print("FLAT TIMING FAIL")
+        sys.exit(1)

@@ -1,0 +1,251 @@
+#!/usr/bin/env python3
+# Scan chain flush of a placed level
+import argparse
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import netlist  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+STAGES = ["final", "fill", "route", "global_route", "cts", "place"]
+BENCH = ROOT / "tests/scan/scan_flush_tb.sv"
+PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV|CKINV)\w*_ASAP7_75t_\w+$")
+INVERTING = re.compile(r"^(INV|CKINV)")
+SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_\w+$")
+
+
+class ScanError(Exception):
+    pass
+
+
+def say(text):
+    print(f"scan_flush: {text}", flush=True)
+
+
+def latest_netlist(level_dir, level):
+    for stage in STAGES:
+        path = level_dir / f"{stage}.v"
+        if path.exists():
+            return stage, path
+    raise ScanError(f"no placed or later netlist of {level} in {level_dir}")
+
+
+def next_hop(module, net, tile_chains):
+    """Follow a net through buffers and inverters to the one scan input it feeds"""
+    found = []
+    seen = set()
+    frontier = [(net, 0)]
+    outputs = {module.net(bit): bit for bit in module.port_bits("scan_out")}
+    while frontier:
+        current, inversions = frontier.pop()
+        current = module.net(current)
+        if current in seen:
+            continue
+        seen.add(current)
+        if current in outputs:
+            found.append(("port", outputs[current], inversions, None))
+        for instance, pin, index in module.loads(current):
+            if SCAN_FLOP.match(instance.cell) and pin == "SI":
+                found.append(("flop", instance, inversions, None))
+            elif PASS_THROUGH.match(instance.cell) and pin == "A":
+                output = instance.pins.get("Y", [None])[0]
+                if output is not None:
+                    frontier.append((output, inversions + bool(INVERTING.match(instance.cell))))
+            elif instance.cell in tile_chains and pin == "scan_in":
+                found.append(("tile", instance, inversions, index))
+    if len(found) != 1:
+        names = ", ".join(f"{kind} {getattr(item, 'name', item)}" for kind, item, _, _ in found) or "nothing"
+        raise ScanError(f"net {net} in {module.name} leads to {len(found)} scan inputs: {names}")
+    return found[0]
+
+
+def pin_bit(instance, pin, bit_from_lsb):
+    bits = instance.pins.get(pin)
+    if not bits:
+        raise ScanError(f"{instance.name} has no connection on {pin}")
+    return bits[len(bits) - 1 - bit_from_lsb]
+
+
+def trace_chains(module, tile_chains):
+    """Each chain's flop count and inversion count, from scan_in to scan_out"""
+    chains = []
+    inputs = module.port_bits("scan_in")[::-1]
+    flops_on_chains = set()
+    for chain, start in enumerate(inputs):
+        length = 0
+        inversions = 0
+        tiles = []
+        net = start
+        while True:
+            kind, item, extra, index = next_hop(module, net, tile_chains)
+            inversions += extra
+            if kind == "port":
+                if item != f"scan_out[{chain}]":
+                    raise ScanError(f"chain {chain} of {module.name} ends at {item}")
+                break
+            if kind == "flop":
+                if item.name in flops_on_chains:
+                    raise ScanError(f"chain {chain} of {module.name} passes {item.name} twice")
+                flops_on_chains.add(item.name)
+                length += 1
+                inversions += 1
+                net = item.pins["QN"][0]
+            else:
+                bit = len(item.pins["scan_in"]) - 1 - index
+                if item.cell not in tile_chains or bit >= len(tile_chains[item.cell]):
+                    raise ScanError(f"chain {chain} enters {item.name} on scan_in[{bit}], which it has no chain for")
+                inner_length, inner_inversions, _ = tile_chains[item.cell][bit]
+                length += inner_length
+                inversions += inner_inversions
+                tiles.append(f"{item.name}[{bit}]")
+                net = pin_bit(item, "scan_out", bit)
+            if net is None:
+                raise ScanError(f"chain {chain} of {module.name} stops at {item.name}, whose output is open")
+        chains.append((length, inversions, tiles))
+    scan_flops = [i.name for i in module.instances if SCAN_FLOP.match(i.cell)]
+    missing = [name for name in scan_flops if name not in flops_on_chains]
+    if missing:
+        raise ScanError(f"{len(missing)} scan flops of {module.name} are on no chain, first {missing[0]}")
+    return chains
+
+
+def cell_files(cells_list):
+    files = [line.strip() for line in Path(cells_list).read_text().splitlines() if line.strip()]
+    if not files:
+        raise ScanError(f"{cells_list} lists no cell models")
+    return files
+
+
+def simulate(args, level, netlists, chains, work):
+    plusargs = []
+    for chain, (length, inversions, _) in enumerate(chains):
+        plusargs += [f"+length_{chain}={length}", f"+invert_{chain}={inversions % 2}"]
+    sources = [str(BENCH)] + [str(path) for path in netlists]
+    if level == "iso_top":
+        sources += [str(ROOT / "tb/iso_memory_trace_pkg.sv"), str(ROOT / "tb/fakeram7_64x256.sv")]
+    models = []
+    for path in cell_files(args.cells):
+        models += ["-v", path]
+    defines = ["-D", "SCAN_TOP"] if level == "iso_top" else []
+    command = [str(ROOT / "tools/sim_netlist.sh"), "--top", "scan_flush_tb", "--seed", "1", *defines,
+               *sources, *models, *plusargs]
+    log = work / f"{level}.sim.log"
+    (work / f"{level}.sim.cmd").write_text(" ".join(command) + "\n")
+    say(f"simulating {len(chains)} chains of {level}, log in {log}")
+    start = time.time()
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        raise ScanError(f"simulation of {level} timed out after {args.timeout} s")
+    say(f"simulation of {level} took {time.time() - start:.0f} s, exit {result.returncode}")
+    lines = log.read_text(errors="replace").splitlines()
+    reports = {}
+    for line in lines:
+        match = re.match(r"chain (\d+): length (\d+), invert (\d), first known after (-?\d+) shifts, "
+                         r"(\d+) bits checked, (\d+) wrong, (\d+) unknown$", line.strip())
+        if match:
+            reports[int(match.group(1))] = [int(value) for value in match.groups()[1:]]
+            say(f"{level} {line.strip()}")
+    verdict = [line.strip() for line in lines if line.strip() in ("SCAN PASS", "SCAN FAIL")]
+    problems = []
+    if result.returncode != 0:
+        problems.append(f"simulator exit {result.returncode}")
+        problems += [line for line in lines if "rror" in line][:10]
+    if verdict != ["SCAN PASS"]:
+        problems.append(f"bench verdict {verdict or 'missing'}")
+    for chain, (length, inversions, _) in enumerate(chains):
+        if chain not in reports:
+            problems.append(f"chain {chain}: no report from the bench")
+            continue
+        sim_length, sim_invert, first_known, checked, wrong, unknown = reports[chain]
+        if sim_length != length or sim_invert != inversions % 2:
+            problems.append(f"chain {chain}: bench took length {sim_length} invert {sim_invert}")
+        if first_known != length:
+            problems.append(f"chain {chain}: scan_out known after {first_known} shifts, netlist gives {length}")
+        if checked == 0 or wrong or unknown:
+            problems.append(f"chain {chain}: {checked} bits checked, {wrong} wrong, {unknown} unknown")
+    return problems
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level", choices=["iso_tile", "iso_top"])
+    parser.add_argument("--build", default=str(ROOT / "build"))
+    parser.add_argument("--tile-netlist", help="the tile netlist for the top, else the tile's latest stage")
+    parser.add_argument("--netlist", help="the level's netlist, else its latest stage")
+    parser.add_argument("--cells", required=True, help="file that lists the kit's cell models")
+    parser.add_argument("--work", default=str(ROOT / "build/checks/scan"))
+    parser.add_argument("--timeout", type=int, default=1800)
+    args = parser.parse_args()
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    build = Path(args.build)
+
+    try:
+        # Find the netlists
+        if args.tile_netlist:
+            tile_stage, tile_path = "given", Path(args.tile_netlist)
+        else:
+            tile_stage, tile_path = latest_netlist(build / "iso_tile", "iso_tile")
+        if not tile_path.exists():
+            raise ScanError(f"missing netlist {tile_path}")
+        netlists = [tile_path]
+        say(f"iso_tile netlist: {tile_path} ({tile_stage})")
+        if args.level == "iso_top":
+            if args.netlist:
+                stage, path = "given", Path(args.netlist)
+            else:
+                stage, path = latest_netlist(build / "iso_top", "iso_top")
+            if not path.exists():
+                raise ScanError(f"missing netlist {path}")
+            say(f"iso_top netlist: {path} ({stage})")
+            netlists.append(path)
+
+        # Trace the chains
+        tile_module = netlist.read_netlist(tile_path).get("iso_tile")
+        if tile_module is None:
+            raise ScanError(f"{tile_path} has no module iso_tile")
+        tile_chains = trace_chains(tile_module, {})
+        for chain, (length, inversions, _) in enumerate(tile_chains):
+            say(f"iso_tile chain {chain}: {length} flops, {inversions} inversions")
+        chains = tile_chains
+        if args.level == "iso_top":
+            top_module = netlist.read_netlist(netlists[1]).get("iso_top")
+            if top_module is None:
+                raise ScanError(f"{netlists[1]} has no module iso_top")
+            chains = trace_chains(top_module, {"iso_tile": tile_chains})
+            for chain, (length, inversions, tiles) in enumerate(chains):
+                say(f"iso_top chain {chain}: {length} flops, {inversions} inversions, "
+                    f"through {' '.join(tiles) or 'no tile'}")
+            tiled = sum(len(tiles) for _, _, tiles in chains)
+            if tiled != 8 * len(tile_chains):
+                raise ScanError(f"the top's chains pass {tiled} tile chains, not {8 * len(tile_chains)}")
+        (work / f"{args.level}.chains.txt").write_text(
+            "".join(f"{c} {length} {inversions % 2}\n" for c, (length, inversions, _) in enumerate(chains)))
+
+        # Shift a pattern through every chain
+        problems = simulate(args, args.level, netlists, chains, work)
+    except (ScanError, netlist.NetlistError, OSError) as error:
+        problems = [str(error)]
+
+    for problem in problems:
+        say(f"error: {problem}")
+    if problems:
+        print(f"SCAN FLUSH FAIL: {args.level}")
+        return 1
+    print(f"SCAN FLUSH PASS: {args.level}, {len(chains)} chains")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"scan_flush: crashed: {error!r}")
+        print("SCAN FLUSH FAIL")
+        sys.exit(1)
