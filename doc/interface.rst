@@ -173,9 +173,9 @@ Each framing error adds one to the port's count in ``FRAME_ERRORS`` and sets the
 port's sticky bit in ``STATUS``. Because the pairing of later regions can no longer
 be trusted, the first framing error on either port stops all results:
 
-* A region whose drain starts 2 or more cycles after the edge that transferred
+* A region whose drain starts 3 or more cycles after the edge that transferred
   the offending beat produces no results. Its first result would have been
-  sampled 29 or more cycles after that edge.
+  sampled 30 or more cycles after that edge.
 * Regions whose drain started earlier produce their results as usual.
 * Both ports go on taking beats as before, and regions go on draining, so the
   error never stalls the sources.
@@ -221,7 +221,7 @@ Timing of a region
 A region starts to drain at the first ``clk`` edge that is
 
 * at least 2 cycles after the edge that transferred its last particle beat,
-* at least 2 cycles after the edge that transferred its last candidate beat, and
+* at least 3 cycles after the edge that transferred its last candidate beat, and
 * at least 8 cycles after the previous region started to drain.
 
 The drain starts with the first read of the particle buffer, at edge 0. Every

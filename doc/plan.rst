@@ -174,9 +174,12 @@ once: the three draining regions whose pT the dividers have not yet taken, one
 complete region and one being received. ``cand_ready`` falls only when all five
 are in use.
 
-A drain starts at the first edge that is at least 2 cycles after both the last
-particle beat and the last candidate beat of the region were taken, and at least 8
-cycles after the previous drain started. Candidates go to the tiles over one load
+A candidate beat passes an input register at the port before the framing logic
+and the queue see it, so that the queue's clock gates are enabled from a register
+and not from the port's late inputs. A drain starts at the first edge that is at
+least 2 cycles after the last particle beat and 3 cycles after the last candidate
+beat of the region were taken, and at least 8 cycles after the previous drain
+started. Candidates go to the tiles over one load
 bus per half, one pair per cycle, and pass the load register, the feeder register
 and the tile input register before the shadow. A shadow can be loaded from the
 cycle after the previous region's drain started (its first beat moves the shadow

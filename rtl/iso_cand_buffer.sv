@@ -46,6 +46,10 @@ module iso_cand_buffer
   logic ready_q;
   logic accept;
   logic first_flag;
+  logic beat_held;
+  logic [2*(PT_BITS+COORD_BITS):0] held_data;
+  logic in_region_after;
+  logic [2:0] allocated_after;
   logic store;
   logic allocate;
   logic region_done;
@@ -65,8 +69,26 @@ module iso_cand_buffer
 
   // Transfer uses the gated ready seen at the port
   assign cand_ready = ready_q & ready_rst_n;
-  assign accept = cand_valid & cand_ready;
-  assign first_flag = cand_data[FIRST_BIT];
+
+  // Register each beat at the port, so that the storage clock gates are
+  // enabled from a register and never from the port's late inputs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_held <= 1'b0;
+    end else begin
+      beat_held <= cand_valid & cand_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_data <= {cand_data[FIRST_BIT],
+                  cand_data[64+PHI_LSB +: ANGLE_BITS], cand_data[64+ETA_LSB +: ANGLE_BITS],
+                  cand_data[PHI_LSB +: ANGLE_BITS], cand_data[ETA_LSB +: ANGLE_BITS],
+                  cand_data[64+PT_LSB +: PT_BITS], cand_data[PT_LSB +: PT_BITS]};
+  end
+
+  assign accept = beat_held;
+  assign first_flag = held_data[2*(PT_BITS+COORD_BITS)];
 
   // Framing
   always_comb begin
@@ -126,6 +148,22 @@ module iso_cand_buffer
     end
   end
 
+  // Ready counts the beat that the port takes at this edge, which the framing
+  // logic sees one cycle later. A first beat is counted as a new entry even
+  // where it turns out to restart the region, so ready errs on the safe side.
+  always_comb begin
+    in_region_after = (state_next == IN_REGION);
+    allocated_after = allocated_next;
+    if (cand_valid && cand_ready) begin
+      if (cand_data[FIRST_BIT]) begin
+        in_region_after = 1'b1;
+        allocated_after = allocated_next + 3'd1;
+      end else begin
+        in_region_after = (state_next == IN_REGION) && (beat_next != 3'd7);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= SEEK_FIRST;
@@ -141,7 +179,7 @@ module iso_cand_buffer
       state <= state_next;
       beat <= beat_next;
       allocated <= allocated_next;
-      ready_q <= (state_next == IN_REGION) || (allocated_next < 3'(ENTRIES));
+      ready_q <= in_region_after || (allocated_after < 3'(ENTRIES));
       if (region_done) begin
         write_entry <= next_entry(write_entry);
       end
@@ -166,9 +204,8 @@ module iso_cand_buffer
   assign candidates_waiting = (waiting != 3'd0);
 
   // Beat storage, one clock gate per entry and beat
-  assign beat_coords = {cand_data[64+PHI_LSB +: ANGLE_BITS], cand_data[64+ETA_LSB +: ANGLE_BITS],
-                        cand_data[PHI_LSB +: ANGLE_BITS], cand_data[ETA_LSB +: ANGLE_BITS]};
-  assign beat_pts = {cand_data[64+PT_LSB +: PT_BITS], cand_data[PT_LSB +: PT_BITS]};
+  assign beat_coords = held_data[2*PT_BITS +: PAIR_BITS];
+  assign beat_pts = held_data[0 +: PAIR_PT_BITS];
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     for (genvar b = 0; b < BEATS; b++) begin : g_beat

@@ -40,6 +40,9 @@ module iso_part_ingest
   logic store;
   logic region_done;
   logic frame_error;
+  // Count an error one edge late, as the candidate port does, so that both
+  // ports stop results from the same drain on
+  logic frame_error_held;
 
   // Transfer uses the gated ready seen at the port
   assign part_ready = ready_q & ready_rst_n;
@@ -107,6 +110,7 @@ module iso_part_ingest
       ready_q <= 1'b0;
       write_enable <= 1'b0;
       frame_error_seen <= 1'b0;
+      frame_error_held <= 1'b0;
       frame_errors <= 16'd0;
     end else begin
       state <= state_next;
@@ -115,7 +119,8 @@ module iso_part_ingest
       bank_full <= full_next;
       ready_q <= ~full_next[bank_next];
       write_enable <= store;
-      if (frame_error) begin
+      frame_error_held <= frame_error;
+      if (frame_error_held) begin
         frame_error_seen <= 1'b1;
         if (frame_errors != 16'hFFFF) begin
           frame_errors <= frame_errors + 16'd1;

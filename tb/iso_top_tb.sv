@@ -631,7 +631,7 @@ module iso_top_tb;
     if (!results_stopped) begin
       results_stopped = 1'b1;
       foreach (pending[i]) begin
-        if (pending[i].drain_edge >= transfer_edge + 2) pending[i].results_mode = RESULTS_NONE;
+        if (pending[i].drain_edge >= transfer_edge + 3) pending[i].results_mode = RESULTS_NONE;
       end
     end
   endfunction
@@ -697,7 +697,7 @@ module iso_top_tb;
       region.particle_edge = part_complete_edge.pop_front();
       region.candidate_edge = cand_complete_edge.pop_front();
       drain = region.particle_edge + 2;
-      if (region.candidate_edge + 2 > drain) drain = region.candidate_edge + 2;
+      if (region.candidate_edge + 3 > drain) drain = region.candidate_edge + 3;
       if (last_drain_edge + 8 > drain) drain = last_drain_edge + 8;
       region.drain_edge = drain;
       last_drain_edge = drain;
