@@ -72,8 +72,8 @@ module iso_top_tb;
   // Ports
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
   logic part_valid = 1'b0;
   logic [1023:0] part_data = '0;
   logic part_ready;
@@ -1702,6 +1702,13 @@ module iso_top_tb;
     if (maker.random_state == 0) maker.random_state = 64'h1;
     for (int c = 0; c < 8; c++) threshold_shadow[c] = THRESHOLD_RESET;
     $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    // Assert both resets before the first clock edge, so that the reset
+    // synchronizers clear at once from any start state
+    #(period_time * 0.1);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    compute_reset_time = $realtime;
 
     // Start the clocks, reg_clk at a phase apart from clk
     fork
