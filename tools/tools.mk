@@ -28,3 +28,7 @@ SIM_TOOL      := poppy
 
 # Versions, as each tool prints them
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; $(EQCHECK_TOOL) --version; $(SIM_TOOL) --version; openroad -version
+
+# GDS merge of a DEF with the cells' layouts, by the flow's own scripts
+GDS_TECH_WRITE = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py
+GDS_MERGE      = klayout -zz -r $(FLOW_HOME)/util/def2stream.py
