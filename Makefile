@@ -98,6 +98,25 @@ $$($(1)_DIR)/place.png: $$($(1)_DIR)/place.odb flow/common/picture.tcl
 	PICTURE_DEF=$$($(1)_DIR)/place.def PICTURE_FILE=$$@ $$(VIEW_RUN) -log $$($(1)_DIR)/picture.log flow/common/picture.tcl > /dev/null
 endef
 
+# A layout stage after placement: level (1), stage (2), its name in the
+# level's variables (3) and the stage that it starts from (4). It reads the
+# database of that stage, runs LEVEL_NAME_TCL with the settings of
+# LEVEL_NAME_SETTINGS and saves its own database.
+define layout_stage
+$$($(1)_DIR)/$(2).stamp: $$($(1)_DIR)/$(4).odb FORCE
+	$$(call write_stamp,$$< $$($(1)_SDC) $$($(1)_SDC_PARTS) $$($(1)_$(3)_SCRIPTS),PNR_VERSION $$(KIT_SETTINGS) $$(addprefix $(1)_,$$($(1)_$(3)_SETTINGS)))
+
+$$($(1)_DIR)/$(2).odb: $$($(1)_DIR)/$(2).stamp
+	@echo "== $(1): $(2)"
+	env $$(foreach setting,$$($(1)_$(3)_SETTINGS),$$(setting)='$$($(1)_$$(setting))') \
+	  LEVEL=$(1) SDC_FILE=$$($(1)_SDC) STAGE_DIR=$$($(1)_DIR) START_STAGE=$(4) \
+	  $$(PNR_RUN) -log $$($(1)_DIR)/$(2).log $$($(1)_$(3)_TCL) > /dev/null \
+	  || { tail -20 $$($(1)_DIR)/$(2).log; exit 1; }
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $$($(1)_DIR)/$(2).odb
+endef
+
 PYTHON ?= python3
 COMMON_SCRIPTS := $(wildcard flow/common/*.tcl) $(PNR_HOOKS)
 SYNTH_VERSION = $(shell $(SYNTH_TOOL) --version)

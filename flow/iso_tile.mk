@@ -34,6 +34,106 @@ iso_tile_CHECK_ARGS = --utilization $(iso_tile_UTILIZATION) --aspect $(iso_tile_
 
 $(eval $(call level_stages,iso_tile))
 
+# Clock tree, on M5 wire values, then setup repair at SS and hold repair at
+# SS and FF against the tree's port budgets
+iso_tile_CTS_TCL := flow/tile/cts.tcl
+iso_tile_CTS_SCRIPTS := flow/tile/cts.tcl flow/tile/clock_report.tcl flow/common/open.tcl \
+  flow/common/reports.tcl $(PNR_HOOKS)
+iso_tile_CTS_SETTINGS := CLOCK_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_SKEW CLOCK_SINK_SLEW \
+  SETUP_MARGIN HOLD_MARGIN
+iso_tile_CLOCK_LAYER := M5
+iso_tile_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+iso_tile_CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+iso_tile_CLOCK_SKEW := 30
+iso_tile_CLOCK_SINK_SLEW := 60
+iso_tile_SETUP_MARGIN := 10
+iso_tile_HOLD_MARGIN := 8
+$(eval $(call layout_stage,iso_tile,cts,CTS,place))
+
+# Global route on M2 to M5, with repair on the routed wires
+iso_tile_GLOBAL_ROUTE_TCL := flow/tile/global_route.tcl
+iso_tile_GLOBAL_ROUTE_SCRIPTS := flow/tile/global_route.tcl flow/tile/clock_report.tcl \
+  flow/common/open.tcl flow/common/reports.tcl $(PNR_HOOKS)
+iso_tile_GLOBAL_ROUTE_SETTINGS := CLOCK_LAYER ROUTING_LAYERS LAYER_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN
+iso_tile_LAYER_ADJUSTMENT := 0.25
+$(eval $(call layout_stage,iso_tile,global_route,GLOBAL_ROUTE,cts))
+
+# Detailed route
+iso_tile_ROUTE_TCL := flow/tile/route.tcl
+iso_tile_ROUTE_SCRIPTS := flow/tile/route.tcl flow/tile/clock_report.tcl flow/common/open.tcl \
+  flow/common/reports.tcl $(PNR_HOOKS)
+iso_tile_ROUTE_SETTINGS := ROUTING_LAYERS
+$(eval $(call layout_stage,iso_tile,route,ROUTE,global_route))
+
+# Filler and decap cells in every gap of the rows
+iso_tile_FILL_TCL := flow/tile/fill.tcl
+iso_tile_FILL_SCRIPTS := flow/tile/fill.tcl flow/common/open.tcl $(PNR_HOOKS)
+iso_tile_FILL_SETTINGS := FILL_CELLS
+# Each flavour's implant needs fill of its own flavour beside it
+iso_tile_FILL_CELLS := $(foreach vt,$(REPAIR_VT),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 \
+  DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(subst S,SL,$(vt))))
+$(eval $(call layout_stage,iso_tile,fill,FILL,route))
+
+# Final database, checked and timed on extracted wires
+iso_tile_FINAL_TCL := flow/tile/final.tcl
+iso_tile_FINAL_SCRIPTS := flow/tile/final.tcl flow/tile/clock_report.tcl flow/common/open.tcl \
+  flow/common/reports.tcl $(PNR_HOOKS)
+iso_tile_FINAL_SETTINGS :=
+$(eval $(call layout_stage,iso_tile,final,FINAL,fill))
+
+# GDS of the final database, streamed with the cells' layouts. The layout
+# technology names its LEFs from the DEF's folder.
+iso_tile_GDS := $(iso_tile_DIR)/final/iso_tile.gds
+iso_tile_CELL_GDS := $(foreach vt,$(REPAIR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst S,SL,$(vt))_220121a.gds)
+
+$(iso_tile_DIR)/final/klayout.lyt: $(iso_tile_DIR)/final.odb
+	@mkdir -p $(@D)
+	$(GDS_TECH_WRITE) --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(iso_tile_DIR)
+
+$(iso_tile_GDS): $(iso_tile_DIR)/final.odb $(iso_tile_DIR)/final/klayout.lyt scripts/gds_without_time.py
+	@echo "== iso_tile: GDS"
+	$(GDS_MERGE) -rd design_name=iso_tile -rd in_def=$(iso_tile_DIR)/final.def \
+	  -rd in_files="$(iso_tile_CELL_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(iso_tile_DIR)/final/klayout.lyt -rd out_file=$@ \
+	  > $(iso_tile_DIR)/gds.log 2>&1 || { tail -20 $(iso_tile_DIR)/gds.log; exit 1; }
+	@grep -h "ERROR\|All LEF cells\|No orphan" $(iso_tile_DIR)/gds.log
+	$(PYTHON_EXE) scripts/gds_without_time.py $@
+
+# Views for the top: the abstract, and Liberty at each corner, each corner
+# in a session of its own with its cells alone
+iso_tile_VIEW_DIR := $(iso_tile_DIR)/views
+iso_tile_VIEW_SDC := constraints/iso_tile_views.sdc
+iso_tile_VIEW_CORNERS := ss tt ff
+iso_tile_VIEWS := $(iso_tile_VIEW_DIR)/iso_tile.lef \
+  $(foreach corner,$(iso_tile_VIEW_CORNERS),$(iso_tile_VIEW_DIR)/iso_tile_$(corner).lib)
+view_liberty = $(call liberty,$(REPAIR_VT),$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1)))))
+
+$(iso_tile_VIEW_DIR)/views.stamp: $(iso_tile_DIR)/final.odb FORCE
+	$(call write_stamp,$< $(iso_tile_VIEW_SDC) $(iso_tile_SDC_PARTS) flow/tile/views.tcl flow/tile/abstract.tcl,PNR_VERSION $(KIT_SETTINGS))
+
+$(iso_tile_VIEW_DIR)/iso_tile.lef: $(iso_tile_VIEW_DIR)/views.stamp
+	env LEVEL=iso_tile STAGE_DIR=$(iso_tile_DIR) START_STAGE=final VIEW_FILE=$@ \
+	  $(PNR_RUN) -log $(iso_tile_VIEW_DIR)/abstract.log flow/tile/abstract.tcl > /dev/null \
+	  || { tail -20 $(iso_tile_VIEW_DIR)/abstract.log; exit 1; }
+
+$(iso_tile_VIEW_DIR)/iso_tile_%.lib: $(iso_tile_VIEW_DIR)/views.stamp
+	env LEVEL=iso_tile STAGE_DIR=$(iso_tile_DIR) START_STAGE=final VIEW_CORNER=$* \
+	  VIEW_SDC=$(iso_tile_VIEW_SDC) VIEW_FILE=$@ VIEW_LIBERTY='$(call view_liberty,$*)' \
+	  $(PNR_RUN) -log $(iso_tile_VIEW_DIR)/view_$*.log flow/tile/views.tcl > /dev/null \
+	  || { tail -20 $(iso_tile_VIEW_DIR)/view_$*.log; exit 1; }
+	@grep -h "slowest" $(iso_tile_DIR)/reports/view_$*.clock.rpt
+
+# Picture of the routed tile
+$(iso_tile_DIR)/route.png: $(iso_tile_DIR)/final.odb flow/tile/route_picture.tcl
+	PICTURE_DEF=$(iso_tile_DIR)/final.def PICTURE_FILE=$@ $(VIEW_RUN) -log $(iso_tile_DIR)/route_picture.log \
+	  flow/tile/route_picture.tcl > /dev/null
+
+.PHONY: iso_tile-gds iso_tile-views iso_tile-route_picture
+iso_tile-gds: $(iso_tile_GDS)
+iso_tile-views: $(iso_tile_VIEWS)
+iso_tile-route_picture: $(iso_tile_DIR)/route.png
+
 # Cell count at three particle columns, from a copy of the package
 iso_tile_COUNT_DIR := $(iso_tile_DIR)/columns3
 

@@ -12,15 +12,31 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
 =========================  ==========  ======  =======  ======  =====  ========  ===  ==========  ============
 `iso_tile_count`_          synthesis   \+ 3    --       --      --     --        0    16,105      2,312
 `iso_tile_place`_          placement   \+35.6  0.0      \+1.1   --     --        0    17,181      2,674
+`iso_tile_route`_          clock tree  \+35.2  0.0      \+8.0   --     --        0    17,700      2,733
+`iso_tile_route`_          global      \+32.4  0.0      \+8.7   0      --        0    17,858      2,751
+                           route
+`iso_tile_route`_          final       \+40.7  0.0      \+7.5   0      0         0    17,858      2,751
+`iso_tile_signoff`_        sign-off    \+44.7  0.0      \+7.0   --     0         0    17,858      2,733
 `iso_top_count`_           synthesis   -3      --       --      --     --        0    29,804      4,958
 `iso_top_place`_           placement   \+12.2  0.0      -6.8    0      --        0    44,900      7,061
+`iso_top_route`_           clock tree  \+14.6  0.0      \+10.0  --     --        4.4  52,474      7,771
+`iso_top_route`_           global      \+11.1  0.0      \+9.5   0      --        5.4  59,049      8,317
+                           route
+`iso_top_route`_           final       \+36.1  0.0      \+14.0  0      0         5.3  60,005      8,395
 =========================  ==========  ======  =======  ======  =====  ========  ===  ==========  ============
 
 .. _iso_tile_count: iso_tile_count.rst
 .. _iso_tile_place: iso_tile_place.rst
+.. _iso_tile_route: iso_tile_route.rst
+.. _iso_tile_signoff: iso_tile_signoff.rst
 .. _iso_top_count: iso_top_count.rst
 .. _iso_top_place: iso_top_place.rst
+.. _iso_top_route: iso_top_route.rst
 
 The synthesis slack is the synthesis tool's own estimate of the layout.
+From the clock tree on, clocks are propagated and the port budgets count
+from the registers' mean clock arrival; the final row is timed on
+extracted wires, and the sign-off row by the sign-off command's own
+extraction. Sign-off's cell area leaves out the taps.
 Placed cells leave out the 612 taps and end caps. They include the port
 buffers and the buffers that timing-driven placement and repair added.

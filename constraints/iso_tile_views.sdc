@@ -1,0 +1,6 @@
+# Comparator tile, functional mode for the timing views
+set clock_period 891
+set scan_enable 0
+set port_drivers 0
+
+source [file join [file dirname [info script]] iso_tile_common.sdc]
