@@ -215,13 +215,38 @@ Size
 
 The size is set by ``COLUMNS``, the particle columns per tile, in ``iso_pkg``. It
 is planned at 4 and accepted at 3 or 4 (a region every 8 or 11 cycles). The first
-synthesis counts the tile's cells at both values, and the value nearest 25,000
-cells is kept. The counts are in the run records.
+synthesis counted the tile's cells at both values, and the value nearest 25,000
+cells is kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``COLUMNS``
+     - Tile cells
+     - Registers
+     - Cell area
+   * - 4 (kept)
+     - 16,105
+     - 3,153
+     - 2,312 um2
+   * - 3
+     - 12,176
+     - 2,671
+     - 1,801 um2
+
+The top's own logic synthesized to 29,804 cells, of which 10,137 are registers,
+against an estimate of 20,000. The difference lies mostly in the five-entry
+candidate queue and the register copies that keep each stage's timing.
+
+The tile's outline follows from its placed cell area. With the scan flops, the
+port buffers and what placement repair adds, 2,674 um2 of cells at 58%
+utilization and an aspect of 2:1 give a die of 97.74 x 48.87 um. Taps, the clock
+tree and hold buffers bring the routed tile to 61% of its core.
 
 Floorplan
 ---------
 
-The top is a rectangle of about 450 x 200 um. From north to south it holds the
+The top is a rectangle of 451.5 x 184.7 um. From north to south it holds the
 SRAM strip, the north tile row, the spine and the south tile row. Each of the four
 columns is one tile wide and carries one quarter of the particles.
 
@@ -232,27 +257,31 @@ columns is one tile wide and carries one quarter of the particles.
      - Height
      - Contents
    * - SRAM strip
-     - about 56 um
+     - 55.89 um
      - Per column, macros aq and bq with their pins facing a 30 um logic channel
        that holds the ingest register, tie-offs, bank mux and read register.
        ``part_*`` pins on the north edge.
    * - North tile row
-     - about 50 um
+     - 48.87 um
      - ``u_tile_0_0`` to ``u_tile_0_3`` (candidates 0 to 7), pins facing south
    * - Spine
-     - about 30 um
+     - 29.97 um
      - Feeders under each column, pre-adders between columns, reduction and
        dividers at the centre, candidate buffer at the west end, result output and
        register file at the east end
    * - South tile row
-     - about 50 um
+     - 48.87 um
      - ``u_tile_1_0`` to ``u_tile_1_3`` (candidates 8 to 15), mirrored, pins facing
        north
 
 A macro is 33.25 x 46.8 um with every pin on its west edge on M4. A pair of
-macros with their pins facing a 30 um channel takes 96.5 um, which fits a column
-pitch of 108 um with room for the supply straps, so four columns take 432 um.
-Channels between tiles are at most 12 um wide.
+macros with their pins facing a 30.25 um channel takes 96.75 um, which fits the
+column pitch of 105.84 um that the tiles set: 97.74 um of tile and an 8.10 um
+channel. Four columns take 423.4 um, and the ends of the tile rows keep about
+17.5 um on each side for the candidate buffer in the west and the result output
+and register file in the east. Rows are 0.27 um high, so the heights are whole
+rows (181 for a tile row, 111 for the spine, 207 for the strip), and the strip
+leaves 9.08 um of rows between the north tiles and the macros.
 
 Read data crosses the north tile row on M7 without buffers, about 85 um. M6 runs
 horizontally, so every net that crosses a tile row (152 read bits and about 16
