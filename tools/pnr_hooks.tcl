@@ -12,3 +12,12 @@ proc repair_design_all_nets {} {
 proc is_library_notice {line} {
   return [string match {*STA-1122*the linked cell has no such group*} $line]
 }
+
+# Repair setup and hold on extracted wires, routing and extracting again
+# after each round, and keep only the rounds that gain
+proc repair_routed {setup_margin hold_margin layers rules} {
+  lassign $layers bottom_layer top_layer
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+}
