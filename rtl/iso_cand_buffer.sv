@@ -58,8 +58,8 @@ module iso_cand_buffer
   logic load_hold;
   logic [HALVES-1:0][2:0] pairs_loaded;
   logic [HALVES-1:0] load_now;
-  logic [PAIR_BITS-1:0] coords [ENTRIES][BEATS];
-  logic [PAIR_PT_BITS-1:0] pts [ENTRIES][BEATS];
+  logic [ENTRIES-1:0][BEATS-1:0][PAIR_BITS-1:0] coords;
+  logic [ENTRIES-1:0][BEATS-1:0][PAIR_PT_BITS-1:0] pts;
   logic [PAIR_BITS-1:0] beat_coords;
   logic [PAIR_PT_BITS-1:0] beat_pts;
 
@@ -218,10 +218,16 @@ module iso_cand_buffer
         .gated_clk (gated_clk)
       );
 
+      logic [PAIR_BITS-1:0] stored_coords;
+      logic [PAIR_PT_BITS-1:0] stored_pts;
+
       always_ff @(posedge gated_clk) begin
-        coords[e][b] <= beat_coords;
-        pts[e][b] <= beat_pts;
+        stored_coords <= beat_coords;
+        stored_pts <= beat_pts;
       end
+
+      assign coords[e][b] = stored_coords;
+      assign pts[e][b] = stored_pts;
     end
   end
 
