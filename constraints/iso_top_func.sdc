@@ -61,9 +61,12 @@ set_output_delay {*}$register -min 0 $register_outputs
 
 # Bound the scan ports to one compute cycle. With the scan enable held low
 # no flop captures a scan input and the scan outputs carry no function, so
-# they get no budget in this mode, only a bound that keeps them timed.
+# they get no budget in this mode, only a bound that keeps them timed. The
+# outputs' bound leaves out the clock latency: most chains end in a tile,
+# whose last flop sits behind both trees, half a period after the clock
+# port.
 set_max_delay 891 -from [get_ports {scan_in[*]}]
-set_max_delay 891 -to [get_ports {scan_out[*]}]
+set_max_delay 891 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 
 # Bound the resets to one compute cycle and drop their hold checks. Both
 # assert asynchronously at their synchronizers, and each synchronizer

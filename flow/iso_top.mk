@@ -5,7 +5,8 @@ LEVELS += iso_top
 iso_top_DIR := $(BUILD)/iso_top
 iso_top_SDC := constraints/iso_top_func.sdc
 iso_top_SDC_PARTS := constraints/iso_top_shift.sdc
-iso_top_SCRIPTS := $(wildcard flow/top/*.tcl)
+iso_top_LAYOUT_SCRIPTS := cts clock_report modes global_route route fill final views route_picture
+iso_top_SCRIPTS := $(filter-out $(patsubst %,flow/top/%.tcl,$(iso_top_LAYOUT_SCRIPTS)),$(wildcard flow/top/*.tcl))
 
 # The tiles are black boxes here, so their sources stay out
 iso_top_BOXED_RTL := rtl/iso_tile.sv rtl/iso_pair.sv
@@ -41,14 +42,19 @@ endif
 # the tile's flow
 iso_top_VIEWS := $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
 
+# Repair at the top may take SLVT as well, which the paths across the spine
+# use after the clock tree. The report of each stage counts it against the
+# limit of 28% of the cells.
+iso_top_REPAIR_VT := $(REPAIR_VT) S
+
 # Macros' views join the cells' at every stage of the top. The reset
 # synchronizers need the flop with an asynchronous reset, which no other
 # level may use.
 iso_top_SYNTH_LIBERTY := $(SYNTH_LIBERTY) $(SRAM_LIB) $(TILE_LIB_SLOW)
 iso_top_SYNTH_LEF := $(SYNTH_LEF) $(SRAM_LEF) $(TILE_LEF)
-iso_top_CELL_LEFS := $(CELL_LEFS) $(SRAM_LEF) $(TILE_LEF)
-iso_top_LIBERTY_SLOW := $(LIBERTY_SLOW) $(SRAM_LIB) $(TILE_LIB_SLOW)
-iso_top_LIBERTY_FAST := $(LIBERTY_FAST) $(SRAM_LIB) $(TILE_LIB_FAST)
+iso_top_CELL_LEFS := $(foreach vt,$(iso_top_REPAIR_VT),$(call cell_lef,$(vt))) $(SRAM_LEF) $(TILE_LEF)
+iso_top_LIBERTY_SLOW := $(call liberty,$(subst S,SL,$(iso_top_REPAIR_VT)),SS) $(SRAM_LIB) $(TILE_LIB_SLOW)
+iso_top_LIBERTY_FAST := $(call liberty,$(subst S,SL,$(iso_top_REPAIR_VT)),FF) $(SRAM_LIB) $(TILE_LIB_FAST)
 iso_top_DONT_USE := $(filter-out DFFASRHQN*,$(DONT_USE))
 $(iso_top_DIR)/%: SYNTH_LIBERTY = $(iso_top_SYNTH_LIBERTY)
 $(iso_top_DIR)/%: SYNTH_LEF = $(iso_top_SYNTH_LEF)
@@ -124,3 +130,107 @@ $(iso_top_DIR)/place.png: $(iso_top_DIR)/place.odb
 # Constraints and taps of the placed top, before routing
 iso_top-early: $(iso_top_DIR)/place.odb
 	signoff run signoff/iso_top.toml --early $(iso_top_DIR)/place.def --out $(BUILD)/signoff_early_top
+
+# Clock trees on M5 wire values, the memories' clock pins hung on the
+# register tree, then setup repair at SS and hold repair at SS and FF
+# against the tree's port budgets
+iso_top_CTS_TCL := flow/top/cts.tcl
+iso_top_CTS_SCRIPTS := flow/top/cts.tcl flow/top/clock_report.tcl $(COMMON_SCRIPTS)
+iso_top_CTS_SETTINGS := CLOCK_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_SKEW CLOCK_SINK_SLEW \
+  SETUP_MARGIN HOLD_MARGIN
+iso_top_CLOCK_LAYER := M5
+iso_top_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+iso_top_CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_L
+iso_top_CLOCK_SKEW := 30
+iso_top_CLOCK_SINK_SLEW := 60
+iso_top_SETUP_MARGIN := 10
+iso_top_HOLD_MARGIN := 10
+$(eval $(call layout_stage,iso_top,cts,CTS,place))
+
+# Global route on M2 to M7, then repair on the routed wires, hold in the
+# shift mode included
+iso_top_GLOBAL_ROUTE_TCL := flow/top/global_route.tcl
+iso_top_GLOBAL_ROUTE_SCRIPTS := flow/top/global_route.tcl flow/top/clock_report.tcl flow/top/modes.tcl \
+  $(COMMON_SCRIPTS)
+iso_top_GLOBAL_ROUTE_SETTINGS := CLOCK_LAYER ROUTING_LAYERS LAYER_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN \
+  SHIFT_SDC_FILE SHIFT_HOLD_MARGIN
+iso_top_SHIFT_SDC_FILE := $(iso_top_SDC_PARTS)
+iso_top_SHIFT_HOLD_MARGIN := 5
+iso_top_LAYER_ADJUSTMENT := 0.2
+$(eval $(call layout_stage,iso_top,global_route,GLOBAL_ROUTE,cts))
+
+# Detailed route, with repair on the extracted wires
+iso_top_ROUTE_TCL := flow/top/route.tcl
+iso_top_ROUTE_SCRIPTS := flow/top/route.tcl flow/top/clock_report.tcl $(COMMON_SCRIPTS)
+iso_top_ROUTE_SETTINGS := ROUTING_LAYERS SETUP_MARGIN HOLD_MARGIN
+$(eval $(call layout_stage,iso_top,route,ROUTE,global_route))
+
+# Filler and decap cells in every gap of the rows, the widest first, which
+# keeps the count of fill instances down. Each flavour's implant needs fill
+# of its own flavour beside it.
+iso_top_FILL_TCL := flow/top/fill.tcl
+iso_top_FILL_SCRIPTS := flow/top/fill.tcl $(COMMON_SCRIPTS)
+iso_top_FILL_SETTINGS := FILL_CELLS
+iso_top_FILL_CELLS := $(foreach vt,$(iso_top_REPAIR_VT),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 \
+  DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(subst S,SL,$(vt))))
+$(eval $(call layout_stage,iso_top,fill,FILL,route))
+
+# Final database, checked and timed on extracted wires
+iso_top_FINAL_TCL := flow/top/final.tcl
+iso_top_FINAL_SCRIPTS := flow/top/final.tcl flow/top/clock_report.tcl $(COMMON_SCRIPTS)
+iso_top_FINAL_SETTINGS :=
+$(eval $(call layout_stage,iso_top,final,FINAL,fill))
+
+# GDS of the final database with the cells' and the tiles' layouts. The
+# memories have no layout in the kit and stay empty cells. The tiles' GDS
+# enters the stamp by content only, so that the top never starts the tile's
+# flow.
+iso_top_GDS := $(iso_top_DIR)/final/iso_top.gds
+iso_top_CELL_GDS := $(foreach vt,$(iso_top_REPAIR_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst S,SL,$(vt))_220121a.gds)
+iso_top_TILE_GDS := $(BUILD)/iso_tile/final/iso_tile.gds
+
+$(iso_top_DIR)/gds.stamp: $(iso_top_DIR)/final.odb FORCE
+	$(call write_stamp,$< $(iso_top_TILE_GDS) scripts/merge_gds.py,CELL_LEFS iso_top_CELL_GDS)
+
+$(iso_top_DIR)/final/klayout.lyt: $(iso_top_DIR)/final.odb
+	@mkdir -p $(@D)
+	$(GDS_TECH_WRITE) --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(TECH_LEF) $(iso_top_CELL_LEFS) --reference-dir $(iso_top_DIR)
+
+$(iso_top_GDS): $(iso_top_DIR)/gds.stamp $(iso_top_DIR)/final/klayout.lyt
+	@echo "== iso_top: GDS"
+	$(PYTHON_EXE) scripts/merge_gds.py --tech $(iso_top_DIR)/final/klayout.lyt --def $(iso_top_DIR)/final.def \
+	  --top iso_top --cells $(iso_top_CELL_GDS) --blocks $(iso_top_TILE_GDS) --allow-empty fakeram7_64x256 \
+	  --out $@ > $(iso_top_DIR)/gds.log 2>&1 || { tail -20 $(iso_top_DIR)/gds.log; exit 1; }
+	@tail -3 $(iso_top_DIR)/gds.log
+
+# Views for the chip: the abstract and the netlist
+iso_top_VIEW_DIR := $(iso_top_DIR)/views
+iso_top_HANDOFF_VIEWS := $(iso_top_VIEW_DIR)/iso_top.lef $(iso_top_VIEW_DIR)/iso_top.v
+
+$(iso_top_VIEW_DIR)/views.stamp: $(iso_top_DIR)/final.odb FORCE
+	$(call write_stamp,$< flow/top/views.tcl,PNR_VERSION iso_top_FILL_CELLS)
+
+$(iso_top_HANDOFF_VIEWS) &: $(iso_top_VIEW_DIR)/views.stamp
+	env LEVEL=iso_top STAGE_DIR=$(iso_top_DIR) START_STAGE=final VIEW_DIR=$(iso_top_VIEW_DIR) \
+	  FILL_CELLS='$(iso_top_FILL_CELLS)' \
+	  $(PNR_RUN) -log $(iso_top_VIEW_DIR)/views.log flow/top/views.tcl > /dev/null \
+	  || { tail -20 $(iso_top_VIEW_DIR)/views.log; exit 1; }
+
+# Signal and clock shapes clear of the reserved M7 tracks
+iso_top-m7-check: $(iso_top_DIR)/final.odb
+	$(PYTHON) scripts/check_reserved_tracks.py $(iso_top_DIR)/final.def --lef $(TECH_LEF)
+
+# Picture of the routed top
+$(iso_top_DIR)/route.png: $(iso_top_DIR)/final.odb flow/top/route_picture.tcl
+	PICTURE_DEF=$(iso_top_DIR)/final.def PICTURE_FILE=$@ PICTURE_WIDTH=600 \
+	  $(VIEW_RUN) -log $(iso_top_DIR)/route_picture.log flow/top/route_picture.tcl > /dev/null
+
+.PHONY: iso_top-gds iso_top-views iso_top-m7-check iso_top-route_picture iso_top-signoff
+iso_top-gds: $(iso_top_GDS)
+iso_top-views: $(iso_top_HANDOFF_VIEWS)
+iso_top-route_picture: $(iso_top_DIR)/route.png
+
+# Full sign-off of the top; the tile's own run must have passed first
+iso_top-signoff: $(iso_top_GDS) $(iso_top_HANDOFF_VIEWS)
+	signoff run signoff/iso_top.toml -j 4

@@ -19,10 +19,11 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
 `iso_tile_signoff`_        sign-off    \+44.7  0.0      \+7.0   --     0         0    17,858      2,733
 `iso_top_count`_           synthesis   -3      --       --      --     --        0    29,804      4,958
 `iso_top_place`_           placement   \+12.2  0.0      -6.8    0      --        0    44,900      7,061
-`iso_top_route`_           clock tree  \+14.6  0.0      \+10.0  --     --        4.4  52,474      7,771
-`iso_top_route`_           global      \+11.1  0.0      \+9.5   0      --        5.4  59,049      8,317
+`iso_top_route`_           clock tree  \+32.3  0.0      \+10.0  --     --        4.2  52,699      7,761
+`iso_top_route`_           global      \+24.6  0.0      \+9.5   0      --        6.3  59,289      8,303
                            route
-`iso_top_route`_           final       \+36.1  0.0      \+14.0  0      0         5.3  60,005      8,395
+`iso_top_route`_           final       \+45.1  0.0      \+14.0  0      0         6.2  60,231      8,379
+`iso_top_signoff`_         sign-off    \+60.0  0.0      \+13.8  0      0         6.2  60,231      8,379
 =========================  ==========  ======  =======  ======  =====  ========  ===  ==========  ============
 
 .. _iso_tile_count: iso_tile_count.rst
@@ -32,6 +33,7 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
 .. _iso_top_count: iso_top_count.rst
 .. _iso_top_place: iso_top_place.rst
 .. _iso_top_route: iso_top_route.rst
+.. _iso_top_signoff: iso_top_signoff.rst
 
 The synthesis slack is the synthesis tool's own estimate of the layout.
 From the clock tree on, clocks are propagated and the port budgets count

@@ -1,0 +1,141 @@
+Top sign-off
+============
+
+The routed top (iso_top_route.rst) was run through the whole sign-off with
+``signoff run signoff/iso_top.toml -j 4 --record``, on the final DEF, the
+GDS with the tiles' layouts and the synthesized netlist. It reads the tile
+through its LEF, Liberty and GDS and takes the tile's own run from its
+report. Two whole runs were made. The first found the memories' clock pins
+slowing the register leaves they hung on, the tiles' scan inputs counted as
+a difference of the netlists, and the tile's report missing while the
+tile's own run was being redone. The flow and the configuration were
+mended, and the second run is the one below.
+
+Verdicts
+--------
+
+===========  =======  ==========================================================
+Check        Verdict  Cause or note
+===========  =======  ==========================================================
+lock         PASS
+design       PASS
+bench        PASS
+coverage     PASS
+mutants      PASS
+gatesim      PASS
+size         PASS
+equiv        PASS
+rtl          ERROR    the candidate buffer's entry registers are read as
+                      memories, and the second reader stops at an ``import``
+                      in a module header
+structure    FAIL     476 inputs that the specification leaves unused have no
+                      ``[[allow]]`` entry
+crossings    PASS
+placement    PASS
+macros       PASS
+grid         PASS
+routing      PASS
+antenna      N/A      the kit has no antenna rules
+power        PASS
+ir           PASS
+drc          PASS     68,650 markers in 15 rules that stock blocks break too
+                      are not judged
+lvs          PASS
+corners      PASS
+parasitics   PASS
+slack        PASS
+clocks       PASS
+electrical   PASS
+sdc          PASS
+constrained  PASS
+exceptions   PASS
+levels       FAIL     the tile's own run does not pass yet (gatesim)
+record       N/A      the figures were written to runs/signoff.csv
+goals        PASS
+===========  =======  ==========================================================
+
+Timing
+------
+
+=============================  ==========  ==========  ==========
+Figure                         SS          TT          FF
+=============================  ==========  ==========  ==========
+Setup slack, func, ps          \+60.0      \+188.8     \+240.2
+Setup slack, shift, ps         \+279.5     \+461.7     \+564.0
+Hold slack, func and shift     \+36.8      \+22.1      \+13.8
+Mean clk arrival, ps           430         318         254
+Mean reg_clk arrival, ps       79          57          44
+=============================  ==========  ==========  ==========
+
+The sign-off's own figures: clock skew 45.8 ps, port skew 18.2 ps, the
+slowest clock edge 25.4 ps at TT, 47,402 timed ends, 10,208 registers.
+Static drop is 0.80% (5.6 mV) with each tile at the power of its own run,
+and the top takes 145.5 mW, 117.5 mW of it in the tiles and memories. The
+die is 451.5 x 184.7 um, the cells cover 8,379 um2 (60,231 cells) and the
+core is 71.7% full. The routed wire is 528 mm on M2 to M7, with no router
+violation, open or short.
+
+Changes after the first run
+---------------------------
+
+==============================  =====================  =====================
+Item                            First run              Second run
+==============================  =====================  =====================
+clocks, slew at TT              68.7 ps, 81 pins over  25.4 ps
+equiv, macros                   32 of 4,024 tile       passed
+                                inputs differ
+power, ir                       no tile report         passed
+==============================  =====================  =====================
+
+The memories' clock pins, 25 fF each, hung on register leaf nets and slowed
+the edges at the registers there::
+
+    fail slew/func/TT: 68.668 ps (at most 60), u_part_ingest.write_data[11]$_DFF_P_/CLK; 81 of 10208 pins over
+
+Each memory now has a leaf buffer of its own, fed beside the nearest
+register leaf. The equivalence check compared the tiles' scan inputs, which
+synthesis tied low and the chains now drive::
+
+    fail macros: 32 of 4024 macro inputs differ from the synthesised netlist: u_tile_1_3/scan_in[0], ...
+
+With the scan enable low the tiles take no scan input, so the scan entry in
+the configuration holds those pins low for the comparison, as it holds the
+scan enable. The power and drop checks need the tile's report, which the
+tile's own run empties while it runs. They passed once it was back.
+
+Open items
+----------
+
+The rows below stand in signoff/pending.
+
+The ``rtl`` check reads the RTL with the tiles as black boxes. The
+candidate buffer writes each entry and beat of ``coords`` and ``pts`` on a
+clock gate of its own, and the reader keeps those arrays as memories that no
+Liberty file maps::
+
+    error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2; read_verilog: yosys exited with 1: rtl/iso_pair.sv:3: ERROR: syntax error, unexpected TOK_IMPORT
+
+Declaring each beat's registers inside its own generate block, beside its
+clock gate, would let the reader take them as flops. The second reader fails
+on the package import in the header of the tile's pair module.
+
+The ``structure`` check lists 476 inputs that the netlist never reads: bits
+38 to 63 of every particle word but the first flag (415), bits 34 to 63 of
+each candidate half but the first flag (59), and bits 15 and 31 of the
+register write data, which the threshold registers do not hold. All are
+unused by the specification, and they need an ``[[allow]]`` entry with that
+reason.
+
+The ``levels`` check needs the tile's own run to pass, on the same GDS and
+RTL. That run fails its gatesim check, so the top's check fails with it::
+
+    fail iso_tile: build/signoff/iso_tile/report.json says FAIL
+
+Run time
+--------
+
+The second run took 73 minutes with four jobs, most of it in the DRC deck
+(175 windows) and the port audit of the clocks check. It stayed under
+12 GB. The verdict::
+
+    SIGNOFF FAIL iso_top (not signed off): 26 passed; failed: rtl, structure, levels; not applicable: frozen, antenna, rebuilt, faults, record
