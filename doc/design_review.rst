@@ -60,20 +60,23 @@ Bench runs are named by their plusargs in ``design.json``.
      - serious
      - Port budgets apply in ``func`` only. In ``shift`` only scan ports have
        budgets, and outputs are constrained at half the period.
-     - Sign-off timing in ``shift`` (not yet run).
+     - Sign-off timing of the routed top in ``shift``: setup +279.5 ps at SS,
+       hold +13.8 ps at FF (``runs/iso_top_signoff.rst``).
    * - 7
      - One reset synchronizer gating both ready outputs misses the 445 ps budget
        across the die.
      - serious
      - A copy of the reset synchronizer stands beside each ready and acknowledge
        register.
-     - Sign-off port budgets at the top (not yet run), and the reset runs.
+     - Sign-off slack, sdc and clocks of the routed top (port skew 18.2 ps),
+       and the reset runs.
    * - 8
      - The top's grid could not reach the SRAMs' M4 stripes or its own rows.
      - serious
      - Top M5 straps wherever there is no tile, M6 over the die, M7 in the free
        tracks only.
-     - Sign-off grid, macros and ir at the top (not yet run).
+     - Sign-off grid, macros and ir of the routed top: 0.80% static drop
+       against the top's 2%.
    * - 9
      - The clamp note gave the wrong largest distance (32,258, not 16,129).
      - minor
@@ -90,19 +93,22 @@ Bench runs are named by their plusargs in ``design.json``.
      - minor
      - The estimate shows them, the channels keep room, and the SRAM clocks hang
        on the register tree.
-     - Hold at FF of the routed top (not yet run).
+     - Hold at FF of the routed top, +13.8 ps. Repair took about 10,600 hold
+       buffers, more than the estimate, and the channels held them.
    * - 12
      - M6 cannot cross the tile rows, so every north-south net uses M7.
      - minor
      - The crossing budget is on M7 alone, and the M7 strap density over the
        north row is capped.
-     - Global route of the top with no overflow (not yet run).
+     - Global route of the top with no overflow, and the reserved-track
+       check (``make iso_top-m7-check``).
    * - 13
      - Sign-off adds the macro power to the SRAM's Liberty power.
      - minor
      - Kept at 3.5 mW added, so no macro is modelled below 3.5 mW. Reported power
        includes both parts.
-     - Power and ir at the top (not yet run).
+     - Power and ir of the routed top: 145.5 mW, of which 117.5 mW is in the
+       tiles and memories.
    * - 14
      - Candidates two regions ahead at full particle rate keep five regions live,
        so a four-entry pT queue lets the fifth overwrite the first before its

@@ -33,22 +33,28 @@ with the list ``models.f``. ``scan-flush`` and ``measure`` have ``-tile`` and
 Results on the current layouts
 ------------------------------
 
-Both levels were at their final databases: the tile's of 16:45 and the top's
-of 17:57.
+``make checks`` ran on the final databases of commit 115a1a0: the tile as
+signed off and the top rebuilt after the candidate buffer's registers were
+declared per beat (7ff2805). An earlier run, on the top's database from before
+the candidate port was registered (766ee23), found func setup at SS 24.8 ps
+short in the candidate queue's clock-gate enables; that path is gone.
 
 ==================  ======  =======================================================
 Check               Result  Figures
 ==================  ======  =======================================================
 scan-flush (tile)   PASS    4 chains of 788, 788, 788 and 789 flops
-scan-flush (top)    PASS    8 chains of 4,408 or 4,409 flops through the tiles,
-                            and 77 flops on ``reg_clk``
-xcheck              PASS    472 clk and 41 reg_clk samples, 24 result beats
-flat-timing         FAIL    func SS setup -24.8 ps (TNS -157.5 ps), in the top's
-                            own logic; every other check meets
-measure (tile)      PASS    17,858 cells, SLVT 0%, utilization 60.6%
-measure (top)       PASS    61,440 cells, SLVT 6.1%, utilization 71.9%
+scan-flush (top)    PASS    8 chains through the tiles, and 77 flops on ``reg_clk``
+xcheck              PASS    no unknown control or result output after reset
+flat-timing         PASS    func SS setup +40.7 ps, hold +31.5 ps at SS and
+                            +10.5 ps at FF; across the tile boundary setup
+                            +166.2 ps into and +281.7 ps out of the tiles, hold
+                            +46.7 and +32.3 ps at FF; shift setup +249.4 ps
+measure (tile)      PASS    17,858 cells, SLVT 0%, utilization 60.6%, clk skew
+                            26.8 ps and insertion 159 to 185 ps at SS
+measure (top)       PASS    58,830 cells, SLVT 6.2%, utilization 71.6%, clk skew
+                            43.5 ps and insertion 372 to 415 ps at SS; reg_clk
+                            skew 5.8 ps
 region-latency      PASS    24 regions, 33 cycles on the RTL and the netlist
-                            (runs/region_latency.rst)
 ==================  ======  =======================================================
 
 Scan shift

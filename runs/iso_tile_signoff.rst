@@ -10,25 +10,28 @@ where they stand in the top.
 Verdict
 -------
 
-Every check passes but gatesim, which fails in the top's divider and not in
-the tile. It stands in ``signoff/pending``, so the verdict is open::
+Three whole runs were made on the same layout. The first two failed only
+gatesim: from a random or all-ones start, the reset synchronizers kept their
+start value until the first clock edge, because the bench held the resets low
+from time 0 without an edge, and the divider's spacing assertion fired before
+reset had acted. The second run carried that miss as a pending row. The bench
+now asserts both resets with an edge before the first clock (commit b2a0246),
+and the third run, with the row removed, gave SIGNOFF PASS. Its figures are
+recorded in ``runs/signoff.csv``::
 
-    OPEN  gatesim      0 of 22 items passed, 1205 s
-    PASS  record       17 of 17 items passed, 0 s
-    SIGNOFF OPEN iso_tile (not signed off): 26 passed; open: gatesim; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    PASS  gatesim      22 of 22 items passed, 1165 s
+    SIGNOFF PASS iso_tile: 26 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, goals, faults, record
 
-=====================  ======================  ======================
-Run                    First                   Second
-=====================  ======================  ======================
-Layout                 final database          the same, rebuilt
-                                               byte for byte
-GDS                    with write times        without write times
-gatesim                fail                    open (pending row)
-record                 written (``--record``)  17 of 17 figures within
-                                               2%
-Verdict                FAIL                    OPEN
-Run time               25.6 min                23.6 min
-=====================  ======================  ======================
+=====================  ======================  ======================  ======================
+Run                    First                   Second                  Third
+=====================  ======================  ======================  ======================
+GDS                    with write times        without write times     the same as the second
+gatesim                fail                    open (pending row)      pass
+Verdict                FAIL                    OPEN                    PASS
+Run time               25.6 min                23.6 min                about 29 min, beside
+                                                                       the top's own run
+=====================  ======================  ======================  ======================
 
 =============  =======  ==================================================
 Check          Verdict  Note
@@ -38,7 +41,7 @@ design         pass
 bench          pass     all eight tiles tested through the top's bench
 coverage       pass     100% of lines and branches
 mutants        pass     100% over all modules, 80% in control logic
-gatesim        open     pending: see below
+gatesim        pass     from the third run on; see below
 size           pass     16,101 logic cells of 50,000 planned
 equiv          pass     with scan_en at 0, scan outputs not compared
 rtl            pass     232 of 9,589 points rest on random cycles
@@ -99,19 +102,15 @@ the same hold paths as the functional mode.
 Gatesim
 -------
 
-All 22 runs, on the synthesized and on the final netlist, fail the same way
-from the random and all-ones starts::
+In the first two runs all 22 gatesim runs, on the synthesized and on the
+final netlist, failed the same way from the random and all-ones starts::
 
     run workload, seed 1, clk period 0.891 ns
     [0] %Error: iso_divider.sv:193: Assertion failed in iso_top_tb.dut.g_candidate[0].u_divider: 'assert' failed.
 
-The assertion checks the start spacing of a candidate's divider in the
-top. At time 0 the divider's synchronized reset and its start input hold
-the random start values, so the check fires before reset acts. The bench
-built from the RTL alone, with the tile as RTL, fails in the same place
-when it starts from the same random state, and passes from zeros. The cause
-is the assertion in the top's RTL, so the row stays pending until the
-assertion waits for reset.
+The bench built from the RTL alone failed in the same place from the same
+random state and passed from zeros, so neither the tile's netlists nor the
+divider were at fault, only the bench's reset start.
 
 Notes
 -----
