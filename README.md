@@ -8,60 +8,78 @@ ASAP7 at 891 ps (1.122 GHz) and takes one region every 8 cycles. The engine is
 hardened as two levels: the comparator tile `iso_tile`, placed eight times,
 and the top `iso_top` with eight particle buffer SRAMs.
 
-![Routed top](runs/iso_top_route.png)
+![Routed top, north up: the SRAM strip, the north tile row, the spine and the south tile row](runs/iso_top_route.png)
 
-**Status: not signed off.** Both levels are routed to GDS, but neither sign-off
-run ends in SIGNOFF PASS yet. Every open item is listed with its figure in
-`signoff/pending` and described in `runs/`.
+**Status: the tile is signed off (SIGNOFF PASS). The top is not signed off
+yet:** its whole sign-off run on the final layout of commit 115a1a0 was still
+going when this was written, and every check that it had finished passed,
+including timing in both modes at every corner, gate simulation, LVS, IR drop
+and the check that the tile's own run passed. Its verdict and figures go into
+`runs/iso_top_signoff.rst` when it ends. The previous whole run, on the layout
+before the last RTL change, failed only the RTL reader, the list of unused
+inputs and the tile's run; those three are mended.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; the run records in
-`runs/` give the commit each was made on.
+The RTL is frozen at commit 7ff2805. The tile's figures come from its
+passing sign-off run on the layout of commit 6d92c69
+(`runs/iso_tile_signoff.rst`). The top's come from the flow's final stage on
+the layout of commit 115a1a0 (`runs/iso_top_route.rst`), where marked from
+its previous whole sign-off run (`runs/iso_top_signoff.rst`), and the rest
+from `make checks` on the final layouts of both levels (`runs/checks.rst`).
+The function figures come from the bench on the frozen RTL.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Region interval | 8 cycles | 8 cycles | bench `test=workload` |
-| Latency, first buffer read to last result | at most 40 cycles, equal for every region | 33 cycles for every region | bench `test=workload` |
-| Compute clock at SS, 0.63 V, 100 C | 891 ps | see `runs/README.rst` | sign-off timing |
-| Hold at SS and FF | no violation | see `runs/README.rst` | sign-off timing |
-| SLVT share of cells | at most 28% per level | tile 0%, top 6.4% | `make measure` |
-| Static IR drop | 1% tile, 2% top | see `runs/` | sign-off ir |
-| Tile outline | 2:1 at 58% utilization | 97.7 x 48.9 um | tile floorplan |
-| Reserved M7 tracks | no signal shape | see `runs/iso_top_route.rst` | `make iso_top-m7-check` |
+| Target | Specification | Tile | Top | Source |
+|---|---|---|---|---|
+| Region interval | 8 cycles | | 8 cycles | bench `test=workload` |
+| Latency, first buffer read to last result | at most 40 cycles, the same for every region | | 33 cycles for every region, on the RTL and the routed netlist | bench, `make region-latency` |
+| Setup at SS (0.63 V, 100 C), 891 ps | no violation | +44.7 ps | +60.9 ps (flow, extracted) | sign-off slack |
+| Hold at SS and FF, both modes | no violation | +7.0 ps | +12.0 ps (flow, extracted) | sign-off slack |
+| Flat timing across both levels | no violation | | setup +40.7 ps, hold +10.5 ps | `make flat-timing` |
+| Static IR drop | 3% per rail, shared | 0.21% of 1% | 0.80%, previous layout, of 2% | sign-off ir |
+| SLVT share of cells | at most 28% | 0% | 6.2% | `make measure` |
+| Tile outline | 2:1 at 58% utilization | 97.74 x 48.87 um | | tile floorplan |
+| Top outline | rectangle | | 451.5 x 184.7 um | top floorplan |
+| Reserved M7 tracks | no signal shape | | none of 17,291 M7 shapes | `make iso_top-m7-check` |
+| DRC, LVS | no error beyond a stock block's | pass | pass, previous layout | sign-off drc, lvs |
+| Cells (placed, no taps or fill) | tile about 25,000, top about 20,000 | 17,858 | 58,830 | `make measure` |
+
+`COLUMNS` is 4: the first synthesis gave 16,105 tile cells at 4 columns and
+12,176 at 3, and 4 is nearer the 25,000 of the estimate.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: benches, sign-off of function, the tile through placement with its gate, equivalence, floorplan checks and early sign-off. `.ci/run` calls it. |
+| `make ci` | The test command, which `.ci/run` calls: unit benches, sign-off of function with mutants, the tile through placement with its gate, equivalence of that netlist with the RTL, the floorplan and scan checks, and early sign-off of both levels. It ends with a line `N passed, N failed`. |
 | `make synth`, `make floorplan`, `make place` | The flow's first stages for every level. |
-| `make iso_tile-final iso_tile-gds iso_tile-views` | The tile through routing, its GDS and its views for the top. |
-| `make iso_top-final iso_top-gds` | The top through routing and its GDS with the tiles'. |
-| `make checks` | The project's own checks: scan shift, unknown values after reset, flat timing, measurements and region latency. |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command and the own checks. |
+| `make iso_tile-final iso_tile-gds iso_tile-views` | The tile through routing, its GDS, and its LEF and Liberty for the top. |
+| `make iso_top-final iso_top-gds` | The top through routing, and its GDS with the tiles'. |
+| `make handoff` | GDS, LEF, Liberty (tile), netlist, SPEF and the constraints of both modes, for each level, in `build/handoff/`. |
+| `make checks` | The project's own checks: scan shift through every chain, unknown values after reset, flat timing, measurements and region latency. |
+| `make signoff` | Every level to GDS, then the sign-off command, tile first, and the own checks. |
 
 Stages are redone when the content of their inputs changes. Build results go
 to `build/`, which you can make a link to a scratch disk.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off. It also needs the synthesis, layout, simulation and
-equivalence tools named in `tools/README.rst`, with OpenROAD, OpenSTA, Yosys,
+equivalence tools that `tools/README.rst` names, with OpenROAD, OpenSTA, Yosys,
 Verilator and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts under
 `$FLOW_HOME`.
 
-## Layout
+## Where things are
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | The top-level bench and the SRAM model |
 | `model/` | The reference model in Python |
-| `tests/` | Unit benches, the model's case files and check inputs |
+| `tests/` | Unit benches, the model's case files, and the inputs of the own checks |
 | `constraints/` | Constraints by level and mode |
-| `flow/` | Floorplan, grid, placement, clock tree, routing and check scripts |
-| `tools/` | Tool commands, the synthesis script and their versions |
-| `signoff/` | Sign-off configurations, locked limits and the pending list |
-| `scripts/` | The project's own checks |
+| `flow/` | Floorplan, grid, placement, clock tree, routing, hand-off and check stages |
+| `tools/` | Tool commands, the synthesis script, hooks and the tools' versions |
+| `signoff/` | Sign-off configurations and the locked limits |
+| `scripts/` | The project's own checks and GDS merge |
 | `doc/` | Plan, interface specification and design review |
 | `runs/` | The table of runs and a record of each run that decided something |
