@@ -24,6 +24,8 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
                            route
 `iso_top_route`_           final       \+45.1  0.0      \+14.0  0      0         6.2  60,231      8,379
 `iso_top_signoff`_         sign-off    \+60.0  0.0      \+13.8  0      0         6.2  60,231      8,379
+`iso_top_route`_           final,      \+60.9  0.0      \+12.0  0      0         6.2  58,830      --
+                           rebuilt
 =========================  ==========  ======  =======  ======  =====  ========  ===  ==========  ============
 
 .. _iso_tile_count: iso_tile_count.rst
@@ -34,6 +36,24 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
 .. _iso_top_place: iso_top_place.rst
 .. _iso_top_route: iso_top_route.rst
 .. _iso_top_signoff: iso_top_signoff.rst
+
+Each run was made with the files of the commit below.
+
+=====================  ========  =============================================
+Run                    Commit    Files
+=====================  ========  =============================================
+``iso_tile_count``     2aff6bb   tile RTL and flow through placement
+``iso_tile_place``     2aff6bb
+``iso_tile_route``     6d92c69   tile flow through GDS and views
+``iso_tile_signoff``   6d92c69   layout; the passing run's bench from b2a0246
+``iso_top_count``      af9110a   top flow through placement
+``iso_top_place``      af9110a
+``iso_top_route``      115a1a0   the rows up to the previous sign-off were
+                                 made on the same flow with the RTL before
+                                 7ff2805; the rebuilt row on 115a1a0
+``iso_top_signoff``    115a1a0   the previous whole run, on the layout
+                                 before 7ff2805
+=====================  ========  =============================================
 
 The synthesis slack is the synthesis tool's own estimate of the layout.
 From the clock tree on, clocks are propagated and the port budgets count
