@@ -37,6 +37,11 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
 .. _iso_top_route: iso_top_route.rst
 .. _iso_top_signoff: iso_top_signoff.rst
 
+The RTL is frozen at commit 7ff2805: the last RTL change, which declared the
+candidate buffer's registers per beat for the sign-off's RTL reader. Coverage
+on the frozen RTL is 100% of lines and branches in the tile and above 90% in
+the top, by the sign-off's coverage check.
+
 Each run was made with the files of the commit below.
 
 =====================  ========  =============================================
