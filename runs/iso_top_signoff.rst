@@ -5,11 +5,56 @@ The routed top (iso_top_route.rst) was run through the whole sign-off with
 ``signoff run signoff/iso_top.toml -j 4 --record``, on the final DEF, the
 GDS with the tiles' layouts and the synthesized netlist. It reads the tile
 through its LEF, Liberty and GDS and takes the tile's own run from its
-report. Two whole runs were made. The first found the memories' clock pins
+report. Three whole runs were made. The first found the memories' clock pins
 slowing the register leaves they hung on, the tiles' scan inputs counted as
 a difference of the netlists, and the tile's report missing while the
-tile's own run was being redone. The flow and the configuration were
-mended, and the second run is the one below.
+tile's own run was being redone; the flow and the configuration were mended.
+The second, on the layout before commit 7ff2805, is tabled below. The third,
+on the layout of commit 115a1a0, is the latest.
+
+Latest run
+----------
+
+The third run passed 28 checks and failed one::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail iso_tile: build/signoff/iso_tile/report.json says PASS, but changed since: rtl/iso_cand_buffer.sv
+    SIGNOFF FAIL iso_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The tile's passing run was made before the last RTL change, which touched
+only the top's candidate buffer, and the levels check holds a block's run to
+the RTL it was made with. The tile's run is being repeated on the frozen RTL;
+until it passes and a whole top run follows, the top is not signed off.
+``rtl`` and ``structure``, which failed in the second run, pass.
+
+==============================  ==========  ==========
+Figure (third run)              Value       Limit
+==============================  ==========  ==========
+Setup slack, func, SS           \+67.3 ps   0
+Setup slack, shift, SS          \+262.6 ps  0
+Hold slack, worst corner        \+11.9 ps   0
+Clock skew                      30.5 ps
+Port skew                       18.0 ps     30 ps
+Clock latency, mean             409 ps
+Slowest clock edge, TT          26.3 ps     60 ps
+Static IR drop                  0.67%       2%
+Power on the workload           145.5 mW
+Placed cells                    58,830
+Cell area                       8,290 um2
+Utilization                     71.6%
+Router violations               0           0
+Cells at all levels             159,278
+Lines and branches covered      100%, 98.9% 90%
+Mutants caught                  96.7%,      85%, 70%
+                                95.0% in
+                                control
+==============================  ==========  ==========
+
+The DRC deck ran on 175 of the die's 874 windows and passed; 68,159 markers
+in 15 rules that the kit's stock blocks break too are not judged.
+
+Second run
+----------
 
 Verdicts
 --------
