@@ -10,22 +10,20 @@ and the top `iso_top` with eight particle buffer SRAMs.
 
 ![Routed top, north up: the SRAM strip, the north tile row, the spine and the south tile row](runs/iso_top_route.png)
 
-**Status: the tile is signed off (SIGNOFF PASS). The top is not signed off
-yet:** its whole sign-off run on the final layout of commit 115a1a0 was still
-going when this was written, and every check that it had finished passed,
-including timing in both modes at every corner, gate simulation, LVS, IR drop
-and the check that the tile's own run passed. Its verdict and figures go into
-`runs/iso_top_signoff.rst` when it ends. The previous whole run, on the layout
-before the last RTL change, failed only the RTL reader, the list of unused
-inputs and the tile's run; those three are mended.
+**Status: not signed off as a whole.** The tile is signed off (SIGNOFF PASS).
+The top's whole sign-off run on the final layout of commit 115a1a0 passed 28
+checks, every timing, layout, deck, function and logic check among them, and
+failed one: `levels`, because the tile's passing run was made before the last
+RTL change, which touched only the top's candidate buffer. The tile's run is
+to be repeated on the frozen RTL and the top's run after it. There are no
+pending rows.
 
 ## Targets and results
 
 The RTL is frozen at commit 7ff2805. The tile's figures come from its
 passing sign-off run on the layout of commit 6d92c69
-(`runs/iso_tile_signoff.rst`). The top's come from the flow's final stage on
-the layout of commit 115a1a0 (`runs/iso_top_route.rst`), where marked from
-its previous whole sign-off run (`runs/iso_top_signoff.rst`), and the rest
+(`runs/iso_tile_signoff.rst`). The top's come from its latest whole sign-off run
+on the layout of commit 115a1a0 (`runs/iso_top_signoff.rst`), and the rest
 from `make checks` on the final layouts of both levels (`runs/checks.rst`).
 The function figures come from the bench on the frozen RTL.
 
@@ -33,15 +31,15 @@ The function figures come from the bench on the frozen RTL.
 |---|---|---|---|---|
 | Region interval | 8 cycles | | 8 cycles | bench `test=workload` |
 | Latency, first buffer read to last result | at most 40 cycles, the same for every region | | 33 cycles for every region, on the RTL and the routed netlist | bench, `make region-latency` |
-| Setup at SS (0.63 V, 100 C), 891 ps | no violation | +44.7 ps | +60.9 ps (flow, extracted) | sign-off slack |
-| Hold at SS and FF, both modes | no violation | +7.0 ps | +12.0 ps (flow, extracted) | sign-off slack |
+| Setup at SS (0.63 V, 100 C), 891 ps | no violation | +44.7 ps | +67.3 ps | sign-off slack |
+| Hold at SS and FF, both modes | no violation | +7.0 ps | +11.9 ps | sign-off slack |
 | Flat timing across both levels | no violation | | setup +40.7 ps, hold +10.5 ps | `make flat-timing` |
-| Static IR drop | 3% per rail, shared | 0.21% of 1% | 0.80%, previous layout, of 2% | sign-off ir |
+| Static IR drop | 3% per rail, shared | 0.21% of 1% | 0.67% of 2% | sign-off ir |
 | SLVT share of cells | at most 28% | 0% | 6.2% | `make measure` |
 | Tile outline | 2:1 at 58% utilization | 97.74 x 48.87 um | | tile floorplan |
 | Top outline | rectangle | | 451.5 x 184.7 um | top floorplan |
 | Reserved M7 tracks | no signal shape | | none of 17,291 M7 shapes | `make iso_top-m7-check` |
-| DRC, LVS | no error beyond a stock block's | pass | pass, previous layout | sign-off drc, lvs |
+| DRC, LVS | no error beyond a stock block's | pass | pass | sign-off drc, lvs |
 | Cells (placed, no taps or fill) | tile about 25,000, top about 20,000 | 17,858 | 58,830 | `make measure` |
 
 `COLUMNS` is 4: the first synthesis gave 16,105 tile cells at 4 columns and
