@@ -10,13 +10,16 @@ where they stand in the top.
 Verdict
 -------
 
-Three whole runs were made on the same layout. The first two failed only
+Four whole runs were made on the same layout. The first two failed only
 gatesim: from a random or all-ones start, the reset synchronizers kept their
 start value until the first clock edge, because the bench held the resets low
 from time 0 without an edge, and the divider's spacing assertion fired before
 reset had acted. The second run carried that miss as a pending row. The bench
 now asserts both resets with an edge before the first clock (commit b2a0246),
-and the third run, with the row removed, gave SIGNOFF PASS. Its figures are
+and the third run, with the row removed, gave SIGNOFF PASS. The last RTL
+change (commit 7ff2805) touched only the top's candidate buffer, but the top's
+levels check holds the tile's run to the RTL it was made with, so a fourth
+run was made on the frozen RTL. It also gave SIGNOFF PASS, and its figures are
 recorded in ``runs/signoff.csv``::
 
     PASS  gatesim      22 of 22 items passed, 1165 s
