@@ -14,9 +14,9 @@ and the top `iso_top` with eight particle buffer SRAMs.
 The top's whole sign-off run on the final layout of commit 115a1a0 passed 28
 checks, every timing, layout, deck, function and logic check among them, and
 failed one: `levels`, because the tile's passing run was made before the last
-RTL change, which touched only the top's candidate buffer. The tile's run is
-to be repeated on the frozen RTL and the top's run after it. There are no
-pending rows.
+RTL change, which touched only the top's candidate buffer. The tile's run has since been
+repeated on the frozen RTL and passes; the top's whole run has to be made
+again after it before the top can pass `levels`. There are no pending rows.
 
 ## Targets and results
 
