@@ -23,8 +23,13 @@ The third run passed 28 checks and failed one::
 
 The tile's passing run was made before the last RTL change, which touched
 only the top's candidate buffer, and the levels check holds a block's run to
-the RTL it was made with. The tile's run is being repeated on the frozen RTL;
-until it passes and a whole top run follows, the top is not signed off.
+the RTL it was made with. The tile's run was repeated on the frozen RTL and
+passed, and ``--only levels`` on the same top layout then passed::
+
+    PASS  levels       1 of 1 items passed, 19 s
+
+A partial run is no sign-off: until a whole top run passes, the top is not
+signed off.
 ``rtl`` and ``structure``, which failed in the second run, pass.
 
 ==============================  ==========  ==========
