@@ -27,7 +27,7 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
 `iso_top_route`_           final,      \+60.9  0.0      \+12.0  0      0         6.2  58,830      --
                            rebuilt
 `iso_top_signoff`_         sign-off,   \+67.3  0.0      \+11.9  0      0         6.2  58,830      8,290
-                           third
+                           passing
 =========================  ==========  ======  =======  ======  =====  ========  ===  ==========  ============
 
 .. _iso_tile_count: iso_tile_count.rst
@@ -58,9 +58,9 @@ Run                    Commit    Files
 ``iso_top_route``      115a1a0   the rows up to the previous sign-off were
                                  made on the same flow with the RTL before
                                  7ff2805; the rebuilt row on 115a1a0
-``iso_top_signoff``    115a1a0   the third whole run; the second, on the
-                                 layout before 7ff2805, is the first
-                                 sign-off row
+``iso_top_signoff``    115a1a0   the passing fourth whole run; the second,
+                                 on the layout before 7ff2805, is the
+                                 first sign-off row
 =====================  ========  =============================================
 
 The synthesis slack is the synthesis tool's own estimate of the layout.

@@ -15,22 +15,24 @@ on the layout of commit 115a1a0, is the latest.
 Latest run
 ----------
 
-The third run passed 28 checks and failed one::
+The fourth whole run, on the same layout of commit 115a1a0 and after the
+tile's run on the frozen RTL, gave SIGNOFF PASS, and its figures are recorded
+in ``runs/signoff.csv``::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS iso_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The third run, on the same layout, had passed 28 checks and failed
+``levels`` alone, because the tile's passing run was made before the last
+RTL change (commit 7ff2805), which touched only the top's candidate buffer::
 
     FAIL  levels       0 of 1 items passed, 0 s
             fail iso_tile: build/signoff/iso_tile/report.json says PASS, but changed since: rtl/iso_cand_buffer.sv
-    SIGNOFF FAIL iso_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
 
-The tile's passing run was made before the last RTL change, which touched
-only the top's candidate buffer, and the levels check holds a block's run to
-the RTL it was made with. The tile's run was repeated on the frozen RTL and
-passed, and ``--only levels`` on the same top layout then passed::
-
-    PASS  levels       1 of 1 items passed, 19 s
-
-A partial run is no sign-off: until a whole top run passes, the top is not
-signed off.
-``rtl`` and ``structure``, which failed in the second run, pass.
+The tile's run was repeated on the frozen RTL and passed, and the fourth top
+run followed. ``rtl`` and ``structure``, which failed in the second run, pass.
+The figures of the third and fourth runs are the same:
 
 ==============================  ==========  ==========
 Figure (third run)              Value       Limit

@@ -10,19 +10,17 @@ and the top `iso_top` with eight particle buffer SRAMs.
 
 ![Routed top, north up: the SRAM strip, the north tile row, the spine and the south tile row](runs/iso_top_route.png)
 
-**Status: not signed off as a whole.** The tile is signed off (SIGNOFF PASS).
-The top's whole sign-off run on the final layout of commit 115a1a0 passed 28
-checks, every timing, layout, deck, function and logic check among them, and
-failed one: `levels`, because the tile's passing run was made before the last
-RTL change, which touched only the top's candidate buffer. The tile's run has since been
-repeated on the frozen RTL and passes; the top's whole run has to be made
-again after it before the top can pass `levels`. There are no pending rows.
+**Status: signed off.** Both levels give SIGNOFF PASS: the tile on its layout
+of commit 6d92c69 with the frozen RTL, and the top on its layout of commit
+115a1a0, in a whole run made after the tile's (`runs/iso_tile_signoff.rst`,
+`runs/iso_top_signoff.rst`). Every own check passes (`runs/checks.rst`).
+There are no pending rows.
 
 ## Targets and results
 
 The RTL is frozen at commit 7ff2805. The tile's figures come from its
 passing sign-off run on the layout of commit 6d92c69
-(`runs/iso_tile_signoff.rst`). The top's come from its latest whole sign-off run
+(`runs/iso_tile_signoff.rst`). The top's come from its passing sign-off run
 on the layout of commit 115a1a0 (`runs/iso_top_signoff.rst`), and the rest
 from `make checks` on the final layouts of both levels (`runs/checks.rst`).
 The function figures come from the bench on the frozen RTL.
