@@ -26,10 +26,28 @@ handoff-iso_top: iso_top-gds iso_top-views
 	cp $(iso_top_GDS) $(iso_top_HANDOFF_VIEWS) $(HANDOFF_DIR)/iso_top/
 	@ls -l $(HANDOFF_DIR)/iso_top
 
-# Every level to GDS, the sign-off command at each level, tile first, and
-# the own checks. Each sign-off run writes to its default folder, which the
-# top's run reads for the tile.
-signoff: handoff
-	signoff run signoff/iso_tile.toml -j 4
-	signoff run signoff/iso_top.toml -j 4
-	$(MAKE) checks iso_top-m7-check
+# Every level to GDS, the sign-off command at each level, and the own checks.
+# The tile's run writes to its default folder, which the top's run reads, so
+# the top waits for it. A failing step does not stop the later ones: each
+# writes its exit status, and the last step fails if any of them failed.
+SIGNOFF_STATUS := $(BUILD)/signoff-status
+SIGNOFF_ARGS ?=
+iso_tile_SIGNOFF_JOBS ?= 4
+iso_top_SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff-iso_tile signoff-iso_top release
+signoff-iso_tile: handoff-iso_tile
+	@mkdir -p $(SIGNOFF_STATUS)
+	signoff run signoff/iso_tile.toml -j $(iso_tile_SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_STATUS)/iso_tile
+
+signoff-iso_top: handoff-iso_top signoff-iso_tile
+	signoff run signoff/iso_top.toml -j $(iso_top_SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_STATUS)/iso_top
+
+signoff: signoff-iso_top
+	$(MAKE) checks iso_top-m7-check; echo $$? > $(SIGNOFF_STATUS)/checks
+	@for step in iso_tile iso_top checks; do echo "$$step: exit status $$(cat $(SIGNOFF_STATUS)/$$step)"; done
+	@! grep -qv '^0$$' $(SIGNOFF_STATUS)/iso_tile $(SIGNOFF_STATUS)/iso_top $(SIGNOFF_STATUS)/checks
+
+# The same with the release bars, under which any open item fails
+release:
+	$(MAKE) signoff SIGNOFF_ARGS=--release

@@ -53,7 +53,8 @@ The function figures come from the bench on the frozen RTL.
 | `make iso_top-final iso_top-gds` | The top through routing, and its GDS with the tiles'. |
 | `make handoff` | GDS, LEF, Liberty (tile), netlist, SPEF and the constraints of both modes, for each level, in `build/handoff/`. |
 | `make checks` | The project's own checks: scan shift through every chain, unknown values after reset, flat timing, measurements and region latency. |
-| `make signoff` | Every level to GDS, then the sign-off command, tile first, and the own checks. |
+| `make signoff` | Every level to GDS, then the sign-off command at each level and the own checks. With `-j 2` the tile's sign-off runs while the top is built. It fails if any of the three steps failed. |
+| `make release` | `make signoff` with the release bars, under which any open item fails. |
 
 Stages are redone when the content of their inputs changes. Build results go
 to `build/`, which you can make a link to a scratch disk.
