@@ -13,7 +13,7 @@ define handoff_views
 	done
 endef
 
-.PHONY: handoff handoff-iso_tile handoff-iso_top signoff
+.PHONY: handoff handoff-iso_tile handoff-iso_top handoff-iso_top-views signoff
 handoff: handoff-iso_tile handoff-iso_top
 
 handoff-iso_tile: iso_tile-gds iso_tile-views
@@ -21,7 +21,12 @@ handoff-iso_tile: iso_tile-gds iso_tile-views
 	cp $(iso_tile_GDS) $(iso_tile_VIEWS) $(HANDOFF_DIR)/iso_tile/
 	@ls -l $(HANDOFF_DIR)/iso_tile
 
-handoff-iso_top: iso_top-gds iso_top-views
+# The top reads the tile's views when make starts, so it is built by a make
+# of its own once the tile's views exist
+handoff-iso_top: handoff-iso_tile
+	$(MAKE) handoff-iso_top-views
+
+handoff-iso_top-views: iso_top-gds iso_top-views
 	$(call handoff_views,iso_top)
 	cp $(iso_top_GDS) $(iso_top_HANDOFF_VIEWS) $(HANDOFF_DIR)/iso_top/
 	@ls -l $(HANDOFF_DIR)/iso_top

@@ -36,7 +36,16 @@ $(TILE_LEF) $(TILE_LIB_SLOW) &: $(TILE_FLOORPLAN) flow/top/tile_views.py
 	$(PYTHON) flow/top/tile_views.py $< --lef $(TILE_LEF) --liberty $(TILE_LIB_SLOW) --period 891
 
 $(iso_top_DIR)/synth.stamp: $(TILE_LEF) $(TILE_LIB_SLOW)
+
+# Provisional views serve synthesis and placement only: the clock tree is
+# balanced against the tile's own clock insertion
+$(iso_top_DIR)/cts.stamp: iso_top-tile-views-needed
 endif
+
+.PHONY: iso_top-tile-views-needed
+iso_top-tile-views-needed:
+	@echo "iso_top: the clock tree needs the tile's own views, which make iso_tile-views writes"
+	@exit 1
 
 # The views enter the stamps by content only, so that the top never starts
 # the tile's flow
