@@ -20,14 +20,15 @@ export PNR_HOOKS = tools/pnr_hooks.tcl
 # Pictures of a DEF
 VIEW_RUN      = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
-# Equivalence
-EQCHECK_TOOL  := eqcheck
+# Equivalence of a level's netlist with its RTL
+EQUIVALENCE_TOOL := eqcheck
+EQUIVALENCE_RUN  = tools/eqcheck_level.sh
 
 # Simulation
 SIM_TOOL      := poppy
 
 # Versions, as each tool prints them
-TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; $(EQCHECK_TOOL) --version; $(SIM_TOOL) --version; openroad -version
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) --version; $(EQUIVALENCE_TOOL) --version; $(SIM_TOOL) --version; openroad -version
 
 # GDS merge of a DEF with the cells' layouts, by the flow's own scripts
 GDS_TECH_WRITE = $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py
