@@ -28,7 +28,7 @@ ci-gate-selftest:
 
 # Equivalence of the placed tile with its RTL
 ci-equivalence: iso_tile-place
-	tools/eqcheck_level.sh iso_tile $(iso_tile_DIR)/place.v $(BUILD)/ci/equivalence_iso_tile $(iso_tile_RTL)
+	$(EQUIVALENCE_RUN) iso_tile $(iso_tile_DIR)/place.v $(BUILD)/ci/equivalence_iso_tile $(iso_tile_RTL)
 
 # Floorplan and scan targets of the placed tile
 ci-floorplan-check: iso_tile-check
@@ -50,6 +50,6 @@ ci-early-top: iso_top-synth
 
 # Every tool that the flow names must be installed
 tools-check:
-	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(EQCHECK_TOOL) $(SIM_TOOL); do \
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIVALENCE_TOOL) $(SIM_TOOL); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 	@echo "tools: all installed"
