@@ -323,6 +323,13 @@ and a flat timing run across both levels checks hold on those paths. Cells are
 RVT and LVT first. SLVT is used for repair only, and at most 28% of the cells of
 each level may be SLVT.
 
+Timing misses that remain after routing are repaired by an ECO stage on the
+routed database (``make iso_tile-eco``, ``make iso_top-eco``). It times the
+database on the parasitics of the level's last sign-off run, repairs setup
+and then hold to the flow's margins with every wired cell locked, and routes
+again only the nets of the cells that were added, resized or moved. Neither
+signed-off layout needed it.
+
 Scan
 ----
 

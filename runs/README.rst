@@ -28,6 +28,7 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
                            rebuilt
 `iso_top_signoff`_         sign-off,   \+67.3  0.0      \+11.9  0      0         6.2  58,830      8,290
                            passing
+`iso_tile_eco`_            ECO trial   \+44.7  0.0      \+9.6   --     0         0    18,069      --
 =========================  ==========  ======  =======  ======  =====  ========  ===  ==========  ============
 
 .. _iso_tile_count: iso_tile_count.rst
@@ -38,6 +39,7 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
 .. _iso_top_place: iso_top_place.rst
 .. _iso_top_route: iso_top_route.rst
 .. _iso_top_signoff: iso_top_signoff.rst
+.. _iso_tile_eco: iso_tile_eco.rst
 
 The RTL is frozen at commit 7ff2805: the last RTL change, which declared the
 candidate buffer's registers per beat for the sign-off's RTL reader. Coverage
@@ -61,6 +63,8 @@ Run                    Commit    Files
 ``iso_top_signoff``    115a1a0   the passing fourth whole run; the second,
                                  on the layout before 7ff2805, is the
                                  first sign-off row
+``iso_tile_eco``       46c1856   ECO stage on the signed-off tile; not used
+                                 by the signed-off layouts
 =====================  ========  =============================================
 
 The synthesis slack is the synthesis tool's own estimate of the layout.

@@ -51,6 +51,7 @@ The function figures come from the bench on the frozen RTL.
 | `make synth`, `make floorplan`, `make place` | The flow's first stages for every level. |
 | `make iso_tile-final iso_tile-gds iso_tile-views` | The tile through routing, its GDS, and its LEF and Liberty for the top. |
 | `make iso_top-final iso_top-gds` | The top through routing, and its GDS with the tiles'. |
+| `make iso_tile-eco`, `make iso_top-eco` | A timing ECO on a level's routed database, on the parasitics of its last sign-off run (`runs/iso_tile_eco.rst`). |
 | `make handoff` | GDS, LEF, Liberty (tile), netlist, SPEF and the constraints of both modes, for each level, in `build/handoff/`. |
 | `make checks` | The project's own checks: scan shift through every chain, unknown values after reset, flat timing, measurements and region latency. |
 | `make signoff` | Every level to GDS, then the sign-off command at each level and the own checks. With `-j 2` the tile's sign-off runs while the top is built. It fails if any of the three steps failed. |
