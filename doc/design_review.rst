@@ -128,8 +128,9 @@ Bench runs are named by their plusargs in ``design.json``.
      - With the engine idle and candidates arriving last, a drain could start
        before the last pairs reached the tile shadows.
      - serious
-     - A drain starts at least 2 cycles after the last candidate beat, and the
-       loader fills a shadow only once the previous region has moved it. Every
+     - A drain starts at least 3 cycles after the edge that took the last
+       candidate beat, and the loader fills a shadow only once the previous
+       region has moved it. Every
        pair is then on its bus by the drain's first edge, which an assertion in
        the candidate buffer checks.
      - ``test=idle``: a complete particle region with its candidates last.

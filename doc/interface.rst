@@ -227,9 +227,8 @@ A region starts to drain at the first ``clk`` edge that is
 The drain starts with the first read of the particle buffer, at edge 0. Every
 later step has a fixed latency: the first result beat is driven from edge 26 (so
 a receiver samples it at edge 27) and the last from edge 33, counted from the
-drain start. The
-latency from the first buffer read to the last result is therefore 33 cycles for
-every region. With both ports always valid, regions start to drain every 8
+drain start. The latency from the first buffer read to the last result is
+therefore 33 cycles for every region. With both ports always valid, regions start to drain every 8
 cycles.
 
 Capacity
