@@ -54,11 +54,18 @@ Power
 -----
 
 The supplies are ``VDD`` and ``VSS``. The engine's grid ends in M7 straps that
-lie in the free M7 tracks only. Connect your M8 grid to them. The static IR
-drop budget is 2% inside the top and 1% inside each tile, so the chip's grid
-must stay within its own share of the specification's 3% per rail down to
-the top's M7 straps. The sign-off figure of the top counts the top's M7
-straps as the feed points.
+lie in the free M7 tracks only, 37 for each supply at a pitch of 12.288 um.
+Connect your M8 supply straps to every one of them, in at least four rows
+across the die height (no more than 46.2 um apart, and no more than 23.1 um
+from the north and south edges).
+
+The specification's static IR drop limit of 3% per rail covers the engine
+from its M7 straps down: 2% in the top down to the tile pins and 1% inside
+each tile. The drop in your own grid above the M7 straps comes on top of it.
+The sign-off feeds the top at exactly those four rows, at 23.1, 69.3, 115.4
+and 161.6 um from the south edge, on every M7 strap. A feed along the whole
+length of every strap gave 0.67%, which shows little of the drop along the
+straps (``runs/iso_top_ir.rst``).
 
 Clocks and resets
 -----------------

@@ -311,6 +311,10 @@ tile's M5 pins, and M7 straps in the free tracks only. The static IR drop limit 
 down to the tile pins. Each SRAM is modelled with 3.5 mW added to its Liberty
 power, so the analysis never takes a macro below 3.5 mW.
 
+The chip's M8 straps feed the top's M7 straps. The top's drop is analysed with
+feed points only where four rows of such straps, 46.2 um apart, cross the M7
+straps, which is the sparsest feed that the integration notes allow.
+
 Timing
 ------
 
