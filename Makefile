@@ -68,7 +68,7 @@ $$($(1)_DIR)/synth/$(1).v: $$($(1)_DIR)/synth.stamp
 $$($(1)_DIR)/floorplan.stamp: $$($(1)_DIR)/synth/$(1).v FORCE
 	$$(call write_stamp,$$< $$($(1)_SDC) $$($(1)_SDC_PARTS) $$($(1)_FLOORPLAN_SCRIPTS),PNR_VERSION $$(KIT_SETTINGS) $$(addprefix $(1)_,$$($(1)_FLOORPLAN_SETTINGS)))
 
-$$($(1)_DIR)/floorplan.odb $$($(1)_DIR)/floorplan.def &: $$($(1)_DIR)/floorplan.stamp
+$$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/floorplan.stamp
 	@echo "== $(1): floorplan"
 	env $$(foreach setting,$$($(1)_FLOORPLAN_SETTINGS),$$(setting)='$$($(1)_$$(setting))') \
 	  LEVEL=$(1) NETLIST=$$($(1)_DIR)/synth/$(1).v SDC_FILE=$$($(1)_SDC) STAGE_DIR=$$($(1)_DIR) \

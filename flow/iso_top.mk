@@ -65,12 +65,12 @@ iso_top_CELL_LEFS := $(foreach vt,$(iso_top_REPAIR_VT),$(call cell_lef,$(vt))) $
 iso_top_LIBERTY_SLOW := $(call liberty,$(subst S,SL,$(iso_top_REPAIR_VT)),SS) $(SRAM_LIB) $(TILE_LIB_SLOW)
 iso_top_LIBERTY_FAST := $(call liberty,$(subst S,SL,$(iso_top_REPAIR_VT)),FF) $(SRAM_LIB) $(TILE_LIB_FAST)
 iso_top_DONT_USE := $(filter-out DFFASRHQN*,$(DONT_USE))
-$(iso_top_DIR)/%: private SYNTH_LIBERTY = $(iso_top_SYNTH_LIBERTY)
-$(iso_top_DIR)/%: private SYNTH_LEF = $(iso_top_SYNTH_LEF)
-$(iso_top_DIR)/%: private CELL_LEFS = $(iso_top_CELL_LEFS)
-$(iso_top_DIR)/%: private LIBERTY_SLOW = $(iso_top_LIBERTY_SLOW)
-$(iso_top_DIR)/%: private LIBERTY_FAST = $(iso_top_LIBERTY_FAST)
-$(iso_top_DIR)/%: private DONT_USE = $(iso_top_DONT_USE)
+$(iso_top_DIR)/%: SYNTH_LIBERTY = $(iso_top_SYNTH_LIBERTY)
+$(iso_top_DIR)/%: SYNTH_LEF = $(iso_top_SYNTH_LEF)
+$(iso_top_DIR)/%: CELL_LEFS = $(iso_top_CELL_LEFS)
+$(iso_top_DIR)/%: LIBERTY_SLOW = $(iso_top_LIBERTY_SLOW)
+$(iso_top_DIR)/%: LIBERTY_FAST = $(iso_top_LIBERTY_FAST)
+$(iso_top_DIR)/%: DONT_USE = $(iso_top_DONT_USE)
 
 # Floorplan
 iso_top_FLOORPLAN_SETTINGS := TILE_CHANNEL SPINE_HEIGHT STRIP_HEIGHT SRAM_CHANNEL CORE_MARGIN \
