@@ -71,10 +71,22 @@ module iso_tile_tb;
   int pairs_absent_passing = 0;
   int rows_at_maximum = 0;
   int same_edge_loads = 0;
+  int idle_threshold_cycles = 0;
   int candidate_mode = 0;
   int particle_mode = 0;
 
-  always #5 clk = ~clk;
+  // Clock at the period given by +period_ns, else 10 ns
+  realtime half_period = 5.0;
+  realtime settle = 1.0;
+
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      half_period = period_ns / 2.0;
+      settle = period_ns / 10.0;
+    end
+    forever #(half_period) clk = ~clk;
+  end
 
   // Stop a hung run
   initial begin
@@ -257,6 +269,23 @@ module iso_tile_tb;
     return beat;
   endfunction
 
+  // Send the next class of the round robin, changing sets between rounds
+  task automatic send_threshold();
+    if (round_robin == 0 && chance(50)) begin
+      new_version();
+    end
+    thr_load = 1'b1;
+    thr_class = TYPE_BITS'(round_robin);
+    thr_data = {DR2_BITS'(version_outer[round_robin]), DR2_BITS'(version_inner[round_robin])};
+    shadow_inner_model[round_robin] = version_inner[round_robin];
+    shadow_outer_model[round_robin] = version_outer[round_robin];
+    if (round_robin == CLASSES - 1) begin
+      complete_inner_model = shadow_inner_model;
+      complete_outer_model = shadow_outer_model;
+    end
+    round_robin = (round_robin + 1) % CLASSES;
+  endtask
+
   // Drive one cycle's inputs and update the reference
   task automatic drive();
     part_valid = 1'b0;
@@ -313,20 +342,16 @@ module iso_tile_tb;
       cand_phi_model[2*cand_slot+1] = to_signed_angle(int'(cand_data[COORD_BITS+ANGLE_BITS +: ANGLE_BITS]));
     end
 
-    // Send thresholds in round robin, changing sets between rounds
-    if (round_robin == 0 && chance(50)) begin
-      new_version();
+    // Leave the threshold bus idle now and then, with a random class and value
+    // that the tile must ignore
+    if (chance(15)) begin
+      thr_load = 1'b0;
+      thr_class = TYPE_BITS'($urandom);
+      thr_data = THRESHOLD_BITS'($urandom);
+      idle_threshold_cycles++;
+    end else begin
+      send_threshold();
     end
-    thr_load = 1'b1;
-    thr_class = TYPE_BITS'(round_robin);
-    thr_data = {DR2_BITS'(version_outer[round_robin]), DR2_BITS'(version_inner[round_robin])};
-    shadow_inner_model[round_robin] = version_inner[round_robin];
-    shadow_outer_model[round_robin] = version_outer[round_robin];
-    if (round_robin == CLASSES - 1) begin
-      complete_inner_model = shadow_inner_model;
-      complete_outer_model = shadow_outer_model;
-    end
-    round_robin = (round_robin + 1) % CLASSES;
 
     // Fix the set each region will be tested against
     if (threshold_due_cycle.size() > 0 && threshold_due_cycle[0] == cycle) begin
@@ -391,13 +416,13 @@ module iso_tile_tb;
     queue_candidates();
 
     repeat (3) @(posedge clk);
-    #1;
+    #(settle);
     rst_n = 1'b1;
 
     while (regions_started < REGIONS || beats_left > 0 || expected.size() > 0) begin
       drive();
       @(posedge clk);
-      #1;
+      #(settle);
       check();
       cycle++;
     end
@@ -405,16 +430,16 @@ module iso_tile_tb;
     repeat (LATENCY + 2) begin
       drive();
       @(posedge clk);
-      #1;
+      #(settle);
       check();
       cycle++;
     end
 
     $display("beats %0d, nonzero rows %0d, full rows %0d, passing pairs %0d (%0d beyond the clamp, %0d absent)", beats_checked, rows_nonzero, rows_at_maximum, pairs_passing, pairs_clamped_passing, pairs_absent_passing);
-    $display("pairs on inner %0d, on outer %0d, candidate loads on a first beat %0d", pairs_on_inner, pairs_on_outer, same_edge_loads);
+    $display("pairs on inner %0d, on outer %0d, candidate loads on a first beat %0d, idle threshold cycles %0d", pairs_on_inner, pairs_on_outer, same_edge_loads, idle_threshold_cycles);
 
     // Insist that the corner cases were reached
-    if (pairs_clamped_passing == 0 || pairs_on_inner == 0 || pairs_on_outer == 0 || pairs_absent_passing == 0 || rows_at_maximum == 0 || same_edge_loads == 0) begin
+    if (pairs_clamped_passing == 0 || pairs_on_inner == 0 || pairs_on_outer == 0 || pairs_absent_passing == 0 || rows_at_maximum == 0 || same_edge_loads == 0 || idle_threshold_cycles == 0) begin
       $display("a corner case was not reached");
       errors++;
     end
