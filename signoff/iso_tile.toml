@@ -40,3 +40,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout adds the scan flops and chains after synthesis; the RTL has the scan ports, with scan_out tied low"
+
+# The tile's own bench also drives its inputs in ways that the top never
+# does: a first flag without a beat, a slot or class without a load. It
+# catches the load-enable mutants that the top's bench cannot reach.
+[[extra_bench]]
+top = "iso_tile_tb"
+files = ["tests/unit/iso_tile_tb.sv"]
