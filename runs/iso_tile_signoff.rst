@@ -120,5 +120,44 @@ Notes
 
 The DRC deck ran on 36 of the die's 50 windows; 12,280 markers lie in nine
 rules that the kit's stock blocks break too, and are not judged. Four
-mutants in the clock-gate enables survived, as a stuck load enable only
-costs power; the control bar passed at 80%.
+mutants in the clock-gate enables survived the top's bench, and the control
+bar passed at 80%.
+
+Mutant survivors
+----------------
+
+The four survivors are load enables stuck at 1. Each changes what the tile
+does, but only for inputs that the top never gives it, so the top's bench
+cannot catch them:
+
+=========  ======================================  =============================================
+Survivor   Mutant                                  Input that shows it
+=========  ======================================  =============================================
+100        ``input_thr_load`` stuck at 1 in the    the last class on the threshold bus without
+           complete set's gate enable              a load
+104        ``input_valid`` stuck at 1 in           a first flag without a valid beat
+           ``move_candidates``
+108        ``input_thr_load`` stuck at 1 in        class 5 on the threshold bus without a load
+           class 5's shadow gate enable
+109        ``input_cand_load`` stuck at 1 in       slot 3 on the candidate bus without a load
+           slot 3's shadow gate enable
+=========  ======================================  =============================================
+
+The tile's own bench (``tests/unit/iso_tile_tb.sv``) already gave a first
+flag without a valid beat and a random slot without a load, and now also
+leaves the threshold bus idle with a random class and value in 15% of the
+cycles. Each survivor was put into a copy of ``rtl/iso_tile.sv`` and run in
+that bench at 0.891 ns (``TILE=... tests/unit/run_tile.sh +period_ns=0.891``
+on commit 06514d7). The bench failed on all four, and the earlier bench
+passed 100 and 108::
+
+    mutant 100: BENCH FAIL, cycle 299: region 29 row 0 sum 0, expected 6386
+    mutant 104: BENCH FAIL, cycle 789: region 80 row 2 sum 0, expected 16280
+    mutant 108: BENCH FAIL, cycle 215: region 20 row 0 sum 0, expected 16383
+    mutant 109: BENCH FAIL, cycle 16: region 0 row 6 sum 10388, expected 9731
+
+The tile's sign-off configuration now runs that bench beside the top's
+(``[[extra_bench]]``). With both, ``signoff run --only bench,coverage,mutants``
+caught 30 of 30 drawn mutants and 20 of 20 in control logic. A release run
+counts the top's bench alone, which catches 16 of the 20 in control (80%,
+against a bar of 70%), so the four stay listed there.
