@@ -60,8 +60,8 @@ Bench runs are named by their plusargs in ``design.json``.
      - serious
      - Port budgets apply in ``func`` only. In ``shift`` only scan ports have
        budgets, and outputs are constrained at half the period.
-     - Sign-off timing of the routed top in ``shift``: setup +279.5 ps at SS,
-       hold +13.8 ps at FF (``runs/iso_top_signoff.rst``).
+     - Sign-off timing of the routed top in ``shift``: setup +262.6 ps at SS,
+       hold +11.9 ps at FF (release run, ``runs/release.rst``).
    * - 7
      - One reset synchronizer gating both ready outputs misses the 445 ps budget
        across the die.
@@ -75,8 +75,9 @@ Bench runs are named by their plusargs in ``design.json``.
      - serious
      - Top M5 straps wherever there is no tile, M6 over the die, M7 in the free
        tracks only.
-     - Sign-off grid, macros and ir of the routed top: 0.80% static drop
-       against the top's 2%.
+     - Sign-off grid, macros and ir of the routed top: 1.91% static drop
+       against the top's 2%, fed only where four rows of chip straps cross
+       the M7 straps (release run, ``runs/iso_top_ir.rst``).
    * - 9
      - The clamp note gave the wrong largest distance (32,258, not 16,129).
      - minor
@@ -93,8 +94,8 @@ Bench runs are named by their plusargs in ``design.json``.
      - minor
      - The estimate shows them, the channels keep room, and the SRAM clocks hang
        on the register tree.
-     - Hold at FF of the routed top, +13.8 ps. Repair took about 10,600 hold
-       buffers, more than the estimate, and the channels held them.
+     - Hold at FF of the routed top, +11.9 ps (release run). Repair took about
+       10,600 hold buffers, more than the estimate, and the channels held them.
    * - 12
      - M6 cannot cross the tile rows, so every north-south net uses M7.
      - minor
@@ -107,8 +108,8 @@ Bench runs are named by their plusargs in ``design.json``.
      - minor
      - Kept at 3.5 mW added, so no macro is modelled below 3.5 mW. Reported power
        includes both parts.
-     - Power and ir of the routed top: 145.5 mW, of which 117.5 mW is in the
-       tiles and memories.
+     - Power and ir of the routed top in the release run: 145.5 mW, of which
+       117.5 mW is in the tiles and memories.
    * - 14
      - Candidates two regions ahead at full particle rate keep five regions live,
        so a four-entry pT queue lets the fifth overwrite the first before its

@@ -29,6 +29,10 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
 `iso_top_signoff`_         sign-off,   \+67.3  0.0      \+11.9  0      0         6.2  58,830      8,290
                            passing
 `iso_tile_eco`_            ECO trial   \+44.7  0.0      \+9.6   --     0         0    18,069      --
+`release`_                 release,    \+44.7  0.0      \+7.0   0      0         0    17,858      2,733
+                           tile
+`release`_                 release,    \+67.3  0.0      \+11.9  0      0         6.2  58,830      8,290
+                           top
 =========================  ==========  ======  =======  ======  =====  ========  ===  ==========  ============
 
 .. _iso_tile_count: iso_tile_count.rst
@@ -40,6 +44,7 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
 .. _iso_top_route: iso_top_route.rst
 .. _iso_top_signoff: iso_top_signoff.rst
 .. _iso_tile_eco: iso_tile_eco.rst
+.. _release: release.rst
 
 The RTL is frozen at commit 7ff2805: the last RTL change, which declared the
 candidate buffer's registers per beat for the sign-off's RTL reader. Coverage
@@ -65,6 +70,8 @@ Run                    Commit    Files
                                  first sign-off row
 ``iso_tile_eco``       46c1856   ECO stage on the signed-off tile; not used
                                  by the signed-off layouts
+``release``            7110cf3   ``make release`` from a clean checkout; the
+                                 layouts equal those of 6d92c69 and 115a1a0
 =====================  ========  =============================================
 
 The synthesis slack is the synthesis tool's own estimate of the layout.

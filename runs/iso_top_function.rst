@@ -34,6 +34,24 @@ Results
 Survivors
 ---------
 
+In the release run on commit 7110cf3 (``runs/release.rst``) the prover
+settled three of the five below as equivalent: the early release of the
+``part_ready`` reset copy (mutant 14), ``&ratio_done`` (102) and
+``iterating`` in divider 15 (104). The two on the threshold bus's first
+cycle after a compute reset (13 and 100) still survive, and the control bar
+passed at 95%::
+
+    PASS  mutants      2 of 2 items passed, 2334 s
+            note: survivor 13 (all): rtl/iso_feeder.sv:30: g_column[0].u_feeder.thr_load stuck at 1
+            note: survivor 100 (control): rtl/iso_threshold_sender.sv:39: 'slot != 3'd7' stuck at 1, in the logic of u_threshold_sender.threshold_valid
+
+By a reading of the RTL, both make the tiles take class 7 in that first
+cycle. The value is the right one, and the complete set that the tiles form from it is replaced by the next
+round's, eight cycles later, before any region can start to drain after the
+reset, so no port can show the difference.
+
+The first run's reading of all five follows.
+
 The prover could not try the survivors for equivalence, because the design
 holds cells that it cannot model (the memory cells and the clock-gate
 latches). Each survivor was therefore examined by reading the RTL. All five

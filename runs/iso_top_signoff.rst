@@ -12,7 +12,28 @@ tile's own run was being redone; the flow and the configuration were mended.
 The second, on the layout before commit 7ff2805, is tabled below. The third,
 on the layout of commit 115a1a0, is the latest.
 
-Latest run
+Release run
+-----------
+
+The fifth whole run came from ``make release`` in a clean checkout of
+commit 7110cf3 (``runs/release.rst``), on a layout equal to that of commit
+115a1a0, under the release bars. Its configuration feeds the IR analysis at
+four rows of assumed chip straps across the M7 straps
+(``runs/iso_top_ir.rst``), which raised the drop from 0.67% to 1.91%. It
+gave SIGNOFF PASS with one check more than the fourth, ``record``, which
+compares the figures with ``runs/signoff.csv`` and does not apply to a run
+that writes them, as the fourth did::
+
+    PASS  ir           2 of 2 items passed, 1433 s
+    PASS  mutants      2 of 2 items passed, 2334 s
+    PASS  drc          3 of 3 items passed, 2801 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS iso_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every other figure equals the fourth run's below.
+
+Fourth run
 ----------
 
 The fourth whole run, on the same layout of commit 115a1a0 and after the

@@ -1,0 +1,77 @@
+Release run from a clean checkout
+=================================
+
+Run: ``make -j2 release`` in a fresh clone of commit 7110cf3, with ``build``
+a link to an empty folder. ``make release`` is ``make signoff`` with the
+sign-off's release bars, under which any open item fails. It took 80
+minutes on this machine: both levels from synthesis to GDS and views, the
+tile's sign-off (with ``-j 4``) while the top was built, the top's sign-off
+(``-j 8``), then the own checks.
+
+Result: SIGNOFF PASS at both levels under the release bars, and every own
+check passed::
+
+    SIGNOFF PASS iso_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS iso_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    XCHECK PASS
+    MEASURE PASS: iso_tile from final, SLVT 0.0%, utilization 60.6%
+    MEASURE PASS: iso_top from final, SLVT 6.2%, utilization 71.6%
+    FLAT TIMING PASS: tile from final, top from final
+    SCAN FLUSH PASS: iso_tile, 4 chains
+    SCAN FLUSH PASS: iso_top, 9 chains
+    m7 check: PASS, none of 17311 M7 shapes lies on a reserved track
+    REGION LATENCY PASS: 24 regions, 33 cycles
+    iso_tile: exit status 0
+    iso_top: exit status 0
+    checks: exit status 0
+
+The GDS of each level is byte for byte the one built earlier in the working
+tree (``iso_tile.gds`` fb1f9c147cc75f45..., ``iso_top.gds``
+004a23fd18effe01...), so the layouts are those of commits 6d92c69 (tile) and
+115a1a0 (top), and the pictures in this folder show them. Commits after
+115a1a0 changed the tile's bench and sign-off configuration, the top's IR
+feed points (``runs/iso_top_ir.rst``), the make rules around sign-off and
+the ECO stage, none of which is an input of a layout stage.
+
+Figures
+-------
+
+==============================  ==============  ==============  ==========
+Figure                          Tile            Top             Limit
+==============================  ==============  ==============  ==========
+Setup slack, func, SS           \+44.7 ps       \+67.3 ps       0
+Setup slack, shift, SS          \+2,229.8 ps    \+262.6 ps      0
+Hold slack, worst corner        \+7.0 ps (FF)   \+11.9 ps (FF)  0
+Clock skew                      13.6 ps         30.5 ps
+Port skew                       4.9 ps          18.0 ps         30 ps
+Clock latency                   169 ps          409 ps
+Static IR drop                  0.21%           1.91%           1%, 2%
+Power on the workload           8.0 mW          145.5 mW
+Placed cells                    17,858          58,830
+Cell area                       2,733 um2       8,290 um2
+Utilization                     60.6%           71.6%
+Router violations               0               0               0
+DRC markers in judged rules     0               0               0
+Lines, branches covered         100%, 100%      100%, 98.9%     90%
+Mutants caught, all, control    100%, 80%       96.7%, 95.0%    85%, 70%
+==============================  ==============  ==============  ==========
+
+The top's IR drop is fed at the chip's assumed strap crossings, not over
+the whole M7 straps (``runs/iso_top_ir.rst``). The tile's mutant figures
+count the top's bench alone, as a release does; with the tile's own bench
+beside it, all 30 and 20 of 20 are caught (``runs/iso_tile_signoff.rst``).
+The DRC deck ran on 36 of the tile's 50 windows and 175 of the top's 874;
+12,280 and 68,159 markers in rules that the kit's stock blocks break too
+are not judged.
+
+The own checks measured a flat timing across both levels of setup +40.7
+ps at SS and hold +10.5 ps at FF in both modes, and a region latency of 33
+cycles for each of the 24 regions of the sustained run on the RTL and on
+the routed netlist (``runs/region_latency.rst``).
+
+Not run
+-------
+
+Sign-off's DRC windows are drawn: the deck did not run on the other windows
+of either level. The flow's ``make lvs`` was not used; the sign-off's own
+lvs traced the GDS to the cells' pins, since the kit has no LVS deck.

@@ -10,20 +10,18 @@ and the top `iso_top` with eight particle buffer SRAMs.
 
 ![Routed top, north up: the SRAM strip, the north tile row, the spine and the south tile row](runs/iso_top_route.png)
 
-**Status: signed off.** Both levels give SIGNOFF PASS: the tile on its layout
-of commit 6d92c69 with the frozen RTL, and the top on its layout of commit
-115a1a0, in a whole run made after the tile's (`runs/iso_tile_signoff.rst`,
-`runs/iso_top_signoff.rst`). Every own check passes (`runs/checks.rst`).
-There are no pending rows.
+**Status: signed off.** One `make release` run from a clean checkout of
+commit 7110cf3 rebuilt both levels to GDS and gave SIGNOFF PASS at both
+levels under the release bars, and every own check passed
+(`runs/release.rst`). Its GDS equals the layouts of commits 6d92c69 (tile)
+and 115a1a0 (top) byte for byte. There are no pending rows.
 
 ## Targets and results
 
-The RTL is frozen at commit 7ff2805. The tile's figures come from its
-passing sign-off run on the layout of commit 6d92c69
-(`runs/iso_tile_signoff.rst`). The top's come from its passing sign-off run
-on the layout of commit 115a1a0 (`runs/iso_top_signoff.rst`), and the rest
-from `make checks` on the final layouts of both levels (`runs/checks.rst`).
-The function figures come from the bench on the frozen RTL.
+The RTL is frozen at commit 7ff2805. Every figure below comes from the
+release run on commit 7110cf3 (`runs/release.rst`): the sign-off's at each
+level, and the own checks' on the final layouts of both levels. The
+function figures come from the bench on the frozen RTL.
 
 | Target | Specification | Tile | Top | Source |
 |---|---|---|---|---|
@@ -32,11 +30,11 @@ The function figures come from the bench on the frozen RTL.
 | Setup at SS (0.63 V, 100 C), 891 ps | no violation | +44.7 ps | +67.3 ps | sign-off slack |
 | Hold at SS and FF, both modes | no violation | +7.0 ps | +11.9 ps | sign-off slack |
 | Flat timing across both levels | no violation | | setup +40.7 ps, hold +10.5 ps | `make flat-timing` |
-| Static IR drop | 3% per rail, shared | 0.21% of 1% | 0.67% of 2% | sign-off ir |
+| Static IR drop | 3% per rail, shared | 0.21% of 1% | 1.91% of 2%, fed at four rows of chip straps | sign-off ir |
 | SLVT share of cells | at most 28% | 0% | 6.2% | `make measure` |
 | Tile outline | 2:1 at 58% utilization | 97.74 x 48.87 um | | tile floorplan |
 | Top outline | rectangle | | 451.5 x 184.7 um | top floorplan |
-| Reserved M7 tracks | no signal shape | | none of 17,291 M7 shapes | `make iso_top-m7-check` |
+| Reserved M7 tracks | no signal shape | | none of 17,311 M7 shapes | `make iso_top-m7-check` |
 | DRC, LVS | no error beyond a stock block's | pass | pass | sign-off drc, lvs |
 | Cells (placed, no taps or fill) | tile about 25,000, top about 20,000 | 17,858 | 58,830 | `make measure` |
 
