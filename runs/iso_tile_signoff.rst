@@ -10,6 +10,14 @@ where they stand in the top.
 Verdict
 -------
 
+A fifth whole run came from ``make release`` in a clean checkout of commit
+7110cf3 (``runs/release.rst``), on the same layout, under the release bars,
+with the tile's own bench beside the top's. It gave
+``SIGNOFF PASS iso_tile: 27 passed``, with every figure equal to the fourth
+run's. The tile's own bench counts for coverage and mutants only outside a
+release, so the four survivors below are still listed there.
+
+
 Four whole runs were made on the same layout. The first two failed only
 gatesim: from a random or all-ones start, the reset synchronizers kept their
 start value until the first clock edge, because the bench held the resets low
