@@ -63,9 +63,9 @@ The specification's static IR drop limit of 3% per rail covers the engine
 from its M7 straps down: 2% in the top down to the tile pins and 1% inside
 each tile. The drop in your own grid above the M7 straps comes on top of it.
 The sign-off feeds the top at exactly those four rows, at 23.1, 69.3, 115.4
-and 161.6 um from the south edge, on every M7 strap. A feed along the whole
-length of every strap gave 0.67%, which shows little of the drop along the
-straps (``runs/iso_top_ir.rst``).
+and 161.6 um from the south edge, on every M7 strap, and finds 1.91% in the
+top (release run). A feed along the whole length of every strap gave 0.67%,
+which shows little of the drop along the straps (``runs/iso_top_ir.rst``).
 
 Clocks and resets
 -----------------
