@@ -21,3 +21,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 2:1 with the placed cells at 58% utilization
+# (2,674 um2 of cells give a 97.74 x 48.87 um die); the bounds are 57% to 59%
+[[goal]]
+figure = "die_area_um2"
+min = 4690
+max = 4850

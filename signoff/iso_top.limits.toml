@@ -71,3 +71,8 @@ max = 40
 figure = "latency_spread_cycles"
 value = "bench_latency_max_cycles - bench_latency_min_cycles"
 max = 0
+
+# Outline at RTL freeze: the designed rectangle of 451.5 x 184.7 um
+[[goal]]
+figure = "die_area_um2"
+max = 83400
