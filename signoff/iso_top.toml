@@ -187,80 +187,104 @@ names = ["part_data[38]", "part_data[39]", "part_data[40]", "part_data[41]", "pa
 [power]
 # Written by scripts/power_sources.py from the routed top: every M7 strap fed at 4 rows, 46.2 um apart
 sources.VDD = [
-  ["M7", 1.808, 23.085], ["M7", 1.808, 69.255], ["M7", 1.808, 115.425], ["M7", 1.808, 161.595],
-  ["M7", 14.096, 23.085], ["M7", 14.096, 69.255], ["M7", 14.096, 115.425], ["M7", 14.096, 161.595],
-  ["M7", 26.384, 23.085], ["M7", 26.384, 69.255], ["M7", 26.384, 115.425], ["M7", 26.384, 161.595],
-  ["M7", 38.672, 23.085], ["M7", 38.672, 69.255], ["M7", 38.672, 115.425], ["M7", 38.672, 161.595],
-  ["M7", 50.960, 23.085], ["M7", 50.960, 69.255], ["M7", 50.960, 115.425], ["M7", 50.960, 161.595],
-  ["M7", 63.248, 23.085], ["M7", 63.248, 69.255], ["M7", 63.248, 115.425], ["M7", 63.248, 161.595],
-  ["M7", 75.536, 23.085], ["M7", 75.536, 69.255], ["M7", 75.536, 115.425], ["M7", 75.536, 161.595],
-  ["M7", 87.824, 23.085], ["M7", 87.824, 69.255], ["M7", 87.824, 115.425], ["M7", 87.824, 161.595],
-  ["M7", 100.112, 23.085], ["M7", 100.112, 69.255], ["M7", 100.112, 115.425], ["M7", 100.112, 161.595],
-  ["M7", 112.400, 23.085], ["M7", 112.400, 69.255], ["M7", 112.400, 115.425], ["M7", 112.400, 161.595],
-  ["M7", 124.688, 23.085], ["M7", 124.688, 69.255], ["M7", 124.688, 115.425], ["M7", 124.688, 161.595],
-  ["M7", 136.976, 23.085], ["M7", 136.976, 69.255], ["M7", 136.976, 115.425], ["M7", 136.976, 161.595],
-  ["M7", 149.264, 23.085], ["M7", 149.264, 69.255], ["M7", 149.264, 115.425], ["M7", 149.264, 161.595],
-  ["M7", 161.552, 23.085], ["M7", 161.552, 69.255], ["M7", 161.552, 115.425], ["M7", 161.552, 161.595],
-  ["M7", 173.840, 23.085], ["M7", 173.840, 69.255], ["M7", 173.840, 115.425], ["M7", 173.840, 161.595],
-  ["M7", 186.128, 23.085], ["M7", 186.128, 69.255], ["M7", 186.128, 115.425], ["M7", 186.128, 161.595],
-  ["M7", 198.416, 23.085], ["M7", 198.416, 69.255], ["M7", 198.416, 115.425], ["M7", 198.416, 161.595],
-  ["M7", 210.704, 23.085], ["M7", 210.704, 69.255], ["M7", 210.704, 115.425], ["M7", 210.704, 161.595],
-  ["M7", 222.992, 23.085], ["M7", 222.992, 69.255], ["M7", 222.992, 115.425], ["M7", 222.992, 161.595],
-  ["M7", 235.280, 23.085], ["M7", 235.280, 69.255], ["M7", 235.280, 115.425], ["M7", 235.280, 161.595],
-  ["M7", 247.568, 23.085], ["M7", 247.568, 69.255], ["M7", 247.568, 115.425], ["M7", 247.568, 161.595],
-  ["M7", 259.856, 23.085], ["M7", 259.856, 69.255], ["M7", 259.856, 115.425], ["M7", 259.856, 161.595],
-  ["M7", 272.144, 23.085], ["M7", 272.144, 69.255], ["M7", 272.144, 115.425], ["M7", 272.144, 161.595],
-  ["M7", 284.432, 23.085], ["M7", 284.432, 69.255], ["M7", 284.432, 115.425], ["M7", 284.432, 161.595],
-  ["M7", 296.720, 23.085], ["M7", 296.720, 69.255], ["M7", 296.720, 115.425], ["M7", 296.720, 161.595],
-  ["M7", 309.008, 23.085], ["M7", 309.008, 69.255], ["M7", 309.008, 115.425], ["M7", 309.008, 161.595],
-  ["M7", 321.296, 23.085], ["M7", 321.296, 69.255], ["M7", 321.296, 115.425], ["M7", 321.296, 161.595],
-  ["M7", 333.584, 23.085], ["M7", 333.584, 69.255], ["M7", 333.584, 115.425], ["M7", 333.584, 161.595],
-  ["M7", 345.872, 23.085], ["M7", 345.872, 69.255], ["M7", 345.872, 115.425], ["M7", 345.872, 161.595],
-  ["M7", 358.160, 23.085], ["M7", 358.160, 69.255], ["M7", 358.160, 115.425], ["M7", 358.160, 161.595],
-  ["M7", 370.448, 23.085], ["M7", 370.448, 69.255], ["M7", 370.448, 115.425], ["M7", 370.448, 161.595],
-  ["M7", 382.736, 23.085], ["M7", 382.736, 69.255], ["M7", 382.736, 115.425], ["M7", 382.736, 161.595],
-  ["M7", 395.024, 23.085], ["M7", 395.024, 69.255], ["M7", 395.024, 115.425], ["M7", 395.024, 161.595],
-  ["M7", 407.312, 23.085], ["M7", 407.312, 69.255], ["M7", 407.312, 115.425], ["M7", 407.312, 161.595],
-  ["M7", 419.600, 23.085], ["M7", 419.600, 69.255], ["M7", 419.600, 115.425], ["M7", 419.600, 161.595],
-  ["M7", 431.888, 23.085], ["M7", 431.888, 69.255], ["M7", 431.888, 115.425], ["M7", 431.888, 161.595],
-  ["M7", 444.176, 23.085], ["M7", 444.176, 69.255], ["M7", 444.176, 115.425], ["M7", 444.176, 161.595],
+  ["M7", 2.448, 23.085], ["M7", 2.448, 69.255], ["M7", 2.448, 115.425], ["M7", 2.448, 161.595],
+  ["M7", 11.664, 23.085], ["M7", 11.664, 69.255], ["M7", 11.664, 115.425], ["M7", 11.664, 161.595],
+  ["M7", 20.880, 23.085], ["M7", 20.880, 69.255], ["M7", 20.880, 115.425], ["M7", 20.880, 161.595],
+  ["M7", 30.096, 23.085], ["M7", 30.096, 69.255], ["M7", 30.096, 115.425], ["M7", 30.096, 161.595],
+  ["M7", 39.312, 23.085], ["M7", 39.312, 69.255], ["M7", 39.312, 115.425], ["M7", 39.312, 161.595],
+  ["M7", 48.528, 23.085], ["M7", 48.528, 69.255], ["M7", 48.528, 115.425], ["M7", 48.528, 161.595],
+  ["M7", 57.744, 23.085], ["M7", 57.744, 69.255], ["M7", 57.744, 115.425], ["M7", 57.744, 161.595],
+  ["M7", 66.960, 23.085], ["M7", 66.960, 69.255], ["M7", 66.960, 115.425], ["M7", 66.960, 161.595],
+  ["M7", 76.176, 23.085], ["M7", 76.176, 69.255], ["M7", 76.176, 115.425], ["M7", 76.176, 161.595],
+  ["M7", 85.392, 23.085], ["M7", 85.392, 69.255], ["M7", 85.392, 115.425], ["M7", 85.392, 161.595],
+  ["M7", 94.608, 23.085], ["M7", 94.608, 69.255], ["M7", 94.608, 115.425], ["M7", 94.608, 161.595],
+  ["M7", 103.824, 23.085], ["M7", 103.824, 69.255], ["M7", 103.824, 115.425], ["M7", 103.824, 161.595],
+  ["M7", 113.040, 23.085], ["M7", 113.040, 69.255], ["M7", 113.040, 115.425], ["M7", 113.040, 161.595],
+  ["M7", 122.256, 23.085], ["M7", 122.256, 69.255], ["M7", 122.256, 115.425], ["M7", 122.256, 161.595],
+  ["M7", 131.472, 23.085], ["M7", 131.472, 69.255], ["M7", 131.472, 115.425], ["M7", 131.472, 161.595],
+  ["M7", 140.688, 23.085], ["M7", 140.688, 69.255], ["M7", 140.688, 115.425], ["M7", 140.688, 161.595],
+  ["M7", 149.904, 23.085], ["M7", 149.904, 69.255], ["M7", 149.904, 115.425], ["M7", 149.904, 161.595],
+  ["M7", 159.120, 23.085], ["M7", 159.120, 69.255], ["M7", 159.120, 115.425], ["M7", 159.120, 161.595],
+  ["M7", 168.336, 23.085], ["M7", 168.336, 69.255], ["M7", 168.336, 115.425], ["M7", 168.336, 161.595],
+  ["M7", 177.552, 23.085], ["M7", 177.552, 69.255], ["M7", 177.552, 115.425], ["M7", 177.552, 161.595],
+  ["M7", 186.768, 23.085], ["M7", 186.768, 69.255], ["M7", 186.768, 115.425], ["M7", 186.768, 161.595],
+  ["M7", 195.984, 23.085], ["M7", 195.984, 69.255], ["M7", 195.984, 115.425], ["M7", 195.984, 161.595],
+  ["M7", 205.200, 23.085], ["M7", 205.200, 69.255], ["M7", 205.200, 115.425], ["M7", 205.200, 161.595],
+  ["M7", 214.416, 23.085], ["M7", 214.416, 69.255], ["M7", 214.416, 115.425], ["M7", 214.416, 161.595],
+  ["M7", 223.632, 23.085], ["M7", 223.632, 69.255], ["M7", 223.632, 115.425], ["M7", 223.632, 161.595],
+  ["M7", 232.848, 23.085], ["M7", 232.848, 69.255], ["M7", 232.848, 115.425], ["M7", 232.848, 161.595],
+  ["M7", 242.064, 23.085], ["M7", 242.064, 69.255], ["M7", 242.064, 115.425], ["M7", 242.064, 161.595],
+  ["M7", 251.280, 23.085], ["M7", 251.280, 69.255], ["M7", 251.280, 115.425], ["M7", 251.280, 161.595],
+  ["M7", 260.496, 23.085], ["M7", 260.496, 69.255], ["M7", 260.496, 115.425], ["M7", 260.496, 161.595],
+  ["M7", 269.712, 23.085], ["M7", 269.712, 69.255], ["M7", 269.712, 115.425], ["M7", 269.712, 161.595],
+  ["M7", 278.928, 23.085], ["M7", 278.928, 69.255], ["M7", 278.928, 115.425], ["M7", 278.928, 161.595],
+  ["M7", 288.144, 23.085], ["M7", 288.144, 69.255], ["M7", 288.144, 115.425], ["M7", 288.144, 161.595],
+  ["M7", 297.360, 23.085], ["M7", 297.360, 69.255], ["M7", 297.360, 115.425], ["M7", 297.360, 161.595],
+  ["M7", 306.576, 23.085], ["M7", 306.576, 69.255], ["M7", 306.576, 115.425], ["M7", 306.576, 161.595],
+  ["M7", 315.792, 23.085], ["M7", 315.792, 69.255], ["M7", 315.792, 115.425], ["M7", 315.792, 161.595],
+  ["M7", 325.008, 23.085], ["M7", 325.008, 69.255], ["M7", 325.008, 115.425], ["M7", 325.008, 161.595],
+  ["M7", 334.224, 23.085], ["M7", 334.224, 69.255], ["M7", 334.224, 115.425], ["M7", 334.224, 161.595],
+  ["M7", 343.440, 23.085], ["M7", 343.440, 69.255], ["M7", 343.440, 115.425], ["M7", 343.440, 161.595],
+  ["M7", 352.656, 23.085], ["M7", 352.656, 69.255], ["M7", 352.656, 115.425], ["M7", 352.656, 161.595],
+  ["M7", 361.872, 23.085], ["M7", 361.872, 69.255], ["M7", 361.872, 115.425], ["M7", 361.872, 161.595],
+  ["M7", 371.088, 23.085], ["M7", 371.088, 69.255], ["M7", 371.088, 115.425], ["M7", 371.088, 161.595],
+  ["M7", 380.304, 23.085], ["M7", 380.304, 69.255], ["M7", 380.304, 115.425], ["M7", 380.304, 161.595],
+  ["M7", 389.520, 23.085], ["M7", 389.520, 69.255], ["M7", 389.520, 115.425], ["M7", 389.520, 161.595],
+  ["M7", 398.736, 23.085], ["M7", 398.736, 69.255], ["M7", 398.736, 115.425], ["M7", 398.736, 161.595],
+  ["M7", 407.952, 23.085], ["M7", 407.952, 69.255], ["M7", 407.952, 115.425], ["M7", 407.952, 161.595],
+  ["M7", 417.168, 23.085], ["M7", 417.168, 69.255], ["M7", 417.168, 115.425], ["M7", 417.168, 161.595],
+  ["M7", 426.384, 23.085], ["M7", 426.384, 69.255], ["M7", 426.384, 115.425], ["M7", 426.384, 161.595],
+  ["M7", 435.600, 23.085], ["M7", 435.600, 69.255], ["M7", 435.600, 115.425], ["M7", 435.600, 161.595],
+  ["M7", 444.816, 23.085], ["M7", 444.816, 69.255], ["M7", 444.816, 115.425], ["M7", 444.816, 161.595],
 ]
 sources.VSS = [
-  ["M7", 1.296, 23.085], ["M7", 1.296, 69.255], ["M7", 1.296, 115.425], ["M7", 1.296, 161.595],
-  ["M7", 13.584, 23.085], ["M7", 13.584, 69.255], ["M7", 13.584, 115.425], ["M7", 13.584, 161.595],
-  ["M7", 25.872, 23.085], ["M7", 25.872, 69.255], ["M7", 25.872, 115.425], ["M7", 25.872, 161.595],
-  ["M7", 38.160, 23.085], ["M7", 38.160, 69.255], ["M7", 38.160, 115.425], ["M7", 38.160, 161.595],
-  ["M7", 50.448, 23.085], ["M7", 50.448, 69.255], ["M7", 50.448, 115.425], ["M7", 50.448, 161.595],
-  ["M7", 62.736, 23.085], ["M7", 62.736, 69.255], ["M7", 62.736, 115.425], ["M7", 62.736, 161.595],
-  ["M7", 75.024, 23.085], ["M7", 75.024, 69.255], ["M7", 75.024, 115.425], ["M7", 75.024, 161.595],
-  ["M7", 87.312, 23.085], ["M7", 87.312, 69.255], ["M7", 87.312, 115.425], ["M7", 87.312, 161.595],
-  ["M7", 99.600, 23.085], ["M7", 99.600, 69.255], ["M7", 99.600, 115.425], ["M7", 99.600, 161.595],
-  ["M7", 111.888, 23.085], ["M7", 111.888, 69.255], ["M7", 111.888, 115.425], ["M7", 111.888, 161.595],
-  ["M7", 124.176, 23.085], ["M7", 124.176, 69.255], ["M7", 124.176, 115.425], ["M7", 124.176, 161.595],
-  ["M7", 136.464, 23.085], ["M7", 136.464, 69.255], ["M7", 136.464, 115.425], ["M7", 136.464, 161.595],
-  ["M7", 148.752, 23.085], ["M7", 148.752, 69.255], ["M7", 148.752, 115.425], ["M7", 148.752, 161.595],
-  ["M7", 161.040, 23.085], ["M7", 161.040, 69.255], ["M7", 161.040, 115.425], ["M7", 161.040, 161.595],
-  ["M7", 173.328, 23.085], ["M7", 173.328, 69.255], ["M7", 173.328, 115.425], ["M7", 173.328, 161.595],
-  ["M7", 185.616, 23.085], ["M7", 185.616, 69.255], ["M7", 185.616, 115.425], ["M7", 185.616, 161.595],
-  ["M7", 197.904, 23.085], ["M7", 197.904, 69.255], ["M7", 197.904, 115.425], ["M7", 197.904, 161.595],
-  ["M7", 210.192, 23.085], ["M7", 210.192, 69.255], ["M7", 210.192, 115.425], ["M7", 210.192, 161.595],
-  ["M7", 222.480, 23.085], ["M7", 222.480, 69.255], ["M7", 222.480, 115.425], ["M7", 222.480, 161.595],
-  ["M7", 234.768, 23.085], ["M7", 234.768, 69.255], ["M7", 234.768, 115.425], ["M7", 234.768, 161.595],
-  ["M7", 247.056, 23.085], ["M7", 247.056, 69.255], ["M7", 247.056, 115.425], ["M7", 247.056, 161.595],
-  ["M7", 259.344, 23.085], ["M7", 259.344, 69.255], ["M7", 259.344, 115.425], ["M7", 259.344, 161.595],
-  ["M7", 271.632, 23.085], ["M7", 271.632, 69.255], ["M7", 271.632, 115.425], ["M7", 271.632, 161.595],
-  ["M7", 283.920, 23.085], ["M7", 283.920, 69.255], ["M7", 283.920, 115.425], ["M7", 283.920, 161.595],
-  ["M7", 296.208, 23.085], ["M7", 296.208, 69.255], ["M7", 296.208, 115.425], ["M7", 296.208, 161.595],
-  ["M7", 308.496, 23.085], ["M7", 308.496, 69.255], ["M7", 308.496, 115.425], ["M7", 308.496, 161.595],
-  ["M7", 320.784, 23.085], ["M7", 320.784, 69.255], ["M7", 320.784, 115.425], ["M7", 320.784, 161.595],
-  ["M7", 333.072, 23.085], ["M7", 333.072, 69.255], ["M7", 333.072, 115.425], ["M7", 333.072, 161.595],
-  ["M7", 345.360, 23.085], ["M7", 345.360, 69.255], ["M7", 345.360, 115.425], ["M7", 345.360, 161.595],
-  ["M7", 357.648, 23.085], ["M7", 357.648, 69.255], ["M7", 357.648, 115.425], ["M7", 357.648, 161.595],
-  ["M7", 369.936, 23.085], ["M7", 369.936, 69.255], ["M7", 369.936, 115.425], ["M7", 369.936, 161.595],
-  ["M7", 382.224, 23.085], ["M7", 382.224, 69.255], ["M7", 382.224, 115.425], ["M7", 382.224, 161.595],
-  ["M7", 394.512, 23.085], ["M7", 394.512, 69.255], ["M7", 394.512, 115.425], ["M7", 394.512, 161.595],
-  ["M7", 406.800, 23.085], ["M7", 406.800, 69.255], ["M7", 406.800, 115.425], ["M7", 406.800, 161.595],
-  ["M7", 419.088, 23.085], ["M7", 419.088, 69.255], ["M7", 419.088, 115.425], ["M7", 419.088, 161.595],
-  ["M7", 431.376, 23.085], ["M7", 431.376, 69.255], ["M7", 431.376, 115.425], ["M7", 431.376, 161.595],
-  ["M7", 443.664, 23.085], ["M7", 443.664, 69.255], ["M7", 443.664, 115.425], ["M7", 443.664, 161.595],
+  ["M7", 1.424, 23.085], ["M7", 1.424, 69.255], ["M7", 1.424, 115.425], ["M7", 1.424, 161.595],
+  ["M7", 10.640, 23.085], ["M7", 10.640, 69.255], ["M7", 10.640, 115.425], ["M7", 10.640, 161.595],
+  ["M7", 19.856, 23.085], ["M7", 19.856, 69.255], ["M7", 19.856, 115.425], ["M7", 19.856, 161.595],
+  ["M7", 29.072, 23.085], ["M7", 29.072, 69.255], ["M7", 29.072, 115.425], ["M7", 29.072, 161.595],
+  ["M7", 38.288, 23.085], ["M7", 38.288, 69.255], ["M7", 38.288, 115.425], ["M7", 38.288, 161.595],
+  ["M7", 47.504, 23.085], ["M7", 47.504, 69.255], ["M7", 47.504, 115.425], ["M7", 47.504, 161.595],
+  ["M7", 56.720, 23.085], ["M7", 56.720, 69.255], ["M7", 56.720, 115.425], ["M7", 56.720, 161.595],
+  ["M7", 65.936, 23.085], ["M7", 65.936, 69.255], ["M7", 65.936, 115.425], ["M7", 65.936, 161.595],
+  ["M7", 75.152, 23.085], ["M7", 75.152, 69.255], ["M7", 75.152, 115.425], ["M7", 75.152, 161.595],
+  ["M7", 84.368, 23.085], ["M7", 84.368, 69.255], ["M7", 84.368, 115.425], ["M7", 84.368, 161.595],
+  ["M7", 93.584, 23.085], ["M7", 93.584, 69.255], ["M7", 93.584, 115.425], ["M7", 93.584, 161.595],
+  ["M7", 102.800, 23.085], ["M7", 102.800, 69.255], ["M7", 102.800, 115.425], ["M7", 102.800, 161.595],
+  ["M7", 112.016, 23.085], ["M7", 112.016, 69.255], ["M7", 112.016, 115.425], ["M7", 112.016, 161.595],
+  ["M7", 121.232, 23.085], ["M7", 121.232, 69.255], ["M7", 121.232, 115.425], ["M7", 121.232, 161.595],
+  ["M7", 130.448, 23.085], ["M7", 130.448, 69.255], ["M7", 130.448, 115.425], ["M7", 130.448, 161.595],
+  ["M7", 139.664, 23.085], ["M7", 139.664, 69.255], ["M7", 139.664, 115.425], ["M7", 139.664, 161.595],
+  ["M7", 148.880, 23.085], ["M7", 148.880, 69.255], ["M7", 148.880, 115.425], ["M7", 148.880, 161.595],
+  ["M7", 158.096, 23.085], ["M7", 158.096, 69.255], ["M7", 158.096, 115.425], ["M7", 158.096, 161.595],
+  ["M7", 167.312, 23.085], ["M7", 167.312, 69.255], ["M7", 167.312, 115.425], ["M7", 167.312, 161.595],
+  ["M7", 176.528, 23.085], ["M7", 176.528, 69.255], ["M7", 176.528, 115.425], ["M7", 176.528, 161.595],
+  ["M7", 185.744, 23.085], ["M7", 185.744, 69.255], ["M7", 185.744, 115.425], ["M7", 185.744, 161.595],
+  ["M7", 194.960, 23.085], ["M7", 194.960, 69.255], ["M7", 194.960, 115.425], ["M7", 194.960, 161.595],
+  ["M7", 204.176, 23.085], ["M7", 204.176, 69.255], ["M7", 204.176, 115.425], ["M7", 204.176, 161.595],
+  ["M7", 213.392, 23.085], ["M7", 213.392, 69.255], ["M7", 213.392, 115.425], ["M7", 213.392, 161.595],
+  ["M7", 222.608, 23.085], ["M7", 222.608, 69.255], ["M7", 222.608, 115.425], ["M7", 222.608, 161.595],
+  ["M7", 231.824, 23.085], ["M7", 231.824, 69.255], ["M7", 231.824, 115.425], ["M7", 231.824, 161.595],
+  ["M7", 241.040, 23.085], ["M7", 241.040, 69.255], ["M7", 241.040, 115.425], ["M7", 241.040, 161.595],
+  ["M7", 250.256, 23.085], ["M7", 250.256, 69.255], ["M7", 250.256, 115.425], ["M7", 250.256, 161.595],
+  ["M7", 259.472, 23.085], ["M7", 259.472, 69.255], ["M7", 259.472, 115.425], ["M7", 259.472, 161.595],
+  ["M7", 268.688, 23.085], ["M7", 268.688, 69.255], ["M7", 268.688, 115.425], ["M7", 268.688, 161.595],
+  ["M7", 277.904, 23.085], ["M7", 277.904, 69.255], ["M7", 277.904, 115.425], ["M7", 277.904, 161.595],
+  ["M7", 287.120, 23.085], ["M7", 287.120, 69.255], ["M7", 287.120, 115.425], ["M7", 287.120, 161.595],
+  ["M7", 296.336, 23.085], ["M7", 296.336, 69.255], ["M7", 296.336, 115.425], ["M7", 296.336, 161.595],
+  ["M7", 305.552, 23.085], ["M7", 305.552, 69.255], ["M7", 305.552, 115.425], ["M7", 305.552, 161.595],
+  ["M7", 314.768, 23.085], ["M7", 314.768, 69.255], ["M7", 314.768, 115.425], ["M7", 314.768, 161.595],
+  ["M7", 323.984, 23.085], ["M7", 323.984, 69.255], ["M7", 323.984, 115.425], ["M7", 323.984, 161.595],
+  ["M7", 333.200, 23.085], ["M7", 333.200, 69.255], ["M7", 333.200, 115.425], ["M7", 333.200, 161.595],
+  ["M7", 342.416, 23.085], ["M7", 342.416, 69.255], ["M7", 342.416, 115.425], ["M7", 342.416, 161.595],
+  ["M7", 351.632, 23.085], ["M7", 351.632, 69.255], ["M7", 351.632, 115.425], ["M7", 351.632, 161.595],
+  ["M7", 360.848, 23.085], ["M7", 360.848, 69.255], ["M7", 360.848, 115.425], ["M7", 360.848, 161.595],
+  ["M7", 370.064, 23.085], ["M7", 370.064, 69.255], ["M7", 370.064, 115.425], ["M7", 370.064, 161.595],
+  ["M7", 379.280, 23.085], ["M7", 379.280, 69.255], ["M7", 379.280, 115.425], ["M7", 379.280, 161.595],
+  ["M7", 388.496, 23.085], ["M7", 388.496, 69.255], ["M7", 388.496, 115.425], ["M7", 388.496, 161.595],
+  ["M7", 397.712, 23.085], ["M7", 397.712, 69.255], ["M7", 397.712, 115.425], ["M7", 397.712, 161.595],
+  ["M7", 406.928, 23.085], ["M7", 406.928, 69.255], ["M7", 406.928, 115.425], ["M7", 406.928, 161.595],
+  ["M7", 416.144, 23.085], ["M7", 416.144, 69.255], ["M7", 416.144, 115.425], ["M7", 416.144, 161.595],
+  ["M7", 425.360, 23.085], ["M7", 425.360, 69.255], ["M7", 425.360, 115.425], ["M7", 425.360, 161.595],
+  ["M7", 434.576, 23.085], ["M7", 434.576, 69.255], ["M7", 434.576, 115.425], ["M7", 434.576, 161.595],
+  ["M7", 443.792, 23.085], ["M7", 443.792, 69.255], ["M7", 443.792, 115.425], ["M7", 443.792, 161.595],
 ]
