@@ -60,25 +60,27 @@ Bench runs are named by their plusargs in ``design.json``.
      - serious
      - Port budgets apply in ``func`` only. In ``shift`` only scan ports have
        budgets, and outputs are constrained at half the period.
-     - Sign-off timing of the routed top in ``shift``: setup +262.6 ps at SS,
-       hold +11.9 ps at FF (release run, ``runs/release.rst``).
+     - Sign-off timing of the routed top in ``shift``: setup +302.2 ps at SS,
+       hold +12.6 ps at FF (grid run, ``runs/iso_top_signoff.rst``).
    * - 7
      - One reset synchronizer gating both ready outputs misses the 445 ps budget
        across the die.
      - serious
      - A copy of the reset synchronizer stands beside each ready and acknowledge
        register.
-     - Sign-off slack, sdc and clocks of the routed top (port skew 18.0 ps in
-       the release run), and the reset runs.
+     - Sign-off slack, sdc and clocks of the routed top (port skew 16.3 ps in
+       the grid run), and the reset runs.
    * - 8
      - The top's grid could not reach the SRAMs' M4 stripes or its own rows.
      - serious
      - Top M5 straps wherever there is no tile, M6 over the die, M7 in the free
-       tracks only.
-     - Sign-off grid, macros and ir of the routed top: 1.91% static drop
+       tracks only. The M7 straps are 0.544 um wide, and the M6 pairs put a
+       via of each supply under every feed row of the chip.
+     - Sign-off grid, macros and ir of the routed top: 1.43% static drop
        (an estimate on the SRAM's typical view)
        against the top's 2%, fed only where four rows of chip straps cross
-       the M7 straps (release run, ``runs/iso_top_ir.rst``).
+       the M7 straps (grid run, ``runs/iso_top_ir.rst``). The first grid gave
+       1.91%.
    * - 9
      - The clamp note gave the wrong largest distance (32,258, not 16,129).
      - minor
@@ -95,23 +97,25 @@ Bench runs are named by their plusargs in ``design.json``.
      - minor
      - The estimate shows them, the channels keep room, and the SRAM clocks hang
        on the register tree.
-     - Hold at FF of the routed top, +11.9 ps (release run). Repair took about
-       10,600 hold buffers, more than the estimate, and the channels held them.
+     - Hold at FF of the routed top, +12.6 ps (grid run). Repair took about
+       10,600 hold buffers on the first grid, more than the estimate, and the
+       channels held them.
    * - 12
      - M6 cannot cross the tile rows, so every north-south net uses M7.
      - minor
      - The crossing budget is on M7 alone, and the M7 strap density over the
        north row is capped.
-     - Global route of the top with no gcell edge short of tracks (three
-       edges one track over the router's adjusted capacity, each with free
-       tracks), detailed routing without violations, and the reserved-track
-       check (``make iso_top-m7-check``).
+     - Global route of the top with no gcell edge short of tracks (one edge
+       over the router's adjusted capacity, with free tracks), detailed
+       routing without violations, and the reserved-track check
+       (``make iso_top-m7-check``). The supply straps take 22 of every 96 free
+       M7 tracks (``runs/iso_top_ir.rst``).
    * - 13
      - Sign-off adds the macro power to the SRAM's Liberty power.
      - minor
      - Kept at 3.5 mW added, so no macro is modelled below 3.5 mW. Reported power
        includes both parts.
-     - Power and ir of the routed top in the release run: 145.5 mW, of which
+     - Power and ir of the routed top in the grid run: 145.3 mW, of which
        117.5 mW is in the tiles and memories (estimates on the SRAM's typical
        view).
    * - 14

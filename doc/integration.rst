@@ -3,8 +3,11 @@ Integration notes
 
 Waitara-ISO is delivered to the correlator chip as one hardened block,
 ``iso_top``, which contains eight copies of the hardened comparator tile
-``iso_tile`` and eight ``fakeram7_64x256`` macros. ``make handoff`` writes the
-views of both levels to ``build/handoff/``.
+``iso_tile`` and eight ``fakeram7_64x256`` macros. Release 1.0 is described
+in the release notes (``release_notes.rst``). ``make handoff`` writes the
+views of both levels to ``build/handoff/``. The figures below come from the
+sign-off run and the own checks on the layout with the new supply grid
+(``runs/iso_top_signoff.rst``, grid run) unless a section says otherwise.
 
 Views
 -----
@@ -27,58 +30,116 @@ Views
      - ``iso_tile_ss.lib``, ``iso_tile_tt.lib``, ``iso_tile_ff.lib``, or the
        netlist with ``iso_tile.spef``
    * - Netlist
-     - ``iso_top.v`` (tiles and macros as instances)
+     - ``iso_top.v`` (tiles and macros as instances, no filler cells)
      - ``iso_tile.v``
    * - Constraints
      - ``iso_top_func.sdc``, ``iso_top_shift.sdc``
      - ``iso_tile_func.sdc``, ``iso_tile_shift.sdc``
 
-The written constraints are the timer's own expansion of the project's
-constraints, with the clocks propagated. The SRAM macros have a typical view
-only, so every figure that involves them is an estimate, and the sign-off
-applies a 10% derate to them.
+Each Liberty view is written at its own corner (SS at 0.63 V and 100 C, TT,
+FF) in a session of its own, from the functional constraints without port
+drivers, so that your own drivers take their place. The timer leaves out of
+the model the exceptions that name ``-through`` or ``-to`` points (the scan
+outputs' bound and the bounds between ``clk`` and ``reg_clk``), so the top's
+model can be tighter than the block itself. The SPEF is extracted from the
+routed layout with the platform's extraction rules, at one corner. The
+written constraints are the timer's own expansion of the project's
+constraints, with the clocks propagated.
 
-Each Liberty view is written at one corner in a session of its own, from the
-functional constraints without port drivers, so that your own drivers take
-their place. The timer leaves out of the model the exceptions that name
-``-through`` or ``-to`` points (the scan outputs' bound and the bounds
-between ``clk`` and ``reg_clk``), so the top's model can be tighter than the
-block itself.
+Not every view has been read by a check. The table says which ones were.
 
-The top's abstract blocks M1 to M6 whole. On M7 it blocks only the engine's
-own tracks, 16 to 47 of every group of 48, so that the reserved tracks stay
-open to your router. ``scripts/abstract_m7.py`` writes that obstruction and
-fails if a pin of the engine lies on a reserved track.
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read by
+   * - ``iso_tile.gds``
+     - The tile's sign-off (drc, lvs), and the top's sign-off, which merges it
+       into the top's layout
+   * - ``iso_tile.lef``
+     - The top's layout flow and the top's sign-off
+   * - ``iso_tile_ss.lib``, ``iso_tile_ff.lib``
+     - The top's layout flow, the top's sign-off and ``make measure``
+   * - ``iso_tile_tt.lib``
+     - The top's sign-off (power at the typical corner)
+   * - ``iso_top.gds``
+     - The top's sign-off (drc, lvs)
+   * - ``iso_top.lef``
+     - ``scripts/abstract_m7.py``, which writes its M7 obstruction and checks
+       its pins. No placer or router has read it.
+   * - ``iso_top_*.lib``
+     - No check
+   * - ``iso_top.v``, ``iso_tile.v``, both SPEF files
+     - No check reads these files. The scan flush, the region latency run and
+       the flat timing read netlists and parasitics that the flow writes from
+       the same final databases.
+   * - The written SDC files
+     - No check. The sign-off and the own checks read the project's
+       constraints in ``constraints/``.
 
 Outline and pins
 ----------------
 
-The top is 451.5 x 184.7 um. The ``part_*`` pins are on the north edge, the
-``cand_*`` pins on the west edge, and the ``res_*``, ``reg_*``, clock, reset
-and scan pins on the east edge. Signal pins lie on M4 and M5.
+The top is 451.494 x 184.680 um. The ``part_*`` pins are on the north edge,
+the ``cand_*`` pins on the west edge, and the ``res_*``, ``reg_*``, clock,
+reset and scan pins on the east edge. Signal pins lie on M4 and M5.
 
-The engine routes on M1 to M7. Counting M7 tracks (pitch 64 nm) from the
-die's west edge, tracks 0 to 15 of every group of 48 are left free for your
-routes between neighbouring engines. No shape of the engine lies on them,
-which ``make iso_top-m7-check`` shows on the routed top. M8 and above are
-free over the whole outline.
+The engine routes on M1 to M7. M8 and above are free over the whole
+outline.
+
+Reserved M7 tracks
+------------------
+
+Counting M7 tracks (pitch 64 nm) from the die's west edge, tracks 0 to 15
+of every group of 48 are left free for your routes between neighbouring
+engines, which is 1.024 um of every 3.072 um. No shape of the engine, signal
+or supply, lies on them. ``make iso_top-m7-check`` shows it for the routed
+top's signal shapes, and the supply straps are drawn in the free tracks only.
+
+The top's abstract blocks M1 to M6 whole. On M7 it blocks only the engine's
+own tracks, 16 to 47 of every group of 48, so that the reserved tracks stay
+open to your router.
 
 Power
 -----
 
-The supplies are ``VDD`` and ``VSS``. The engine's grid ends in M7 straps that
-lie in the free M7 tracks only, 37 for each supply at a pitch of 12.288 um.
-Connect your M8 supply straps to every one of them, in at least four rows
-across the die height (no more than 46.2 um apart, and no more than 23.1 um
-from the north and south edges).
+The supplies are ``VDD`` and ``VSS``. The engine's grid ends in M7 straps,
+which are its supply pins. There are 49 straps of each supply, 0.544 um wide,
+one pair in every third group of 48 tracks (a pitch of 9.216 um): ``VSS`` on
+track 22 and ``VDD`` on track 38 of the group.
+
+Feed the straps from your M8 straps at four rows across the die height,
+centred at 23.085, 69.255, 115.425 and 161.595 um from the south edge
+(46.17 um apart, the outer rows 23.085 um from the north and south edges),
+and connect every M7 strap at every row. The engine's M6 straps are placed
+so that both supplies have M6 to M7 vias within 0.25 um of each of those
+rows, so the current from your straps enters the engine's grid without
+running along the M7 straps first.
 
 The specification's static IR drop limit of 3% per rail covers the engine
 from its M7 straps down: 2% in the top down to the tile pins and 1% inside
 each tile. The drop in your own grid above the M7 straps comes on top of it.
-The sign-off feeds the top at exactly those four rows, at 23.1, 69.3, 115.4
-and 161.6 um from the south edge, on every M7 strap, and finds 1.91% in the
-top (release run). A feed along the whole length of every strap gave 0.67%,
-which shows little of the drop along the straps (``runs/iso_top_ir.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed
+     - ``VDD``
+     - ``VSS``
+     - Source
+   * - Four rows, as above
+     - 1.43%
+     - 1.35%
+     - Grid run
+   * - Three rows, centred at 30.78, 92.34 and 153.90 um
+     - 1.86%
+     - 1.77%
+     - Grid run layout, ``--only power,ir`` (``runs/iso_top_ir.rst``)
+
+Both figures are estimates, since the SRAM has a typical view only
+(see Estimates below). Three rows still meet the top's 2%, but with only
+0.14% in hand, so plan for four. No other feed has been
+analysed.
 
 Clocks and resets
 -----------------
@@ -86,21 +147,41 @@ Clocks and resets
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Clock port
      - Period
-     - Mean insertion delay at the registers
+     - Insertion delay at the registers (earliest to latest)
    * - ``clk``
-     - 891 ps
-     - 409 ps at SS, 303 ps at TT, 243 ps at FF (release run)
+     - 891 ps in ``func``, 5 ns in ``shift``
+     - 397 to 455 ps at SS, 240 to 270 ps at FF
    * - ``reg_clk``
-     - 10 ns, asynchronous to ``clk``
-     - 69 ps at SS (release run)
+     - 10 ns in ``func``, 5 ns in ``shift``, asynchronous to ``clk``
+     - 67 to 73 ps at SS, 38 to 41 ps at FF
 
-The port budgets count from the mean clock arrival at the registers, so you
-can balance your own launch and capture registers against these figures. The
-resets ``rst_n`` and ``reg_rst_n`` are asynchronous and pass a synchronizer in
-each domain. Both clocks must run while a reset is asserted. What each reset
-does at the ports is in the interface document (``interface.rst``).
+The insertion delays come from ``make measure`` on the final top, with
+extracted wires and no derates. Balance your own tree to ``clk`` against
+them. The port budgets count from the clock arrival at the port registers,
+so your launch and capture registers can be timed against these figures.
+
+The resets ``rst_n`` and ``reg_rst_n`` are low active. Each asserts
+asynchronously and is released through a synchronizer in its own domain,
+so both clocks must run while a reset is asserted. A compute reset
+(``rst_n``) drops ``part_ready`` and ``cand_ready`` at once, clears the
+datapath, the queues, the result output and the status registers, and
+leaves the thresholds and the register port alone. A register reset
+(``reg_rst_n``) drops ``reg_ack`` at once, returns the thresholds to their
+reset values and aborts the access in flight. After either reset, the
+sources restart on a region boundary, and the register access is made again.
+The interface specification gives the full rules (sections "Resets" and
+"Register port").
+
+Register port
+-------------
+
+The register port is a request/acknowledge port on ``reg_clk``. Raise
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, and hold them
+steady until ``reg_ack`` rises. ``reg_ack`` is high for one ``reg_clk`` cycle,
+with ``reg_rdata`` valid in that cycle. An access takes 3 to 6 ``reg_clk``
+cycles. The register map is in the interface specification.
 
 Port budgets
 ------------
@@ -127,11 +208,44 @@ In the shift mode every port is constrained at half the 5 ns shift period.
 Scan
 ----
 
-Scan has nine chains. Chains 0 to 7 each pass through one tile's four chains
-and part of the top's own flops; chain 8 holds the ``reg_clk`` domain's flops.
-The reset synchronizers and the clock-crossing synchronizers are not scanned.
-ASAP7's scan flop has only an inverted output, so a chain inverts the data
-once for every inverting stage it passes: ``make scan-flush`` traces each
-chain in the netlist and shifts a pattern through it with the right polarity.
-Hold ``scan_en`` at 0 in normal operation; it also holds the clock gates'
-test enables.
+Scan has nine chains, with ports ``scan_in[8:0]``, ``scan_out[8:0]`` and the
+common enable ``scan_en``, all on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Contents
+   * - 0 to 7
+     - ``clk``
+     - 4,417 or 4,418
+     - One tile's four chains of 788 or 789 flops each, and part of the
+       top's own ``clk`` flops
+   * - 8
+     - ``reg_clk``
+     - 77
+     - The ``reg_clk`` side of the register bridge
+
+The reset synchronizers and the clock-crossing synchronizers are not
+scanned. ASAP7's scan flop has only an inverted output, so a chain inverts
+the data once for every inverting stage it passes. ``make scan-flush`` traces
+each chain in the final netlist and shifts a pattern through it with the
+right polarity. Hold ``scan_en`` at 0 in normal operation. It also holds the
+clock gates' test enables.
+
+Estimates
+---------
+
+The particle buffer's ``fakeram7_64x256`` has a typical view only. These
+figures rest on it and are estimates:
+
+- timing through the SRAMs, at every corner, with a 10% derate on the SRAM's
+  delays and 50 ps of hold at its inputs;
+- the top's power on the workload, 145.3 mW in the grid run, with 3.5 mW
+  added to each SRAM's own power;
+- the top's static IR drop, at that power;
+- the top's Liberty views wherever a path passes an SRAM.
+
+The tile contains no SRAM, so none of its figures rests on the SRAM's view.

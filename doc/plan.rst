@@ -309,8 +309,15 @@ down to the tile pins. Each SRAM is modelled with 3.5 mW added to its Liberty
 power, so the analysis never takes a macro below 3.5 mW.
 
 The chip's M8 straps feed the top's M7 straps. The top's drop is analysed with
-feed points only where four rows of such straps, 46.2 um apart, cross the M7
-straps, which is the sparsest feed that the integration notes allow.
+feed points only where four rows of such straps, 46.17 um apart, cross the M7
+straps, which is the sparsest feed that the integration notes allow. The SRAM
+strip's current has to run along the M7 straps to the northern row, so the M7
+straps are 0.544 um wide, a pair in every third group of 48 tracks. That
+takes 22 of every 96 free M7 tracks and leaves about 850 of them in each
+column for the nets that cross the tile rows. The M6 straps come in pairs
+0.384 um apart at an eighth of the row pitch, placed so that each feed row
+passes between a ``VSS`` and a ``VDD`` strap, and both supplies have via stacks
+under every row.
 
 Timing
 ------

@@ -28,6 +28,12 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
                            rebuilt
 `iso_top_signoff`_         sign-off,   \+67.3  0.0      \+11.9  0      0         6.2  58,830      8,290
                            passing
+`iso_top_route`_           final, M6   \+44.4  0.0      \+9.6   --     132       --   --          --
+                           at a ninth
+`iso_top_route`_           final, new  \+34.9  0.0      \+12.8  0      0         6.2  58,729      8,346
+                           grid
+`iso_top_signoff`_         sign-off,   \+44.5  0.0      \+12.6  0      0         6.1  59,597      8,346
+                           new grid
 `iso_tile_eco`_            ECO trial   \+44.7  0.0      \+9.6   --     0         0    18,069      --
 `release`_                 release,    \+44.7  0.0      \+7.0   0      0         0    17,858      2,733
                            tile

@@ -37,13 +37,12 @@ with the list ``models.f``. ``scan-flush`` and ``measure`` have ``-tile`` and
 Results on the current layouts
 ------------------------------
 
-``make checks`` and ``make iso_top-m7-check`` ran in the release run on
-commit 7110cf3 (``runs/release.rst``), on the final databases of both
-levels, whose layouts are those of commits 6d92c69 (tile) and 115a1a0 (top).
-The checks were then made stricter (commit f2f065f) and ran again in the
-release run on commit 2cfc03e, on the same databases, with the same figures.
-The floorplan checks joined ``make checks`` after that and ran on the same
-placed databases.
+``make checks`` and ``make iso_top-m7-check`` ran in the release runs on
+commits 7110cf3, 2cfc03e and bfeb2ed (``runs/release.rst``), on the tile of
+commit 6d92c69 and the top of commit 115a1a0. The figures below come from
+the grid run, the ``make release`` run on the working tree after the top was
+rebuilt with its new supply grid (``runs/iso_top_signoff.rst``). The tile's
+figures did not change.
 
 ==================  ======  =======================================================
 Check               Result  Figures
@@ -51,17 +50,17 @@ Check               Result  Figures
 scan-flush (tile)   PASS    4 chains of 788, 788, 788 and 789 flops
 scan-flush (top)    PASS    8 chains through the tiles, and 77 flops on ``reg_clk``
 xcheck              PASS    no unknown control or result output after reset
-flat-timing         PASS    func SS setup +40.7 ps, hold +31.5 ps at SS and
+flat-timing         PASS    func SS setup +34.9 ps, hold +31.5 ps at SS and
                             +10.5 ps at FF; across the tile boundary setup
-                            +166.2 ps into and +281.7 ps out of the tiles, hold
-                            +46.7 and +32.3 ps at FF; shift setup +249.4 ps
+                            +101.8 ps into and +298.6 ps out of the tiles, hold
+                            +52.7 and +33.6 ps at FF; shift setup +293.4 ps
 measure (tile)      PASS    17,858 cells, SLVT 0%, utilization 60.6%, clk skew
                             26.8 ps and insertion 159 to 185 ps at SS
-measure (top)       PASS    58,830 cells, SLVT 6.2%, utilization 71.6%, clk skew
-                            43.5 ps and insertion 372 to 415 ps at SS; reg_clk
-                            skew 5.8 ps
+measure (top)       PASS    59,597 cells, SLVT 6.1%, utilization 71.7%, clk skew
+                            58.4 ps and insertion 397 to 455 ps at SS; reg_clk
+                            skew 5.6 ps
 region-latency      PASS    24 regions, 33 cycles on the RTL and the netlist
-m7 check            PASS    none of 17,311 M7 shapes on a reserved track
+m7 check            PASS    none of 16,025 M7 shapes on a reserved track
 floorplan-checks    PASS    tile: 58.9% placed, 2:1, 372 pins on the south
                             edge, M1 to M5, 4 chains; top: channels 8.10 um,
                             8 memories, 0 pins off their edge, 147 of 147
@@ -111,17 +110,17 @@ read into each of the eight tiles (``read_spef -path``) and the top's into the
 rest. ``write_parasitics.tcl`` extracts each level from its final database
 with the platform's ``rcx_patterns.rules`` and writes the netlist from the same
 database. Each mode and corner runs in a session of its own (12 to 14 s each
-on 4 threads). The release run gave:
+on 4 threads). The grid run gave:
 
 ======  ======  =====  =======  =======  ===========  =============
 Mode    Corner  Check  WNS ps   TNS ps   Into tiles   Out of tiles
 ======  ======  =====  =======  =======  ===========  =============
-func    SS      setup  \+40.7   0.0      \+166.2      \+281.7
-func    SS      hold   \+31.5   0.0      \+126.5      \+76.6
-shift   SS      setup  \+249.4  0.0      \+4,275.2    \+1,821.5
-shift   SS      hold   \+31.5   0.0      \+126.5      \+76.6
-func    FF      hold   \+10.5   0.0      \+46.7       \+32.3
-shift   FF      hold   \+10.5   0.0      \+46.7       \+32.3
+func    SS      setup  \+34.9   0.0      \+101.8      \+298.6
+func    SS      hold   \+31.5   0.0      \+136.7      \+75.9
+shift   SS      setup  \+293.4  0.0      \+4,210.8    \+1,839.1
+shift   SS      hold   \+31.5   0.0      \+136.7      \+75.9
+func    FF      hold   \+10.5   0.0      \+52.7       \+33.6
+shift   FF      hold   \+10.5   0.0      \+52.7       \+33.6
 ======  ======  =====  =======  =======  ===========  =============
 
 The last two columns are the worst slack of a path through a tile's input or
@@ -155,11 +154,11 @@ out, as the earliest early and the latest late arrival of each clock.
 Level  Cells   SLVT    Util.  Clock     Registers    Insertion, SS / FF ps   Skew, SS
 =====  ======  ======  =====  ========  ===========  ======================  =========
 tile   17,858  0%      60.6%  clk       3,153        159-185 / 91-107        26.8 ps
-top    58,830  6.2%    71.6%  clk       10,125       372-415 / 220-244       43.5 ps
-top                           reg_clk   83           66-72 / 38-41           5.8 ps
+top    59,597  6.1%    71.7%  clk       10,125       397-455 / 240-270       58.4 ps
+top                           reg_clk   83           67-73 / 38-41           5.6 ps
 =====  ======  ======  =====  ========  ===========  ======================  =========
 
-The figures are those of the release run. Each expected clock must have
+The figures are those of the grid run. Each expected clock must have
 arrivals at both corners: ``clk`` at the tile, ``clk`` and ``reg_clk`` at the
 top.
 

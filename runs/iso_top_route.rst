@@ -219,6 +219,44 @@ of the memory, which stays an empty cell, as the sign-off's black box.
 
 .. image:: iso_top_route.png
 
+New supply grid
+---------------
+
+The top was rebuilt from its floorplan with the supply grid of
+``runs/iso_top_ir.rst``: 0.544 um M7 straps in every third group and M6
+pairs aligned to the chip's feed rows. The first try placed the M6 pairs at
+a ninth of the row pitch. One ``VSS`` strap then lay at y = 79.18 to 79.46 um,
+across the pin edge of the north tiles at 79.38 um, and detailed routing
+ended with 132 violations there, all but two at y = 79.2 to 79.4 um::
+
+    Violations left: 33 Metal Spacing on M5, 32 Short on M5, 25 Short on M6, 12 Lef58EolKeepOut on M5, 12 Metal Spacing on M3, 12 Metal Spacing on M4, 2 Corner Spacing on M6, 2 Cut Spacing on V6.
+
+At an eighth of the row pitch the nearest pair lies 1.07 um inside the
+tiles, and the rebuilt top routed clean. Its stages took 2.5 minutes.
+
+=============  ======  ======  =======  ======  ========  =======  =====
+Stage          WNS ps  TNS ps  Hold ps  Cells   Area um2  Utiliz.  SLVT
+=============  ======  ======  =======  ======  ========  =======  =====
+place          \+39.4  0       -7.0     43,334  --        70%      3.2%
+cts            \+47.0  0       \+10.0   50,486  7,678     71%      4.2%
+global_route   \+12.7  0       \+10.3   57,938  8,280     72%      6.3%
+route          \+35.0  0       \+12.8   58,729  8,346     72%      6.2%
+final          \+34.9  0       \+12.8   58,729  8,346     72%      6.2%
+=============  ======  ======  =======  ======  ========  =======  =====
+
+Cells are counted as each stage's summary counts them, and the area leaves
+out the tiles, memories, taps and end caps, as above. Global routing ends
+with one gcell edge over the 80% kept for it, and the detailed route and
+the final check find no violation. The setup slack is 26 ps lower than on
+the first grid. The sign-off record (``runs/iso_top_signoff.rst``, grid run)
+traces its worst path, whose data path is within 8 ps of before while the
+rebuilt clock tree launches it later. The reserved-track check on the new
+layout::
+
+    m7 check: PASS, none of 16025 M7 shapes lies on a reserved track
+
+The picture above, in the GDS section, shows the new layout.
+
 Not yet checked
 ---------------
 

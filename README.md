@@ -10,40 +10,41 @@ and the top `iso_top` with eight particle buffer SRAMs.
 
 ![Routed top, north up: the SRAM strip, the north tile row, the spine and the south tile row](runs/iso_top_route.png)
 
-**Status: signed off.** One `make release` run from a clean checkout of
-commit bfeb2ed rebuilt both levels to GDS and gave SIGNOFF PASS at both
-levels under the release bars, and every own check passed
-(`runs/release.rst`). The same run on commits 7110cf3 and 2cfc03e gave the
-same result and figures. Its GDS equals the layouts of commits 6d92c69 (tile) and
-115a1a0 (top) byte for byte. There are no pending rows.
+**Status: release 1.0 candidate.** The top was rebuilt with a new supply
+grid, which lowered its static IR drop from 1.91% to 1.43% of its 2%
+(`runs/iso_top_ir.rst`). In a `make release` run on the working tree, the
+tile gave SIGNOFF PASS and the top passed every check but `record`, whose
+figures were then renewed (`runs/iso_top_signoff.rst`, grid run). The
+release run from a clean checkout is recorded in `runs/release.rst`. There
+are no pending rows.
 
 ## Targets and results
 
-The RTL is frozen at commit 7ff2805. Every figure below comes from the
-release runs on commits 7110cf3, 2cfc03e and bfeb2ed, which gave the same figures
-(`runs/release.rst`): the sign-off's at each
-level, and the own checks' on the final layouts of both levels. The
-function figures come from the bench on the frozen RTL.
+The RTL is frozen at commit 7ff2805. The tile's figures come from the
+release runs, which the grid run repeated, and the top's from the grid run
+and the own checks on its layout. The function figures come from the bench
+on the frozen RTL.
 
 | Target | Specification | Tile | Top | Source |
 |---|---|---|---|---|
 | Region interval | 8 cycles | | 8 cycles | bench `test=workload` |
 | Latency, first buffer read to last result | at most 40 cycles, the same for every region | | 33 cycles for every region, on the RTL and the routed netlist | bench, `make region-latency` |
-| Setup at SS (0.63 V, 100 C), 891 ps | no violation | +44.7 ps | +67.3 ps | sign-off slack |
-| Setup at SS, scan shift at 200 MHz | no violation | +2,229.8 ps | +262.6 ps | sign-off slack |
-| Hold at SS and FF, both modes | no violation | +7.0 ps | +11.9 ps | sign-off slack |
-| Flat timing across both levels | no violation | | setup +40.7 ps, hold +10.5 ps | `make flat-timing` |
-| Port skew at the port registers | sign-off's bar, 5% of the period (44.6 ps) | 4.9 ps | 18.0 ps | sign-off clocks |
-| Static IR drop | 3% per rail, shared | 0.21% of 1% | 1.91% of 2%, fed at four rows of chip straps (estimate) | sign-off ir |
-| SLVT share of cells | at most 28% | 0% | 6.2% | `make measure` |
+| Setup at SS (0.63 V, 100 C), 891 ps | no violation | +44.7 ps | +44.5 ps | sign-off slack |
+| Setup at SS, scan shift at 200 MHz | no violation | +2,229.8 ps | +302.2 ps | sign-off slack |
+| Hold at SS and FF, both modes | no violation | +7.0 ps | +12.6 ps | sign-off slack |
+| Flat timing across both levels | no violation | | setup +34.9 ps, hold +10.5 ps | `make flat-timing` |
+| Port skew at the port registers | sign-off's bar, 5% of the period (44.6 ps) | 4.9 ps | 16.3 ps | sign-off clocks |
+| Static IR drop | 3% per rail, shared | 0.21% of 1% | 1.43% of 2%, fed at four rows of chip straps (estimate) | sign-off ir |
+| SLVT share of cells | at most 28% | 0% | 6.1% | `make measure` |
+| Die area (outline goals) | tile 4,690 to 4,850 um2, top at most 83,400 um2 | 4,776.6 um2 | 83,381.9 um2 | sign-off goals |
 | Tile outline | 2:1 at 58% utilization | 97.74 x 48.87 um, 58.9% placed, 60.6% routed | | tile floorplan, `make measure` |
 | Top outline | rectangle | | 451.5 x 184.7 um | top floorplan |
 | Pin sides | tile on one long edge; top north, west and east by port | all 372 on the south edge | 0 pins off their edge | `make floorplan-checks` |
 | Channels between tiles | at most 12 um | | 8.10 um | `make floorplan-checks` |
 | Routing layers | tile M1 to M5, top M1 to M7 | M1 to M5 | M1 to M7 | `make floorplan-checks` |
-| Reserved M7 tracks | no signal shape | | none of 17,311 M7 shapes | `make iso_top-m7-check` |
+| Reserved M7 tracks | no signal shape | | none of 16,025 M7 shapes | `make iso_top-m7-check` |
 | DRC, LVS | no error beyond a stock block's | pass on 36 of 50 windows | pass on 175 of 874 windows | sign-off drc, lvs |
-| Cells (placed, no taps or fill) | tile about 25,000, top about 20,000 | 17,858 | 58,830 | `make measure` |
+| Cells (placed, no taps or fill) | tile about 25,000, top about 20,000 | 17,858 | 59,597 | `make measure` |
 
 `COLUMNS` is 4: the first synthesis gave 16,105 tile cells at 4 columns and
 12,176 at 3, and 4 is nearer the 25,000 of the estimate.
@@ -52,6 +53,17 @@ The tile's die was sized at floorplan from the netlist's cell area at 58%
 utilization. The clock tree and hold repair then added cells, so the routed
 tile fills 60.6% of its core (2,733 um2 of cells, 2,751 um2 with taps). At
 58% of the routed area, a 2:1 die would be about 99.8 x 49.9 um.
+
+## Deliverables
+
+| Deliverable | Where |
+|---|---|
+| GDS of tile and top | `make handoff` writes `build/handoff/iso_tile/iso_tile.gds` and `build/handoff/iso_top/iso_top.gds`, the top's with the tiles' layouts. Layouts are built, not committed. |
+| Netlists of tile and top | `iso_tile.v` and `iso_top.v` in the same folders |
+| Abstracts of tile and top | `iso_tile.lef` and `iso_top.lef` in the same folders, the top's with the reserved M7 tracks open |
+| Check that no signal shape of the routed top lies in the reserved M7 tracks | `make iso_top-m7-check` (`scripts/check_reserved_tracks.py`), part of `make signoff` |
+| Measured latency of every region in the sustained run | `make region-latency` (`scripts/region_latency.py`), which writes `runs/region_latency.rst`: 33 cycles for each of 24 regions |
+| Liberty, SPEF and constraints of both levels | `make handoff`, listed in `doc/integration.rst` |
 
 ## Open and unchecked
 
@@ -65,8 +77,12 @@ These items stand open or were not checked in full:
 - The SRAM has a typical view only. Timing through the SRAMs, the top's power
   and the IR drop are estimates, with a 10% derate on the SRAM's delays and
   3.5 mW added to each SRAM's own power.
-- The top's IR drop assumes the chip feeds the M7 straps from M8 at four rows
-  46.2 um apart (`doc/integration.rst`). Its margin is 0.09% of the 2%.
+- The top's IR drop assumes the chip feeds every M7 strap from M8 at four
+  rows 46.17 um apart (`doc/integration.rst`). At three rows it rises to
+  1.86% (estimate).
+- The top's Liberty views, both levels' SPEF, the written constraints and the
+  handed-off netlist files have not been read by any check, and no placer or
+  router has read the top's abstract (`doc/integration.rst`).
 - Four tile mutants in load enables survive the top's bench and two top
   mutants survive too. Each is explained in the sign-off records, and the
   tile's own bench catches the tile's four.
