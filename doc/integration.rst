@@ -6,8 +6,8 @@ Waitara-ISO is delivered to the correlator chip as one hardened block,
 ``iso_tile`` and eight ``fakeram7_64x256`` macros. Release 1.0 is described
 in the release notes (``release_notes.rst``). ``make handoff`` writes the
 views of both levels to ``build/handoff/``. The figures below come from the
-sign-off run and the own checks on the layout with the new supply grid
-(``runs/iso_top_signoff.rst``, grid run) unless a section says otherwise.
+release run of release 1.0 (``runs/release.rst``) unless a section says
+otherwise.
 
 Views
 -----
@@ -93,8 +93,8 @@ Reserved M7 tracks
 Counting M7 tracks (pitch 64 nm) from the die's west edge, tracks 0 to 15
 of every group of 48 are left free for your routes between neighbouring
 engines, which is 1.024 um of every 3.072 um. No shape of the engine, signal
-or supply, lies on them. ``make iso_top-m7-check`` shows it for the routed
-top's signal shapes, and the supply straps are drawn in the free tracks only.
+or supply, lies on them. ``make iso_top-m7-check`` shows it on the routed
+top for the signal wires, the supply straps and the pins on M7.
 
 The top's abstract blocks M1 to M6 whole. On M7 it blocks only the engine's
 own tracks, 16 to 47 of every group of 48, so that the reserved tracks stay
@@ -130,11 +130,11 @@ each tile. The drop in your own grid above the M7 straps comes on top of it.
    * - Four rows, as above
      - 1.43%
      - 1.35%
-     - Grid run
+     - Release run
    * - Three rows, centred at 30.78, 92.34 and 153.90 um
      - 1.86%
      - 1.77%
-     - Grid run layout, ``--only power,ir`` (``runs/iso_top_ir.rst``)
+     - The same layout, ``--only power,ir`` (``runs/iso_top_ir.rst``)
 
 Both figures are estimates, since the SRAM has a typical view only
 (see Estimates below). Three rows still meet the top's 2%, but with only
@@ -243,7 +243,7 @@ figures rest on it and are estimates:
 
 - timing through the SRAMs, at every corner, with a 10% derate on the SRAM's
   delays and 50 ps of hold at its inputs;
-- the top's power on the workload, 145.3 mW in the grid run, with 3.5 mW
+- the top's power on the workload, 145.3 mW in the release run, with 3.5 mW
   added to each SRAM's own power;
 - the top's static IR drop, at that power;
 - the top's Liberty views wherever a path passes an SRAM.

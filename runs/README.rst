@@ -39,6 +39,10 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
                            tile
 `release`_                 release,    \+67.3  0.0      \+11.9  0      0         6.2  58,830      8,290
                            top
+`release`_                 release     \+44.7  0.0      \+7.0   0      0         0    17,858      2,733
+                           1.0, tile
+`release`_                 release     \+44.5  0.0      \+12.6  0      0         6.1  59,597      8,346
+                           1.0, top
 =========================  ==========  ======  =======  ======  =====  ========  ===  ==========  ============
 
 .. _iso_tile_count: iso_tile_count.rst
@@ -82,6 +86,12 @@ Run                    Commit    Files
                                  checks and the top's new views, and on
                                  bfeb2ed with the floorplan checks, with the
                                  same GDS and figures
+``iso_top_route``,     fe48fde   the top with the new supply grid; the grid
+``iso_top_signoff``              run used the working tree before the
+(new grid)                       figures were recorded, and its GDS equals
+                                 that of fe48fde byte for byte
+``release`` 1.0        4ffec86   ``make release`` from a clean checkout, GDS
+                                 equal to the grid run's
 =====================  ========  =============================================
 
 The synthesis slack is the synthesis tool's own estimate of the layout.

@@ -1,5 +1,83 @@
-Release run from a clean checkout
-=================================
+Release runs from a clean checkout
+==================================
+
+Release 1.0
+-----------
+
+Run: ``make -j2 release`` in a fresh clone of commit 4ffec86, with ``build``
+a link to an empty folder. ``make release`` is ``make signoff`` with the
+sign-off's release bars, under which any open item fails: both levels from
+synthesis to GDS and views, the tile's sign-off (``-j 4``) while the top is
+built, the top's sign-off (``-j 8``), then the own checks. It took 55
+minutes, the first 12 of them beside a CI run in another clone.
+
+Result: SIGNOFF PASS at both levels under the release bars, and every own
+check passed::
+
+    abstract m7: PASS, 147 M7 obstruction strips over the engine's tracks, none of 98 M7 pin shapes on a reserved track
+    SIGNOFF PASS iso_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS iso_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    XCHECK PASS
+    MEASURE PASS: iso_tile from final, SLVT 0.0%, utilization 60.6%
+    MEASURE PASS: iso_top from final, SLVT 6.1%, utilization 71.7%
+    FLAT TIMING PASS: tile from final, top from final
+    SCAN FLUSH PASS: iso_tile, 4 chains, from final
+    SCAN FLUSH PASS: iso_top, 9 chains, top from final, tile from final
+    check_floorplan: build/iso_tile/place.def: PASS
+    check_top_floorplan: build/iso_top/place.def: PASS
+    m7 check: PASS, none of 16025 M7 shapes lies on a reserved track
+    REGION LATENCY PASS: 24 regions, 33 cycles
+    iso_tile: exit status 0
+    iso_top: exit status 0
+    checks: exit status 0
+
+The GDS of both levels is byte for byte that of the grid run in the working
+tree (``iso_tile.gds`` fb1f9c147cc75f45..., as in every earlier release run,
+and ``iso_top.gds`` 90e039310504ba09...), so the sign-off figures equal the
+grid run's (``runs/iso_top_signoff.rst``), and the pictures in this folder
+show these layouts.
+
+==============================  ==============  ==============  ==========
+Figure                          Tile            Top             Limit
+==============================  ==============  ==============  ==========
+Setup slack, func, SS           \+44.7 ps       \+44.5 ps       0
+Setup slack, shift, SS          \+2,229.8 ps    \+302.2 ps      0
+Hold slack, worst corner        \+7.0 ps (FF)   \+12.6 ps (FF)  0
+Clock skew                      13.6 ps         46.0 ps
+Port skew                       4.9 ps          16.3 ps         44.6 ps
+Clock latency                   169 ps          437 ps
+Static IR drop                  0.21%           1.43%           1%, 2%
+Die area                        4,776.6 um2     83,381.9 um2    goals
+Power on the workload           8.0 mW          145.3 mW
+Placed cells                    17,858          59,597
+Cell area                       2,733 um2       8,346 um2
+Utilization                     60.6%           71.7%
+Router violations               0               0               0
+DRC markers in judged rules     0               0               0
+Lines, branches covered         100%, 100%      100%, 98.9%     90%
+Mutants caught, all, control    100%, 80%       96.7%, 95.0%    85%, 70%
+==============================  ==============  ==============  ==========
+
+The top's power and IR drop are estimates, since the SRAM has a typical
+view only and each SRAM counts 3.5 mW on top of it. The IR drop is fed at
+four rows of the chip's assumed strap crossings (``runs/iso_top_ir.rst``).
+The tile's mutant figures count the top's bench alone, as a release does.
+
+Not run: the DRC deck ran only on the windows that the sign-off draws, and
+the flow's ``make lvs`` was not used. The sign-off's lvs traced the GDS to
+the cells' pins, since the kit has no LVS deck.
+
+``make release`` builds the hand-off views on its way, since each level's
+sign-off follows its ``make handoff`` step. After the run,
+``build/handoff/`` held for each level::
+
+    iso_tile: iso_tile.gds, iso_tile.lef, iso_tile_ss.lib, iso_tile_tt.lib, iso_tile_ff.lib,
+              iso_tile.v, iso_tile.spef, iso_tile_func.sdc, iso_tile_shift.sdc
+    iso_top:  iso_top.gds (99.3 MB, with the tiles), iso_top.lef, iso_top_ss.lib, iso_top_tt.lib,
+              iso_top_ff.lib, iso_top.v, iso_top.spef, iso_top_func.sdc, iso_top_shift.sdc
+
+Runs on the first grid
+----------------------
 
 Run: ``make -j2 release`` in a fresh clone of commit 7110cf3, with ``build``
 a link to an empty folder. ``make release`` is ``make signoff`` with the
@@ -28,13 +106,13 @@ check passed::
 The GDS of each level is byte for byte the one built earlier in the working
 tree (``iso_tile.gds`` fb1f9c147cc75f45..., ``iso_top.gds``
 004a23fd18effe01...), so the layouts are those of commits 6d92c69 (tile) and
-115a1a0 (top), and the pictures in this folder show them. Commits after
+115a1a0 (top). Commits after
 115a1a0 changed the tile's bench and sign-off configuration, the top's IR
 feed points (``runs/iso_top_ir.rst``), the make rules around sign-off and
 the ECO stage, none of which is an input of a layout stage.
 
-Second release run
-------------------
+Second run
+~~~~~~~~~~
 
 The run was repeated in a fresh clone of commit 2cfc03e, after ``make
 signoff`` was changed to keep going past a failing step, the own checks were
@@ -70,8 +148,8 @@ The top's Liberty views, written from the final database at each corner,
 report a worst slack inside the top of +60.8 ps setup and +33.2 ps hold at
 SS, and +10.7 ps hold at FF, on the layout tool's own extraction.
 
-Figures
--------
+Figures of the first grid
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ==============================  ==============  ==============  ==========
 Figure                          Tile            Top             Limit
@@ -108,8 +186,8 @@ ps at SS and hold +10.5 ps at FF in both modes, and a region latency of 33
 cycles for each of the 24 regions of the sustained run on the RTL and on
 the routed netlist (``runs/region_latency.rst``).
 
-Not run
--------
+Not run on the first grid
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's DRC windows are drawn: the deck did not run on the other windows
 of either level. The flow's ``make lvs`` was not used; the sign-off's own

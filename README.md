@@ -10,20 +10,21 @@ and the top `iso_top` with eight particle buffer SRAMs.
 
 ![Routed top, north up: the SRAM strip, the north tile row, the spine and the south tile row](runs/iso_top_route.png)
 
-**Status: release 1.0 candidate.** The top was rebuilt with a new supply
-grid, which lowered its static IR drop from 1.91% to 1.43% of its 2%
-(`runs/iso_top_ir.rst`). In a `make release` run on the working tree, the
-tile gave SIGNOFF PASS and the top passed every check but `record`, whose
-figures were then renewed (`runs/iso_top_signoff.rst`, grid run). The
-release run from a clean checkout is recorded in `runs/release.rst`. There
-are no pending rows.
+**Status: release 1.0, signed off.** Release 1.0 is commit 4ffec86 (tag
+`v1.0`). One `make release` run from a clean checkout of it gave SIGNOFF
+PASS at both levels under the sign-off's release bars, and every own check
+passed (`runs/release.rst`). There are no pending rows. The release notes
+(`doc/release_notes.rst`) say what 1.0 contains, what it measures and what
+it leaves open. Compared with the earlier signed-off layouts, the top has a
+new supply grid, which lowered its static IR drop from 1.91% to 1.43% of its
+2% (`runs/iso_top_ir.rst`).
 
 ## Targets and results
 
-The RTL is frozen at commit 7ff2805. The tile's figures come from the
-release runs, which the grid run repeated, and the top's from the grid run
-and the own checks on its layout. The function figures come from the bench
-on the frozen RTL.
+The RTL is frozen at commit 7ff2805. Every figure below comes from the
+release run of commit 4ffec86 (`runs/release.rst`): the sign-off's at each
+level, and the own checks' on the final layouts of both levels. The function
+figures come from the bench on the frozen RTL.
 
 | Target | Specification | Tile | Top | Source |
 |---|---|---|---|---|
@@ -93,7 +94,7 @@ These items stand open or were not checked in full:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls (966 s in a clean clone of commit bfeb2ed, beside a release run): the model's tests, unit benches, sign-off of function with coverage and mutants, the tile and the top through placement with their gates and floorplan checks, equivalence of the placed tile with the RTL, and early sign-off of both placed levels. It ends with a line `N passed, N failed`. |
+| `make ci` | The test command, which `.ci/run` calls (726 s in a clean clone of commit 4ffec86, beside a release run): the model's tests, unit benches, sign-off of function with coverage and mutants, the tile and the top through placement with their gates and floorplan checks, equivalence of the placed tile with the RTL, and early sign-off of both placed levels. It ends with a line `N passed, N failed`. |
 | `make synth`, `make floorplan`, `make place` | The flow's first stages for every level. |
 | `make iso_tile-final iso_tile-gds iso_tile-views` | The tile through routing, its GDS, and its LEF and Liberty for the top. |
 | `make iso_top-final iso_top-gds` | The top through routing, and its GDS with the tiles'. |
@@ -125,5 +126,5 @@ Verilator and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts under
 | `tools/` | Tool commands, the synthesis script, hooks and the tools' versions |
 | `signoff/` | Sign-off configurations and the locked limits |
 | `scripts/` | The project's own checks and GDS merge |
-| `doc/` | Plan, interface specification, integration notes and design review |
+| `doc/` | Plan, interface specification, integration notes, design review and release notes |
 | `runs/` | The table of runs and a record of each run that decided something |
