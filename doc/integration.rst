@@ -6,8 +6,8 @@ Waitara-ISO is delivered to the correlator chip as one hardened block,
 ``iso_tile`` and eight ``fakeram7_64x256`` macros. Release 1.0 is described
 in the release notes (``release_notes.rst``). ``make handoff`` writes the
 views of both levels to ``build/handoff/``. The figures below come from the
-release run of release 1.0 (``runs/release.rst``) unless a section says
-otherwise.
+release run of release 1.0, commit 4ffec86 (``runs/release.rst``), unless a
+section says otherwise.
 
 Views
 -----
