@@ -47,6 +47,8 @@ written constraints are the timer's own expansion of the project's
 constraints, with the clocks propagated.
 
 Not every view has been read by a check. The table says which ones were.
+For the GDS, LEF and Liberty files, the checks read the files in the build
+folders, of which ``make handoff`` puts copies in ``build/handoff/``.
 
 .. list-table::
    :header-rows: 1
