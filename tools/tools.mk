@@ -21,6 +21,10 @@ export ECO_HOOKS = tools/eco_hooks.tcl
 # Pictures of a DEF
 VIEW_RUN      = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
+# Hand-off parasitics from a routed DEF. The layout tool's own extraction
+# read back up to 12 ps short of sign-off's setup slack at the top.
+SPEF_RUN      = openroad -threads $(THREADS) -no_splash -exit
+
 # Equivalence of a level's netlist with its RTL
 EQUIVALENCE_TOOL := eqcheck
 EQUIVALENCE_RUN  = tools/eqcheck_level.sh
