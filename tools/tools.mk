@@ -16,6 +16,7 @@ SYNTH_SUMMARY = grep -h "FLOW-040"
 PNR_TOOL      := laypnr
 PNR_RUN       = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
 export PNR_HOOKS = tools/pnr_hooks.tcl
+export TOP_HOOKS = tools/top_hooks.tcl
 export ECO_HOOKS = tools/eco_hooks.tcl
 
 # Pictures of a DEF
