@@ -5,7 +5,8 @@ LEVELS += iso_top
 iso_top_DIR := $(BUILD)/iso_top
 iso_top_SDC := constraints/iso_top_func.sdc
 iso_top_SDC_PARTS := constraints/iso_top_shift.sdc
-iso_top_LAYOUT_SCRIPTS := cts clock_report modes global_route route fill final views route_picture
+iso_top_LAYOUT_SCRIPTS := cts clock_report scan_order repair modes global_route route fill final views route_picture
+iso_top_HOOKS = $(COMMON_SCRIPTS) $(TOP_HOOKS)
 iso_top_SCRIPTS := $(filter-out $(patsubst %,flow/top/%.tcl,$(iso_top_LAYOUT_SCRIPTS)),$(wildcard flow/top/*.tcl))
 
 # The tiles are black boxes here, so their sources stay out
@@ -84,11 +85,15 @@ iso_top_END_WIDTH := 17.5
 iso_top_PIN_LAYERS := M5 M4
 iso_top_UNSCANNED := *reset_sync.* *request_sync.* *acknowledge_sync.*
 
-# Placement
-iso_top_PLACE_SETTINGS := SCAN_CHAINS UNSCANNED ROUTING_LAYERS PLACE_DENSITY
+# Placement. At a density of 0.65 the top came out 20 ps better in setup
+# than at 0.5, and at 0.8 it lost that again. Repair caps the fanout and
+# keeps 10% of each slew limit in hand for what routing adds.
+iso_top_PLACE_SETTINGS := SCAN_CHAINS UNSCANNED ROUTING_LAYERS PLACE_DENSITY MAX_FANOUT SLEW_MARGIN
 iso_top_SCAN_CHAINS := 9
 iso_top_ROUTING_LAYERS := M2 M7
-iso_top_PLACE_DENSITY := 0.5
+iso_top_PLACE_DENSITY := 0.65
+iso_top_MAX_FANOUT := 32
+iso_top_SLEW_MARGIN := 10
 
 # Synthesis
 $(iso_top_DIR)/synth.stamp: FORCE
@@ -102,7 +107,7 @@ $(iso_top_DIR)/synth/iso_top.v: $(iso_top_DIR)/synth.stamp
 
 # Floorplan, macros, pins and power grid
 $(iso_top_DIR)/floorplan.stamp: $(iso_top_DIR)/synth/iso_top.v FORCE
-	$(call write_stamp,$< $(iso_top_SDC) $(iso_top_SDC_PARTS) $(iso_top_VIEWS) $(iso_top_SCRIPTS) $(COMMON_SCRIPTS),PNR_VERSION CELL_LEFS LIBERTY_SLOW LIBERTY_FAST DONT_USE $(addprefix iso_top_,$(iso_top_FLOORPLAN_SETTINGS)))
+	$(call write_stamp,$< $(iso_top_SDC) $(iso_top_SDC_PARTS) $(iso_top_VIEWS) $(iso_top_SCRIPTS) $(iso_top_HOOKS),PNR_VERSION CELL_LEFS LIBERTY_SLOW LIBERTY_FAST DONT_USE $(addprefix iso_top_,$(iso_top_FLOORPLAN_SETTINGS)))
 
 $(iso_top_DIR)/floorplan.odb: $(iso_top_DIR)/floorplan.stamp
 	@echo "== iso_top: floorplan"
@@ -113,7 +118,7 @@ $(iso_top_DIR)/floorplan.odb: $(iso_top_DIR)/floorplan.stamp
 
 # Placement
 $(iso_top_DIR)/place.stamp: $(iso_top_DIR)/floorplan.odb FORCE
-	$(call write_stamp,$< $(iso_top_SDC) $(iso_top_SDC_PARTS) $(iso_top_SCRIPTS) $(COMMON_SCRIPTS),PNR_VERSION CELL_LEFS LIBERTY_SLOW LIBERTY_FAST DONT_USE $(addprefix iso_top_,$(iso_top_PLACE_SETTINGS)))
+	$(call write_stamp,$< $(iso_top_SDC) $(iso_top_SDC_PARTS) $(iso_top_SCRIPTS) flow/top/repair.tcl $(iso_top_HOOKS),PNR_VERSION CELL_LEFS LIBERTY_SLOW LIBERTY_FAST DONT_USE $(addprefix iso_top_,$(iso_top_PLACE_SETTINGS)))
 
 $(iso_top_DIR)/place.odb: $(iso_top_DIR)/place.stamp
 	@echo "== iso_top: placement"
@@ -141,44 +146,56 @@ iso_top-early: $(iso_top_DIR)/place.odb
 	signoff run signoff/iso_top.toml --early $(iso_top_DIR)/place.def --out $(BUILD)/signoff_early_top
 
 # Clock trees on M5 wire values, the memories' clock pins hung on the
-# register tree, then setup repair at SS and hold repair at SS and FF
-# against the tree's port budgets
+# register tree ahead of their leaves, scan chains ordered by clock net,
+# then setup repair at SS and hold repair at SS and FF against the tree's
+# port budgets
 iso_top_CTS_TCL := flow/top/cts.tcl
-iso_top_CTS_SCRIPTS := flow/top/cts.tcl flow/top/clock_report.tcl $(COMMON_SCRIPTS)
+iso_top_CTS_SCRIPTS := flow/top/cts.tcl flow/top/clock_report.tcl flow/top/scan_order.tcl flow/top/repair.tcl \
+  $(iso_top_HOOKS)
 iso_top_CTS_SETTINGS := CLOCK_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_SKEW CLOCK_SINK_SLEW \
-  SETUP_MARGIN HOLD_MARGIN
+  MEMORY_CLOCK_LEAD MAX_FANOUT SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
 iso_top_CLOCK_LAYER := M5
 iso_top_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 iso_top_CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 iso_top_CLOCK_SKEW := 30
 iso_top_CLOCK_SINK_SLEW := 60
+iso_top_MEMORY_CLOCK_LEAD := 60
+
+# Delay cells that hold repair may take, each as much as two to four
+# buffers
 iso_top_SETUP_MARGIN := 10
 iso_top_HOLD_MARGIN := 10
+iso_top_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 $(eval $(call layout_stage,iso_top,cts,CTS,place))
 
 # Global route on M2 to M7, then repair on the routed wires, hold in the
 # shift mode included
 iso_top_GLOBAL_ROUTE_TCL := flow/top/global_route.tcl
 iso_top_GLOBAL_ROUTE_SCRIPTS := flow/top/global_route.tcl flow/top/clock_report.tcl flow/top/modes.tcl \
-  $(COMMON_SCRIPTS)
+  flow/top/repair.tcl $(iso_top_HOOKS)
 iso_top_GLOBAL_ROUTE_SETTINGS := CLOCK_LAYER ROUTING_LAYERS LAYER_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN \
-  SHIFT_SDC_FILE SHIFT_HOLD_MARGIN
+  SHIFT_SDC_FILE SHIFT_HOLD_MARGIN HOLD_CELLS MAX_FANOUT SLEW_MARGIN
 iso_top_SHIFT_SDC_FILE := $(iso_top_SDC_PARTS)
 iso_top_SHIFT_HOLD_MARGIN := 5
 iso_top_LAYER_ADJUSTMENT := 0.2
 $(eval $(call layout_stage,iso_top,global_route,GLOBAL_ROUTE,cts))
 
-# Detailed route, with repair on the extracted wires
+# Detailed route, with repair on the extracted wires. Setup repair aims at
+# 55 ps there, ten above the release's slack, since the top's worst paths
+# in the reduction and the dividers came out 20 ps apart from run to run.
+# Hold aims at 12 ps at the ends that miss it alone.
 iso_top_ROUTE_TCL := flow/top/route.tcl
-iso_top_ROUTE_SCRIPTS := flow/top/route.tcl flow/top/clock_report.tcl $(COMMON_SCRIPTS)
-iso_top_ROUTE_SETTINGS := ROUTING_LAYERS SETUP_MARGIN HOLD_MARGIN
+iso_top_ROUTE_SCRIPTS := flow/top/route.tcl flow/top/clock_report.tcl flow/top/repair.tcl $(iso_top_HOOKS)
+iso_top_ROUTE_SETTINGS := ROUTING_LAYERS ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN HOLD_CELLS
+iso_top_ROUTE_SETUP_MARGIN := 55
+iso_top_ROUTE_HOLD_MARGIN := 12
 $(eval $(call layout_stage,iso_top,route,ROUTE,global_route))
 
 # Filler and decap cells in every gap of the rows, the widest first, which
 # keeps the count of fill instances down. Each flavour's implant needs fill
 # of its own flavour beside it.
 iso_top_FILL_TCL := flow/top/fill.tcl
-iso_top_FILL_SCRIPTS := flow/top/fill.tcl $(COMMON_SCRIPTS)
+iso_top_FILL_SCRIPTS := flow/top/fill.tcl $(iso_top_HOOKS)
 iso_top_FILL_SETTINGS := FILL_CELLS
 iso_top_FILL_CELLS := $(foreach vt,$(iso_top_REPAIR_VT),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 \
   DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(subst S,SL,$(vt))))
@@ -186,7 +203,7 @@ $(eval $(call layout_stage,iso_top,fill,FILL,route))
 
 # Final database, checked and timed on extracted wires
 iso_top_FINAL_TCL := flow/top/final.tcl
-iso_top_FINAL_SCRIPTS := flow/top/final.tcl flow/top/clock_report.tcl $(COMMON_SCRIPTS)
+iso_top_FINAL_SCRIPTS := flow/top/final.tcl flow/top/clock_report.tcl $(iso_top_HOOKS)
 iso_top_FINAL_SETTINGS :=
 $(eval $(call layout_stage,iso_top,final,FINAL,fill))
 
@@ -254,6 +271,26 @@ $(iso_top_VIEW_DIR)/iso_top_%.lib: $(iso_top_VIEW_DIR)/liberty.stamp $(iso_top_V
 	  $(PNR_RUN) -log $(iso_top_VIEW_DIR)/liberty_$*.log flow/top/liberty.tcl > /dev/null \
 	  || { tail -20 $(iso_top_VIEW_DIR)/liberty_$*.log; exit 1; }
 	@cat $(iso_top_DIR)/reports/view_$*.slack.rpt
+
+# Hold cells by endpoint group, power by group and clock arrival at the
+# clock tree stage, after global route and on the final database. Power is
+# at TT on the workload's activity as the sign-off's activity run wrote it,
+# matched to the pins by name.
+BUDGET_ACTIVITY ?= $(BUILD)/signoff/iso_top/activity/activity.tcl
+BUDGET_LABEL ?= $(shell git rev-parse --short HEAD)
+iso_top_BUDGET_DIR := $(iso_top_DIR)/budget
+
+.PHONY: iso_top-budget
+iso_top-budget: $(iso_top_DIR)/final.odb
+	for stage in cts global_route final; do \
+	  $(PYTHON) scripts/top_budget.py measure --build $(BUILD) --stage $$stage --label '$(BUDGET_LABEL) '$$stage \
+	    --out $(iso_top_BUDGET_DIR)/$$stage.json --pnr '$(PNR_RUN)' --sdc $(iso_top_SDC) --platform $(PLATFORM_DIR) \
+	    --clock-layer $(iso_top_CLOCK_LAYER) --activity $(BUDGET_ACTIVITY) \
+	    --liberty-ss '$(call top_view_liberty,SS,ss)' --liberty-ff '$(call top_view_liberty,FF,ff)' \
+	    --liberty-tt '$(call top_view_liberty,TT,tt)' || exit 1; \
+	done
+	$(PYTHON) scripts/top_budget.py table $(foreach stage,cts global_route final,$(iso_top_BUDGET_DIR)/$(stage).json) \
+	  --out $(iso_top_BUDGET_DIR)/budget.rst
 
 # Signal and clock shapes clear of the reserved M7 tracks
 iso_top-m7-check: $(iso_top_DIR)/final.odb

@@ -3,6 +3,9 @@
 source flow/common/open.tcl
 source flow/common/reports.tcl
 source flow/top/clock_report.tcl
+source flow/common/scan.tcl
+source flow/top/scan_order.tcl
+source flow/top/repair.tcl
 open_stage $::env(START_STAGE)
 set block [ord::get_db_block]
 
@@ -40,6 +43,13 @@ if {[llength [$register_clock getITerms]] > 1} {
   puts "cts: reg_clk buffered at its port"
 }
 
+# Time the built tree, with the port budgets counted from the registers'
+# mean clock arrival
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $::env(CLOCK_LAYER)
+estimate_parasitics -placement
+
 # Find the leaf nets of the register tree: nets driven by a tree buffer
 # that reach register clock pins
 proc register_leaf_nets {buffers} {
@@ -63,10 +73,20 @@ proc register_leaf_nets {buffers} {
   return $leaves
 }
 
-# Give each memory clock pin a tree buffer of its own, fed from the same
-# net as the nearest leaf buffer of the register tree, so that the memory
-# takes its clock with the registers around it. The pin loads as much as 40
-# flops do, and on a register leaf it would slow the edges there.
+# Net that drives a tree buffer's input, and its late arrival there
+proc tree_input {buffer} {
+  set net [[$buffer findITerm A] getNet]
+  return [list $net [get_property [get_pins [$buffer getName]/A] arrival_max_rise]]
+}
+
+# Give each memory its own tree buffer, fed from the branch of the nearest
+# leaf buffer of the register tree, so that the memory takes its clock with
+# the registers around it. Each of its 1,280 inputs needs 50 ps of hold, so
+# the buffer hangs from the first net up that branch which the clock
+# reaches the given lead before the leaf's input: the inputs then meet hold
+# by arrival, and the read data leaves as much earlier. The pin loads as
+# much as 40 flops do, and on a register leaf it would slow the edges there.
+set lead $::env(MEMORY_CLOCK_LEAD)
 set leaves [register_leaf_nets $::env(CLOCK_BUFFERS)]
 foreach pin $sram_pins {
   lassign [$pin getAvgXY] found x y
@@ -85,19 +105,41 @@ foreach pin $sram_pins {
       }
     }
   }
+  lassign [tree_input $nearest] branch leaf_arrival
+  set feed $nearest
+  while {1} {
+    set driver ""
+    foreach other [$branch getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ni $::env(CLOCK_BUFFERS)} {
+      break
+    }
+    set arrival [lindex [tree_input $driver] 1]
+    set feed $driver
+    set branch [[$driver findITerm A] getNet]
+    if {$arrival <= $leaf_arrival - $lead} {
+      break
+    }
+  }
   set macro [[$pin getInst] getName]
   set buffer [odb::dbInst_create $block [$nearest getMaster] "${macro}_clock_buffer"]
   set net [odb::dbNet_create $block "${macro}_clock"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect $branch
   [$buffer findITerm Y] connect $net
   $pin connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s fed beside %s, %.1f um away" $macro [$nearest getName] \
-    [expr {$nearest_distance / double([$block getDefUnits])}]]
+  puts [format "cts: %s fed from the input of %s, %.1f ps ahead of the input of %s" $macro [$feed getName] \
+    [expr {$leaf_arrival - [get_property [get_pins [$feed getName]/A] arrival_max_rise]}] [$nearest getName]]
 }
 global_connect
+
+# Order the scan chains by clock net, now that the leaves are known
+order_chains_by_clock scan_in
 
 # Read the constraints again on the built tree, so that the port budgets
 # count from the registers' mean clock arrival
@@ -108,9 +150,10 @@ estimate_parasitics -placement
 report_clock_tree cts_built
 
 # Repair slew and load, then setup at SS and hold at SS and FF
-repair_design_all_nets
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+repair_design_top $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
 

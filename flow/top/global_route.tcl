@@ -4,6 +4,7 @@ source flow/common/open.tcl
 source flow/common/reports.tcl
 source flow/top/clock_report.tcl
 source flow/top/modes.tcl
+source flow/top/repair.tcl
 set ::clock_tree_built 1
 open_stage $::env(START_STAGE)
 set_wire_rc -clock -layer $::env(CLOCK_LAYER)
@@ -21,14 +22,15 @@ global_route -verbose -congestion_report_file [file join $report_folder global_r
 # Repair on the routed wires and update the routes of the changed nets
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design_all_nets
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+repair_design_top $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 
 # Repair hold in the shift mode as well. Hold repair keeps the setup slack
 # of both modes, so this pads only paths that the functional mode leaves.
 add_shift_mode
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
+repair_hold $::env(SHIFT_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_folder global_route.congestion.rpt]
 check_placement

@@ -4,14 +4,20 @@ source flow/common/open.tcl
 source flow/common/scan.tcl
 source flow/common/reports.tcl
 source flow/top/scan_chains.tcl
+source flow/top/repair.tcl
 open_stage floorplan
 
 # Route signals and the clock on M2 to M7
 lassign $::env(ROUTING_LAYERS) bottom_layer top_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
 
-# Place for timing
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Leave the layout tool's noise cures out of this and every later step
+skip_noise_cures
+
+# Place for timing, but keep none of the buffers that the placer adds on
+# the way: repair buffers afterwards where the final places need it. Kept,
+# they were 11,800 buffers in release 1.0, a fifth of the top's cells.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
 
 # Stitch the chains on the first placement
 stitch_top_chains scan_in scan_out reg_clk 1.08
@@ -33,9 +39,11 @@ foreach region [$block getRegions] {
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 insert_buffer -buffer_cell $::env(PORT_BUFFER) -net scan_en -buffer_name scan_en_port -net_name scan_en_buffered
 
-# Repair slew, load and setup at the slow corner
+# Repair slew, load and setup at the slow corner. The fanout cap serves
+# the scan enable, on which repair once left one buffer driving 323 pins.
 estimate_parasitics -placement
-repair_design_all_nets
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+repair_design_top $::env(SLEW_MARGIN)
 repair_timing -setup
 detailed_placement
 check_placement

@@ -3,6 +3,7 @@
 source flow/common/open.tcl
 source flow/common/reports.tcl
 source flow/top/clock_report.tcl
+source flow/top/repair.tcl
 set ::clock_tree_built 1
 open_stage $::env(START_STAGE)
 
@@ -14,7 +15,9 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
 # Repair setup and hold on the extracted wires, routing again what changes
 set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
-repair_routed $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $::env(ROUTING_LAYERS) $rules
+with_hold_cells {
+  repair_routed_missed $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN) $::env(ROUTING_LAYERS) $rules
+}
 
 # Check antennas on the routed wires
 check_antennas -report_file [file join $report_folder route.antenna.rpt]
