@@ -41,14 +41,18 @@ FF) in a session of its own, from the functional constraints without port
 drivers, so that your own drivers take their place. The timer leaves out of
 the model the exceptions that name ``-through`` or ``-to`` points (the scan
 outputs' bound and the bounds between ``clk`` and ``reg_clk``), so the top's
-model can be tighter than the block itself. The SPEF is extracted from the
-routed layout with the platform's extraction rules, at one corner. The
-written constraints are the timer's own expansion of the project's
-constraints, with the clocks propagated.
+model can be tighter than the block itself. The SPEF is OpenROAD's
+extraction of the routed layout with the platform's rules and via
+resistances, as the sign-off extracts it, at one corner, and the top's
+Liberty views are timed on the same extraction. The written constraints are
+the timer's own expansion of the project's constraints, with the clocks
+propagated.
 
-Not every view has been read by a check. The table says which ones were.
-For the GDS, LEF and Liberty files, the checks read the files in the build
-folders, of which ``make handoff`` puts copies in ``build/handoff/``.
+Every view has been read by a check. The table says by which. For the
+GDS, LEF and Liberty files, the layout flow and sign-off read the files in
+the build folders, of which ``make handoff`` puts copies in
+``build/handoff/``. The checks of the views read those copies, and
+``make handoff`` and ``make signoff`` run them (``runs/iso_handoff_views.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -59,25 +63,34 @@ folders, of which ``make handoff`` puts copies in ``build/handoff/``.
      - The tile's sign-off (drc, lvs), and the top's sign-off, which merges it
        into the top's layout
    * - ``iso_tile.lef``
-     - The top's layout flow and the top's sign-off
+     - The top's layout flow and the top's sign-off, and the placer in
+       ``make view-abstract``
    * - ``iso_tile_ss.lib``, ``iso_tile_ff.lib``
      - The top's layout flow, the top's sign-off and ``make measure``
-   * - ``iso_tile_tt.lib``
-     - The top's sign-off (power at the typical corner)
+   * - ``iso_tile_*.lib``
+     - The top's sign-off, and ``make view-timing-iso_top``, which times the
+       top with the tiles by these views
    * - ``iso_top.gds``
-     - The top's sign-off (drc, lvs)
+     - The top's sign-off (drc, lvs), and ``make view-abstract``, which
+       compares its outline, pin labels and M7 shapes with the abstract
    * - ``iso_top.lef``
      - ``scripts/abstract_m7.py``, which writes its M7 obstruction and checks
-       its pins. No placer or router has read it.
+       its pins, and ``make view-abstract``, which places the engine by it in OpenROAD's
+       placer and checks it against the GDS and the reserved tracks
    * - ``iso_top_*.lib``
-     - No check
-   * - ``iso_top.v``, ``iso_tile.v``, both SPEF files
-     - No check reads these files. The scan flush, the region latency run and
-       the flat timing read netlists and parasitics that the flow writes from
-       the same final databases.
-   * - The written SDC files
-     - No check. The sign-off and the own checks read the project's
-       constraints in ``constraints/``.
+     - ``make view-liberty``, which compares each corner with flat timing
+       at the ports
+   * - ``iso_top.v``, ``iso_tile.v``, both SPEF files, the written SDC files
+     - ``make view-timing-iso_tile`` and ``make view-timing-iso_top``, which
+       time each level from these files in OpenSTA and compare the worst
+       slack with the sign-off's in every mode at every corner
+
+The Liberty views hold the engine's 5% derates in their setup and hold
+constraints but not in their clock-to-output arcs. Apply your own
+cell-delay derate to the views as to any cell, and no derate on checks.
+The written constraints name the SS library for the port drivers, so read
+them in a session that defines the corners their header lists, with the
+SS cells loaded.
 
 Outline and pins
 ----------------

@@ -2,15 +2,23 @@
 
 HANDOFF_DIR := $(BUILD)/handoff
 
-# One session for each mode, since each reads its own constraints
+# One session for each mode, since each reads its own constraints, with
+# the level's own cells and macros. The layout tool writes the netlist and
+# the constraints.
+level_setting = $(or $($(1)_$(2)),$($(2)))
 define handoff_views
 	@mkdir -p $(HANDOFF_DIR)/$(1)
 	for mode in func shift; do \
 	  env LEVEL=$(1) STAGE_DIR=$($(1)_DIR) SDC_FILE=constraints/$(1)_$$mode.sdc HANDOFF_MODE=$$mode \
-	    HANDOFF_DIR=$(HANDOFF_DIR)/$(1) \
+	    HANDOFF_DIR=$(HANDOFF_DIR)/$(1) LIBERTY_SLOW='$(call level_setting,$(1),LIBERTY_SLOW)' \
+	    LIBERTY_FAST='$(call level_setting,$(1),LIBERTY_FAST)' DONT_USE='$(call level_setting,$(1),DONT_USE)' \
 	    $(PNR_RUN) -log $(HANDOFF_DIR)/$(1)/views_$$mode.log flow/handoff.tcl > /dev/null \
 	    || { tail -20 $(HANDOFF_DIR)/$(1)/views_$$mode.log; exit 1; }; \
 	done
+	env LEVEL=$(1) DEF_FILE=$($(1)_DIR)/final.def SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(1).spef \
+	  CELL_LEFS='$(call level_setting,$(1),CELL_LEFS)' LIBERTY_SLOW='$(call level_setting,$(1),LIBERTY_SLOW)' \
+	  $(SPEF_RUN) -log $(HANDOFF_DIR)/$(1)/spef.log flow/handoff_spef.tcl > /dev/null \
+	  || { tail -20 $(HANDOFF_DIR)/$(1)/spef.log; exit 1; }
 endef
 
 .PHONY: handoff handoff-iso_tile handoff-iso_top handoff-iso_top-views signoff
@@ -31,7 +39,8 @@ handoff-iso_top-views: iso_top-gds iso_top-views
 	cp $(iso_top_GDS) $(iso_top_HANDOFF_VIEWS) $(HANDOFF_DIR)/iso_top/
 	@ls -l $(HANDOFF_DIR)/iso_top
 
-# Every level to GDS, the sign-off command at each level, and the own checks.
+# Every level to GDS, the sign-off command at each level, the checks of the
+# hand-off views, and the own checks.
 # The tile's run writes to its default folder, which the top's run reads, so
 # the top waits for it. A failing step does not stop the later ones: each
 # writes its exit status, and the last step fails if any of them failed.
@@ -52,9 +61,10 @@ signoff-iso_top: handoff-iso_top signoff-iso_tile
 	status=0; signoff run signoff/iso_top.toml -j $(iso_top_SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=$$?; echo $$status > $(SIGNOFF_STATUS)/iso_top
 
 signoff: signoff-iso_top
+	status=0; $(MAKE) -k view-checks VIEW_REFERENCE=signoff || status=$$?; echo $$status > $(SIGNOFF_STATUS)/views
 	status=0; $(MAKE) checks iso_top-m7-check || status=$$?; echo $$status > $(SIGNOFF_STATUS)/checks
 	@failed=0; \
-	for step in iso_tile iso_top checks; do \
+	for step in iso_tile iso_top views checks; do \
 	  status=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); \
 	  echo "$$step: exit status $$status"; \
 	  [ "$$status" = 0 ] || failed=1; \

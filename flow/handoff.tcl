@@ -10,7 +10,3 @@ set level $::env(LEVEL)
 write_verilog [file join $folder $level.v]
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp [file join $folder ${level}_$::env(HANDOFF_MODE).sdc]
-
-# Extract the routed wires
-extract_parasitics -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
-write_spef [file join $folder $level.spef]

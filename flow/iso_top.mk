@@ -260,13 +260,25 @@ $(iso_top_VIEW_SDC): $(iso_top_SDC)
 	grep -v "^set_driving_cell" $< > $@
 	@! grep -q "set_driving_cell" $@
 
-$(iso_top_VIEW_DIR)/liberty.stamp: $(iso_top_DIR)/final.odb FORCE
-	$(call write_stamp,$< $(iso_top_SDC) $(TILE_VIEW_DIR)/iso_tile_ss.lib $(TILE_VIEW_DIR)/iso_tile_tt.lib \
-	  $(TILE_VIEW_DIR)/iso_tile_ff.lib flow/top/liberty.tcl,PNR_VERSION iso_top_REPAIR_VT SRAM_LIB)
+# The views are timed on the extraction that sign-off and the hand-off SPEF
+# use, so that they agree with flat timing of the hand-off files
+iso_top_VIEW_SPEF := $(iso_top_VIEW_DIR)/iso_top.spef
+
+$(iso_top_VIEW_SPEF): $(iso_top_DIR)/final.odb flow/handoff_spef.tcl
+	@mkdir -p $(@D)
+	env LEVEL=iso_top DEF_FILE=$(iso_top_DIR)/final.def SPEF_FILE=$@ CELL_LEFS='$(iso_top_CELL_LEFS)' \
+	  LIBERTY_SLOW='$(iso_top_LIBERTY_SLOW)' \
+	  $(SPEF_RUN) -log $(iso_top_VIEW_DIR)/spef.log flow/handoff_spef.tcl > /dev/null \
+	  || { tail -20 $(iso_top_VIEW_DIR)/spef.log; exit 1; }
+
+$(iso_top_VIEW_DIR)/liberty.stamp: $(iso_top_DIR)/final.odb $(iso_top_VIEW_SPEF) FORCE
+	$(call write_stamp,$< $(iso_top_VIEW_SPEF) $(iso_top_SDC) $(TILE_VIEW_DIR)/iso_tile_ss.lib \
+	  $(TILE_VIEW_DIR)/iso_tile_tt.lib $(TILE_VIEW_DIR)/iso_tile_ff.lib flow/top/liberty.tcl,PNR_VERSION \
+	  iso_top_REPAIR_VT SRAM_LIB)
 
 $(iso_top_VIEW_DIR)/iso_top_%.lib: $(iso_top_VIEW_DIR)/liberty.stamp $(iso_top_VIEW_SDC)
 	env LEVEL=iso_top STAGE_DIR=$(iso_top_DIR) START_STAGE=final VIEW_CORNER=$* \
-	  VIEW_SDC=$(iso_top_VIEW_SDC) VIEW_FILE=$@ \
+	  VIEW_SDC=$(iso_top_VIEW_SDC) VIEW_FILE=$@ VIEW_SPEF=$(iso_top_VIEW_SPEF) \
 	  VIEW_LIBERTY='$(call top_view_liberty,$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$*))),$*)' \
 	  $(PNR_RUN) -log $(iso_top_VIEW_DIR)/liberty_$*.log flow/top/liberty.tcl > /dev/null \
 	  || { tail -20 $(iso_top_VIEW_DIR)/liberty_$*.log; exit 1; }
@@ -291,6 +303,12 @@ iso_top-budget: $(iso_top_DIR)/final.odb
 	done
 	$(PYTHON) scripts/top_budget.py table $(foreach stage,cts global_route final,$(iso_top_BUDGET_DIR)/$(stage).json) \
 	  --out $(iso_top_BUDGET_DIR)/budget.rst
+
+# The sign-off's own power of each instance, summed by the same groups
+.PHONY: iso_top-budget-signoff
+iso_top-budget-signoff:
+	$(PYTHON) scripts/top_budget.py signoff-power --instances $(BUILD)/signoff/iso_top/power/instances.tsv \
+	  --groups $(iso_top_BUDGET_DIR)/final.json.groups.tsv --out $(iso_top_BUDGET_DIR)/signoff_power.json
 
 # Signal and clock shapes clear of the reserved M7 tracks
 iso_top-m7-check: $(iso_top_DIR)/final.odb

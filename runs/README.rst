@@ -92,6 +92,8 @@ Run                    Commit    Files
                                  that of fe48fde byte for byte
 ``release`` 1.0        4ffec86   ``make release`` from a clean checkout, GDS
                                  equal to the grid run's
+``iso_handoff_views``  8e0c183   the checks of the hand-off views from the
+                                 working tree, on the views of release 1.0
 =====================  ========  =============================================
 
 The synthesis slack is the synthesis tool's own estimate of the layout.

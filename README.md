@@ -81,9 +81,10 @@ These items stand open or were not checked in full:
 - The top's IR drop assumes the chip feeds every M7 strap from M8 at four
   rows 46.17 um apart (`doc/integration.rst`). At three rows it rises to
   1.86% (estimate).
-- The top's Liberty views, both levels' SPEF, the written constraints and the
-  handed-off netlist files have not been read by any check, and no placer or
-  router has read the top's abstract (`doc/integration.rst`).
+- `make handoff` reads every view back (`runs/iso_handoff_views.rst`). The
+  views pass, but no router has read the top's abstract, the Liberty check
+  leaves out the scan, reset and clock ports, and the tile's Liberty views
+  still rest on the layout tool's extraction.
 - Four tile mutants in load enables survive the top's bench and two top
   mutants survive too. Each is explained in the sign-off records, and the
   tile's own bench catches the tile's four.
@@ -99,9 +100,10 @@ These items stand open or were not checked in full:
 | `make iso_tile-final iso_tile-gds iso_tile-views` | The tile through routing, its GDS, and its LEF and Liberty for the top. |
 | `make iso_top-final iso_top-gds` | The top through routing, and its GDS with the tiles'. |
 | `make iso_tile-eco`, `make iso_top-eco` | A timing ECO on a level's routed database, on the parasitics of its last sign-off run (`runs/iso_tile_eco.rst`). |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both modes, for each level, in `build/handoff/`. |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both modes, for each level, in `build/handoff/`, each then read back: the timing views against sign-off's slack, the top's Liberty against flat timing at its ports, and its abstract in a placer and against its GDS. |
+| `make handoff-check-selftest` | Each check of the views on a broken copy of its view, which it must fail. |
 | `make checks` | The project's own checks: scan shift through every chain, unknown values after reset, flat timing, measurements, region latency, and the floorplan and scan targets of each placed level. |
-| `make signoff` | Every level to GDS, then the sign-off command at each level and the own checks. With `-j 2` the tile's sign-off runs while the top is built. It fails if any of the three steps failed. |
+| `make signoff` | Every level to GDS, then the sign-off command at each level, the checks of the hand-off views and the own checks. With `-j 2` the tile's sign-off runs while the top is built. It fails if any of the four steps failed. |
 | `make release` | `make signoff` with the release bars, under which any open item fails. |
 
 Stages are redone when the content of their inputs changes. Build results go
