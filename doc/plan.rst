@@ -331,6 +331,15 @@ and a flat timing run across both levels checks hold on those paths. Cells are
 RVT and LVT first. SLVT is used for repair only, and at most 28% of the cells of
 each level may be SLVT.
 
+The SRAMs take their clock from the top's register tree, from a branch about
+60 ps (at SS) ahead of the registers around them. Their inputs need 50 ps of
+hold, which the earlier clock gives by arrival, and the read data leave as
+much earlier. Hold is padded with delay cells, and only at ends that miss the
+margin. The inputs of the particle and candidate ports keep some padding:
+their budgets count from the registers' mean clock arrival, and at SS the 5%
+derates on the two clock paths, which share only the root, open about 45 ps
+between the reference and the capturing register.
+
 Timing misses that remain after routing are repaired by an ECO stage on the
 routed database (``make iso_tile-eco``, ``make iso_top-eco``). It times the
 database on the parasitics of the level's last sign-off run, repairs setup
@@ -342,6 +351,8 @@ Scan
 ----
 
 Each tile has four chains stitched by location, and the top joins them into nine
-chains, one of them for the ``reg_clk`` domain. Reset synchronizer flops are not
+chains, one of them for the ``reg_clk`` domain. Once the top's clock tree is
+built, the top's part of each chain is ordered by the clock net at its flops, so
+that a link seldom runs between two leaves of the tree and needs no hold delay. Reset synchronizer flops are not
 scanned. Scan ports are declared in the RTL with tied outputs, and the chains are
 flushed by a scan shift simulation.

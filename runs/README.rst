@@ -43,6 +43,15 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
                            1.0, tile
 `release`_                 release     \+44.5  0.0      \+12.6  0      0         6.1  59,597      8,346
                            1.0, top
+`iso_top_budget`_          placement   \+28.9  0.0      -4.6    --     --        2.9  34,849      --
+                           1.1
+`iso_top_budget`_          clock tree  \+21.3  0.0      \+10.0  --     --        3.3  37,566      --
+                           1.1
+`iso_top_budget`_          global      \+47.0  0.0      \+9.8   0      --        3.9  37,745      --
+                           route 1.1
+`iso_top_budget`_          final 1.1   \+70.3  0.0      \+12.3  0      0         3.9  37,769      --
+`iso_top_budget`_          sign-off,   \+78.1  0.0      \+10.5  0      0         3.8  38,637      6,464
+                           1.1 layout
 =========================  ==========  ======  =======  ======  =====  ========  ===  ==========  ============
 
 .. _iso_tile_count: iso_tile_count.rst
@@ -55,6 +64,7 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
 .. _iso_top_signoff: iso_top_signoff.rst
 .. _iso_tile_eco: iso_tile_eco.rst
 .. _release: release.rst
+.. _iso_top_budget: iso_top_budget.rst
 
 The RTL is frozen at commit 7ff2805: the last RTL change, which declared the
 candidate buffer's registers per beat for the sign-off's RTL reader. Coverage
@@ -93,7 +103,10 @@ Run                    Commit    Files
 ``release`` 1.0        4ffec86   ``make release`` from a clean checkout, GDS
                                  equal to the grid run's
 ``iso_handoff_views``  8e0c183   the checks of the hand-off views from the
-                                 working tree, on the views of release 1.0
+                                 working tree, on the views of release 1.0;
+                                 again on 702796f, on the 1.1 layout
+``iso_top_budget``     aa43e3b   the 1.1 layout; the candidates before it
+                                 from the working tree, as the record says
 =====================  ========  =============================================
 
 The synthesis slack is the synthesis tool's own estimate of the layout.

@@ -17,17 +17,17 @@ iso_tile,wire_length_um,83936.7
 iso_top,bench_latency_max_cycles,33
 iso_top,bench_latency_min_cycles,33
 iso_top,bench_region_interval_cycles,8
-iso_top,cell_area_um2,8346.2
+iso_top,cell_area_um2,6463.62
 iso_top,core_area_um2,82696
 iso_top,die_area_um2,83381.9
 iso_top,excepted_endpoints,1290
 iso_top,exceptions,16
-iso_top,hold_slack_ns,0.012619
+iso_top,hold_slack_ns,0.010502
 iso_top,latency_spread_cycles,0
 iso_top,max_delays_ns,2.673
 iso_top,period_ns,0.891
-iso_top,power_mw,145.297
-iso_top,setup_slack_ns,0.044543
+iso_top,power_mw,141.155
+iso_top,setup_slack_ns,0.078122
 iso_top,synth_cells,30481
 iso_top,timed_endpoints,47402
-iso_top,wire_length_um,516369
+iso_top,wire_length_um,495085

@@ -68,6 +68,7 @@ def measure(args):
     text_file = args.out + ".txt"
     environment = dict(os.environ, DATABASE=database, SDC_FILE=args.sdc, PLATFORM_DIR=args.platform,
                        WIRES=WIRES[args.stage], CLOCK_LAYER=args.clock_layer, OUT_FILE=text_file,
+                       INSTANCE_FILE=args.out + ".groups.tsv",
                        ACTIVITY=args.activity, LIBERTY_SS=args.liberty_ss, LIBERTY_FF=args.liberty_ff,
                        LIBERTY_TT=args.liberty_tt)
     command = shlex.split(args.pnr) + ["-log", args.out + ".log", "scripts/top_budget.tcl"]
@@ -90,6 +91,47 @@ def measure(args):
         json.dump(figures, stream, indent=1)
     print(f"top_budget: {figures['hold']['total']} hold cells, {figures['cells']} cells, "
           f"top's own power {own_power(figures):.2f} mW")
+    print("TOP BUDGET PASS")
+
+
+def signoff_power(args):
+    """Sign-off's power of each instance, summed by the groups of one measured stage."""
+    for path in (args.instances, args.groups):
+        if not os.path.isfile(path):
+            fail(f"{path} is missing")
+    groups = {}
+    for line in open(args.groups):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 6:
+            fail(f"unparsed line in {args.groups}: {line.strip()}")
+        groups[fields[0].replace("\\", "")] = fields[2]
+    sums = {group: 0.0 for group in POWER_GROUPS}
+    lines = open(args.instances).read().splitlines()
+    if not lines or lines[0].split("\t")[:6] != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+        fail(f"{args.instances} has no header of instance power")
+    unknown = []
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != 6:
+            fail(f"unparsed line in {args.instances}: {line}")
+        name, cell, total = fields[0], fields[1], float(fields[5])
+        if cell.startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        group = groups.get(name)
+        if group is None:
+            unknown.append(name)
+            continue
+        sums[group] += total * 1e3
+    if unknown:
+        fail(f"{len(unknown)} instances of the power report are not in the layout, such as {unknown[0]}")
+    own = sum(sums[group] for group in ("clock_tree", "registers", "hold_buffers", "other_logic"))
+    for group in POWER_GROUPS:
+        note = " (Liberty alone)" if group in ("tiles", "memories") else ""
+        print(f"top_budget: {group:12s} {sums[group]:8.3f} mW{note}")
+    print(f"top_budget: top's own      {own:8.3f} mW")
+    if args.out:
+        with open(args.out, "w") as stream:
+            json.dump({"groups": sums, "own_mw": own}, stream, indent=1)
     print("TOP BUDGET PASS")
 
 
@@ -145,7 +187,8 @@ def render(args):
     rows.append(["pins with activity"] + [f"{run['activity']['matched']:,}" for run in runs])
     out += [table(rows, ["Group"] + labels), ""]
 
-    out += ["Clock arrival, ps: late at SS (min, mean, max) and early at FF (min, mean, max)", "-" * 78, ""]
+    title = "Clock arrival, ps: late at SS (min, mean, max) and early at FF (min, mean, max)"
+    out += [title, "-" * len(title), ""]
     rows = []
     for group in ARRIVAL_GROUPS:
         row = [group.replace("_", " ")]
@@ -181,6 +224,11 @@ def main():
     one.add_argument("--liberty-tt", required=True)
     one.add_argument("--macro-report")
     one.set_defaults(run=measure)
+    power = commands.add_parser("signoff-power")
+    power.add_argument("--instances", required=True)
+    power.add_argument("--groups", required=True)
+    power.add_argument("--out")
+    power.set_defaults(run=signoff_power)
     many = commands.add_parser("table")
     many.add_argument("figures", nargs="+")
     many.add_argument("--out", required=True)
