@@ -3,10 +3,10 @@ Integration notes
 
 Waitara-ISO is delivered to the correlator chip as one hardened block,
 ``iso_top``, which contains eight copies of the hardened comparator tile
-``iso_tile`` and eight ``fakeram7_64x256`` macros. Release 1.0 is described
-in the release notes (``release_notes.rst``). ``make handoff`` writes the
+``iso_tile`` and eight ``fakeram7_64x256`` macros. Releases 1.0 and 1.1
+are described in the release notes (``release_notes.rst``). ``make handoff`` writes the
 views of both levels to ``build/handoff/``. The figures below come from the
-release run of release 1.0, commit 4ffec86 (``runs/release.rst``), unless a
+release run of release 1.1, commit ccc01ac (``runs/release.rst``), unless a
 section says otherwise.
 
 Views
@@ -143,18 +143,17 @@ each tile. The drop in your own grid above the M7 straps comes on top of it.
      - ``VSS``
      - Source
    * - Four rows, as above
-     - 1.43%
-     - 1.35%
+     - 1.18%
+     - 1.15%
      - Release run
    * - Three rows, centred at 30.78, 92.34 and 153.90 um
-     - 1.86%
-     - 1.77%
-     - The same layout, ``--only power,ir`` (``runs/iso_top_ir.rst``)
+     - 1.55%
+     - 1.50%
+     - The same layout, ``--only power,ir`` (``runs/release.rst``)
 
 Both figures are estimates, since the SRAM has a typical view only
-(see Estimates below). Three rows still meet the top's 2%, but with only
-0.14% in hand, so plan for four. No other feed has been
-analysed.
+(see Estimates below). Three rows meet the top's 2% with 0.45% in hand,
+but four leave more, so plan for four. No other feed has been analysed.
 
 Clocks and resets
 -----------------
@@ -167,10 +166,10 @@ Clocks and resets
      - Insertion delay at the registers (earliest to latest)
    * - ``clk``
      - 891 ps in ``func``, 5 ns in ``shift``
-     - 397 to 455 ps at SS, 240 to 270 ps at FF
+     - 396 to 437 ps at SS, 230 to 259 ps at FF
    * - ``reg_clk``
      - 10 ns in ``func``, 5 ns in ``shift``, asynchronous to ``clk``
-     - 67 to 73 ps at SS, 38 to 41 ps at FF
+     - 116 to 122 ps at SS, 63 to 68 ps at FF
 
 The insertion delays come from ``make measure`` on the final top, with
 extracted wires and no derates. Balance your own tree to ``clk`` against
@@ -258,7 +257,7 @@ figures rest on it and are estimates:
 
 - timing through the SRAMs, at every corner, with a 10% derate on the SRAM's
   delays and 50 ps of hold at its inputs;
-- the top's power on the workload, 145.3 mW in the release run, with 3.5 mW
+- the top's power on the workload, 141.2 mW in the release run, with 3.5 mW
   added to each SRAM's own power;
 - the top's static IR drop, at that power;
 - the top's Liberty views wherever a path passes an SRAM.

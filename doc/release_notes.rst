@@ -1,6 +1,98 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of Waitara-ISO is commit ccc01ac (tag ``v1.1``). It is signed
+off: one ``make release`` run from a clean checkout of that commit gave
+SIGNOFF PASS at both levels under the sign-off's release bars, the checks of
+the hand-off views passed, and every own check passed (``runs/release.rst``).
+
+What changed
+~~~~~~~~~~~~
+
+The function, the RTL (frozen at commit 7ff2805), the tile's layout, the
+constraints, the top's outline, pins and supply grid are those of 1.0. The
+top's layout was rebuilt to remove cells that served no function, and the
+hand-off views are now read back by checks.
+
+- Hold cells. The memories take their clock about 60 ps ahead of the
+  registers around them, so their inputs meet hold by arrival. The scan
+  chains are ordered by clock net once the tree is built, so that a link
+  seldom joins two leaves of the tree. Hold repair pads only the ends that
+  miss the margin, and with delay cells. The top went from 10,781 hold
+  cells to 1,958.
+- Buffers. Timing-driven placement no longer keeps the buffers that it adds
+  on the way (11,800 in 1.0), and the layout tool's cures for noise on nets
+  over the tiles are off, since no limit asks for them. Repair keeps 10% of
+  each slew limit in hand and repairs the scan enable's tree with its case
+  analysis taken off.
+- Placement density 0.65 instead of 0.5, and setup repair on the routed
+  wires aims at 55 ps.
+- Hand-off. ``make handoff`` reads each view back: the netlist, SPEF and
+  written constraints of each level against the sign-off's slack, the top's
+  Liberty against flat timing at its ports, and the top's abstract in a
+  placer and against its GDS. Both levels' SPEF and the top's Liberty now
+  rest on OpenROAD's extraction, as the sign-off's does, and the top's
+  written constraints carry the SRAM's derate.
+
+``runs/iso_top_budget.rst`` gives the cause and fix of each group of hold
+cells, and ``runs/iso_handoff_views.rst`` what each view check compared.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure is from the two release runs. The tile's are unchanged, since
+its GDS is the same byte for byte.
+
+==================================  ==============  ==============
+Top                                 1.0             1.1
+==================================  ==============  ==============
+Setup slack, func, SS               \+44.5 ps       \+78.1 ps
+Setup slack, shift, SS              \+302.2 ps      \+363.0 ps
+Hold slack, worst corner            \+12.6 ps (FF)  \+10.5 ps (FF)
+Flat timing, setup and hold         \+34.9, +10.5   \+40.7, +10.5
+Hold cells                          10,781          1,958
+Placed cells                        59,597          38,637
+Cell area                           8,346 um2       6,464 um2
+Power on the workload (estimate)    145.3 mW        141.2 mW
+The top's own power (estimate)      27.8 mW         23.7 mW
+Clock latency                       437 ps          431 ps
+Clock skew                          46.0 ps         22.6 ps
+Port skew                           16.3 ps         11.9 ps
+Static IR drop, four rows           1.43%           1.18%
+Static IR drop, three rows          1.86%           1.55%
+SLVT share                          6.1%            3.8%
+==================================  ==============  ==============
+
+The top's hold slack at FF is 0.5 ps above the 10 ps that release 1.1 had to
+keep. The flat timing's worst hold path lies inside a tile in both releases.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The known limitations of 1.0 below hold for 1.1 as well, but for the views,
+which are now read back. In addition:
+
+- Sign-off has no crosstalk analysis, and the top's nets over the tiles are
+  no longer buffered against noise, so they are unchecked for it.
+- The particle ingest and candidate port registers keep 1,331 hold cells.
+  Their budgets count from the registers' mean clock arrival, and at SS the
+  derates of the two clock paths open about 45 ps that their arrival cannot
+  absorb without delaying the rest of the tree.
+- No router has read the top's abstract, the Liberty check leaves out the
+  scan, reset and clock ports, and the tile's Liberty views still rest on
+  the layout tool's extraction.
+
+Rebuilding 1.1
+~~~~~~~~~~~~~~
+
+Check out ``v1.1`` and make ``build`` a link to an empty folder, then run
+``make -j2 release`` and ``make handoff`` as for 1.0 below. The release run
+took 51 minutes. A checkout of ``v1.0`` still builds and signs off
+release 1.0.
+
 Release 1.0
 -----------
 

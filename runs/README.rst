@@ -52,6 +52,10 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
 `iso_top_budget`_          final 1.1   \+70.3  0.0      \+12.3  0      0         3.9  37,769      --
 `iso_top_budget`_          sign-off,   \+78.1  0.0      \+10.5  0      0         3.8  38,637      6,464
                            1.1 layout
+`release`_                 release     \+44.7  0.0      \+7.0   0      0         0    17,858      2,733
+                           1.1, tile
+`release`_                 release     \+78.1  0.0      \+10.5  0      0         3.8  38,637      6,464
+                           1.1, top
 =========================  ==========  ======  =======  ======  =====  ========  ===  ==========  ============
 
 .. _iso_tile_count: iso_tile_count.rst
@@ -107,6 +111,9 @@ Run                    Commit    Files
                                  again on 702796f, on the 1.1 layout
 ``iso_top_budget``     aa43e3b   the 1.1 layout; the candidates before it
                                  from the working tree, as the record says
+``release`` 1.1        ccc01ac   ``make release`` from a clean checkout, top's
+                                 GDS equal to the working tree's build of the
+                                 same commit, tile's to release 1.0's
 =====================  ========  =============================================
 
 The synthesis slack is the synthesis tool's own estimate of the layout.

@@ -99,10 +99,11 @@ about 470 ps of tree. One candidate path before hold repair::
          -52.8   slack (VIOLATED)
 
 Meeting that by arrival would put the ingest registers about 40 ps ahead
-of the mean, beyond the sign-off's bar of 30 ps for registers at ports.
-Asking the tree builder for even 20 ps of lead (candidate B) delayed the
-rest of the tree by about 60 ps and raised the hold cells at global route
-from 5,629 to 6,818. The group keeps its padding, and it is now made of
+of the mean, just inside the sign-off's port skew bar of 44.6 ps. But they
+are the sinks farthest from the clock port, so the tree can lead them only
+by delaying the rest: asked for 20 ps of lead (candidate B), the tree
+builder put every other register about 60 ps later, and the hold cells at
+global route rose from 5,629 to 6,818. The group keeps its padding, and it is now made of
 delay cells (``HB1xp67`` to ``HB4xp67``, which the flow's list of barred
 narrow cells had left out of reach), one of which pads as much as two to
 four buffers: 2,982 cells in 1.0, 1,331 in 1.1. This group is the largest

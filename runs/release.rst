@@ -1,6 +1,91 @@
 Release runs from a clean checkout
 ==================================
 
+Release 1.1
+-----------
+
+Run: ``make -j2 release`` in a fresh clone of commit ccc01ac, with ``build``
+a link to an empty folder, as for release 1.0 below. It now also runs the
+checks of the hand-off views after both sign-offs, on the sign-off's own
+figures. It took 51 minutes, the first 12 of them beside a CI run in another
+clone.
+
+Result: SIGNOFF PASS at both levels under the release bars, the checks of
+the views passed, and every own check passed::
+
+    SIGNOFF PASS iso_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS iso_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    VIEW TIMING PASS: iso_tile, every slack within 5 ps of sign-off (largest 3.9 ps)
+    VIEW TIMING PASS: iso_top, every slack within 5 ps of sign-off (largest 4.6 ps)
+    VIEW ABSTRACT PASS: placed legally, every pin on its own GDS net, every GDS pin in the LEF, the reserved M7 tracks open and every other M7 shape blocked
+    VIEW LIBERTY PASS: ss, tt, ff, every port group within 3 ps of flat timing (largest 0.8 ps)
+    abstract m7: PASS, 147 M7 obstruction strips over the engine's tracks, none of 98 M7 pin shapes on a reserved track
+    XCHECK PASS
+    MEASURE PASS: iso_tile from final, SLVT 0.0%, utilization 60.6%
+    MEASURE PASS: iso_top from final, SLVT 3.8%, utilization 69.4%
+    FLAT TIMING PASS: tile from final, top from final
+    SCAN FLUSH PASS: iso_tile, 4 chains, from final
+    SCAN FLUSH PASS: iso_top, 9 chains, top from final, tile from final
+    check_floorplan: build/iso_tile/place.def: PASS
+    check_top_floorplan: build/iso_top/place.def: PASS
+    m7 check: PASS, none of 17520 M7 shapes lies on a reserved track
+    REGION LATENCY PASS: 24 regions, 33 cycles
+    iso_tile: exit status 0
+    iso_top: exit status 0
+    views: exit status 0
+    checks: exit status 0
+
+The tile's GDS is byte for byte that of release 1.0 (``iso_tile.gds``
+fb1f9c147cc75f45...). The top's (``iso_top.gds`` ed60e6d7892befdd...) equals
+the build of the same commit in the working tree, on which the candidate
+runs of ``runs/iso_top_budget.rst`` and the checks of the views in
+``runs/iso_handoff_views.rst`` ran. The picture of this layout is
+``iso_top_budget.png``.
+
+==============================  ==============  ==============  ==========
+Figure                          Tile            Top             Limit
+==============================  ==============  ==============  ==========
+Setup slack, func, SS           \+44.7 ps       \+78.1 ps       0
+Setup slack, shift, SS          \+2,229.8 ps    \+363.0 ps      0
+Hold slack, worst corner        \+7.0 ps (FF)   \+10.5 ps (FF)  0
+Clock skew                      13.6 ps         22.6 ps
+Port skew                       4.9 ps          11.9 ps         44.6 ps
+Clock latency                   169 ps          431 ps
+Static IR drop                  0.21%           1.18%           1%, 2%
+Die area                        4,776.6 um2     83,381.9 um2    goals
+Power on the workload           8.0 mW          141.2 mW
+Placed cells                    17,858          38,637
+Cell area                       2,733 um2       6,464 um2
+Utilization                     60.6%           69.4%
+Router violations               0               0               0
+DRC markers in judged rules     0               0               0
+Lines, branches covered         100%, 100%      100%, 98.9%     90%
+Mutants caught, all, control    100%, 80%       96.7%, 95.0%    85%, 70%
+==============================  ==============  ==============  ==========
+
+The top's power and IR drop are estimates, as in 1.0. Of the top's
+141.2 mW, the tiles and memories take 117.5 mW and the top's own logic
+23.7 mW. The DRC deck ran on 175 of the top's 874 windows, and 76,520
+markers in rules that the kit's stock blocks break too are not judged. The
+own checks measured a flat timing of setup +40.7 ps at SS and hold +10.5 ps
+at FF, and clock insertion at the top's registers of 396 to 437 ps at SS
+and 230 to 259 ps at FF.
+
+A copy of the configuration with the chip's feed at three rows (written by
+``scripts/power_sources.py --rows 3``), run with ``--only power,ir`` on the
+same layout in the working tree, gave::
+
+    drop/VDD 1.5543 % (at most 2), 10.9 mV at input20527 (370.683, 183.87)
+    drop/VSS 1.4973 % (at most 2), 10.5 mV at u_part_buffer.u_sram_a1.u_macro_clock_buffer (159.192, 184.14)
+
+The checkout of ``v1.0`` was rebuilt the same day from a fresh clone with
+``make -j2 release``: SIGNOFF PASS at both levels and every own check
+passed in 51 minutes, with both GDS files byte for byte those of release
+1.0.
+
+Not run: the DRC deck ran only on the windows that the sign-off draws, and
+the flow's ``make lvs`` was not used.
+
 Release 1.0
 -----------
 

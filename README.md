@@ -8,44 +8,51 @@ ASAP7 at 891 ps (1.122 GHz) and takes one region every 8 cycles. The engine is
 hardened as two levels: the comparator tile `iso_tile`, placed eight times,
 and the top `iso_top` with eight particle buffer SRAMs.
 
-![Routed top, north up: the SRAM strip, the north tile row, the spine and the south tile row](runs/iso_top_route.png)
+![Routed top of release 1.1, north up: the SRAM strip, the north tile row, the spine and the south tile row](runs/iso_top_budget.png)
 
-**Status: release 1.0, signed off.** Release 1.0 is commit 4ffec86 (tag
-`v1.0`). One `make release` run from a clean checkout of it gave SIGNOFF
-PASS at both levels under the sign-off's release bars, and every own check
-passed (`runs/release.rst`). There are no pending rows. The release notes
-(`doc/release_notes.rst`) say what 1.0 contains, what it measures and what
-it leaves open. Compared with the earlier signed-off layouts, the top has a
-new supply grid, which lowered its static IR drop from 1.91% to 1.43% of its
-2% (`runs/iso_top_ir.rst`).
+**Status: release 1.1, signed off.** Release 1.1 is commit ccc01ac (tag
+`v1.1`). One `make release` run from a clean checkout of it gave SIGNOFF
+PASS at both levels under the sign-off's release bars, the checks of the
+hand-off views passed, and every own check passed (`runs/release.rst`).
+There are no pending rows. Release 1.1 keeps the RTL and the tile of
+release 1.0 (commit 4ffec86, tag `v1.0`, also signed off) and rebuilds the
+top's layout: 1,958 hold cells instead of 10,781, 38,637 placed cells
+instead of 59,597, and 23.7 mW of the top's own power instead of 27.8 mW
+(`runs/iso_top_budget.rst`). Every view of the hand-off is now read back by
+a check (`runs/iso_handoff_views.rst`). The release notes
+(`doc/release_notes.rst`) say what each release contains, measures and
+leaves open.
 
 ## Targets and results
 
 The RTL is frozen at commit 7ff2805. Every figure below comes from the
-release run of commit 4ffec86 (`runs/release.rst`): the sign-off's at each
+release run of commit ccc01ac (`runs/release.rst`): the sign-off's at each
 level, and the own checks' on the final layouts of both levels. The function
-figures come from the bench on the frozen RTL.
+figures come from the bench on the frozen RTL. The last column gives release
+1.0's figure where the top's changed.
 
-| Target | Specification | Tile | Top | Source |
-|---|---|---|---|---|
-| Region interval | 8 cycles | | 8 cycles | bench `test=workload` |
-| Latency, first buffer read to last result | at most 40 cycles, the same for every region | | 33 cycles for every region, on the RTL and the routed netlist | bench, `make region-latency` |
-| Setup at SS (0.63 V, 100 C), 891 ps | no violation | +44.7 ps | +44.5 ps | sign-off slack |
-| Setup at SS, scan shift at 200 MHz | no violation | +2,229.8 ps | +302.2 ps | sign-off slack |
-| Hold at SS and FF, both modes | no violation | +7.0 ps | +12.6 ps | sign-off slack |
-| Flat timing across both levels | no violation | | setup +34.9 ps, hold +10.5 ps | `make flat-timing` |
-| Port skew at the port registers | sign-off's bar, 5% of the period (44.6 ps) | 4.9 ps | 16.3 ps | sign-off clocks |
-| Static IR drop | 3% per rail, shared | 0.21% of 1% | 1.43% of 2%, fed at four rows of chip straps (estimate) | sign-off ir |
-| SLVT share of cells | at most 28% | 0% | 6.1% | `make measure` |
-| Die area (outline goals) | tile 4,690 to 4,850 um2, top at most 83,400 um2 | 4,776.6 um2 | 83,381.9 um2 | sign-off goals |
-| Tile outline | 2:1 at 58% utilization | 97.74 x 48.87 um, 58.9% placed, 60.6% routed | | tile floorplan, `make measure` |
-| Top outline | rectangle | | 451.5 x 184.7 um | top floorplan |
-| Pin sides | tile on one long edge; top north, west and east by port | all 372 on the south edge | 0 pins off their edge | `make floorplan-checks` |
-| Channels between tiles | at most 12 um | | 8.10 um | `make floorplan-checks` |
-| Routing layers | tile M1 to M5, top M1 to M7 | M1 to M5 | M1 to M7 | `make floorplan-checks` |
-| Reserved M7 tracks | no signal shape | | none of 16,025 M7 shapes | `make iso_top-m7-check` |
-| DRC, LVS | no error beyond a stock block's | pass on 36 of 50 windows | pass on 175 of 874 windows | sign-off drc, lvs |
-| Cells (placed, no taps or fill) | tile about 25,000, top about 20,000 | 17,858 | 59,597 | `make measure` |
+| Target | Specification | Tile | Top | Top, 1.0 | Source |
+|---|---|---|---|---|---|
+| Region interval | 8 cycles | | 8 cycles | | bench `test=workload` |
+| Latency, first buffer read to last result | at most 40 cycles, the same for every region | | 33 cycles for every region, on the RTL and the routed netlist | | bench, `make region-latency` |
+| Setup at SS (0.63 V, 100 C), 891 ps | no violation | +44.7 ps | +78.1 ps | +44.5 ps | sign-off slack |
+| Setup at SS, scan shift at 200 MHz | no violation | +2,229.8 ps | +363.0 ps | +302.2 ps | sign-off slack |
+| Hold at SS and FF, both modes | no violation | +7.0 ps | +10.5 ps | +12.6 ps | sign-off slack |
+| Flat timing across both levels | no violation | | setup +40.7 ps, hold +10.5 ps | setup +34.9 ps | `make flat-timing` |
+| Port skew at the port registers | sign-off's bar, 5% of the period (44.6 ps) | 4.9 ps | 11.9 ps | 16.3 ps | sign-off clocks |
+| Static IR drop | 3% per rail, shared | 0.21% of 1% | 1.18% of 2%, fed at four rows of chip straps (estimate) | 1.43% | sign-off ir |
+| SLVT share of cells | at most 28% | 0% | 3.8% | 6.1% | `make measure` |
+| Die area (outline goals) | tile 4,690 to 4,850 um2, top at most 83,400 um2 | 4,776.6 um2 | 83,381.9 um2 | | sign-off goals |
+| Tile outline | 2:1 at 58% utilization | 97.74 x 48.87 um, 58.9% placed, 60.6% routed | | | tile floorplan, `make measure` |
+| Top outline | rectangle | | 451.5 x 184.7 um | | top floorplan |
+| Pin sides | tile on one long edge; top north, west and east by port | all 372 on the south edge | 0 pins off their edge | | `make floorplan-checks` |
+| Channels between tiles | at most 12 um | | 8.10 um | | `make floorplan-checks` |
+| Routing layers | tile M1 to M5, top M1 to M7 | M1 to M5 | M1 to M7 | | `make floorplan-checks` |
+| Reserved M7 tracks | no signal shape | | none of 17,520 M7 shapes | none of 16,025 | `make iso_top-m7-check` |
+| DRC, LVS | no error beyond a stock block's | pass on 36 of 50 windows | pass on 175 of 874 windows | | sign-off drc, lvs |
+| Cells (placed, no taps or fill) | tile about 25,000, top about 20,000 | 17,858 | 38,637 | 59,597 | `make measure` |
+| Hold cells at the top, both modes | | | 1,958 | 10,781 | `make iso_top-budget` |
+| Power on the workload (estimate) | | 8.0 mW | 141.2 mW, of which the top's own 23.7 mW | 145.3 mW, 27.8 mW | sign-off power |
 
 `COLUMNS` is 4: the first synthesis gave 16,105 tile cells at 4 columns and
 12,176 at 3, and 4 is nearer the 25,000 of the estimate.
@@ -80,7 +87,10 @@ These items stand open or were not checked in full:
   3.5 mW added to each SRAM's own power.
 - The top's IR drop assumes the chip feeds every M7 strap from M8 at four
   rows 46.17 um apart (`doc/integration.rst`). At three rows it rises to
-  1.86% (estimate).
+  1.55% (estimate).
+- Sign-off has no crosstalk analysis. The layout tool's cures for noise on
+  nets over the tiles are off at the top since 1.1, so those nets are
+  unchecked for noise.
 - `make handoff` reads every view back (`runs/iso_handoff_views.rst`). The
   views pass, but no router has read the top's abstract, the Liberty check
   leaves out the scan, reset and clock ports, and the tile's Liberty views
@@ -95,7 +105,7 @@ These items stand open or were not checked in full:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls (726 s in a clean clone of commit 4ffec86, beside a release run): the model's tests, unit benches, sign-off of function with coverage and mutants, the tile and the top through placement with their gates and floorplan checks, equivalence of the placed tile with the RTL, and early sign-off of both placed levels. It ends with a line `N passed, N failed`. |
+| `make ci` | The test command, which `.ci/run` calls (740 s in a clean clone of commit ccc01ac, beside its release run): the model's tests, unit benches, sign-off of function with coverage and mutants, the tile and the top through placement with their gates and floorplan checks, equivalence of the placed tile with the RTL, and early sign-off of both placed levels. It ends with a line `N passed, N failed`. |
 | `make synth`, `make floorplan`, `make place` | The flow's first stages for every level. |
 | `make iso_tile-final iso_tile-gds iso_tile-views` | The tile through routing, its GDS, and its LEF and Liberty for the top. |
 | `make iso_top-final iso_top-gds` | The top through routing, and its GDS with the tiles'. |
