@@ -122,7 +122,7 @@ the routed wires with 12 ps. Tile outputs fell from 962 to 114 cells.
 **Placement and repair buffers.** Timing-driven placement kept the buffers
 that it added on the way: 11,800 in 1.0. It now keeps none, and repair
 buffers once the places are final. The layout tool also buffers nets into
-or over the tiles for sharper edges against crosstalk (``RSZ-9972``, 8,602
+or over the tiles for sharper edges against crosstalk (8,602
 nets at global route in candidate G4), which no limit asks for and which the
 sign-off does not analyse. ``top_hooks.tcl`` turns these cures off. The
 scan enable then lost the buffers that had kept its edges sharp by chance,
