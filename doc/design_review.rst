@@ -60,27 +60,27 @@ Bench runs are named by their plusargs in ``design.json``.
      - serious
      - Port budgets apply in ``func`` only. In ``shift`` only scan ports have
        budgets, and outputs are constrained at half the period.
-     - Sign-off timing of the routed top in ``shift``: setup +302.2 ps at SS,
-       hold +12.6 ps at FF (grid run, ``runs/iso_top_signoff.rst``).
+     - Sign-off timing of the routed top in ``shift``: setup +363.0 ps at SS,
+       hold +10.5 ps at FF (release run of 1.1, ``runs/release.rst``).
    * - 7
      - One reset synchronizer gating both ready outputs misses the 445 ps budget
        across the die.
      - serious
      - A copy of the reset synchronizer stands beside each ready and acknowledge
        register.
-     - Sign-off slack, sdc and clocks of the routed top (port skew 16.3 ps in
-       the grid run), and the reset runs.
+     - Sign-off slack, sdc and clocks of the routed top (port skew 11.9 ps in
+       the release run of 1.1), and the reset runs.
    * - 8
      - The top's grid could not reach the SRAMs' M4 stripes or its own rows.
      - serious
      - Top M5 straps wherever there is no tile, M6 over the die, M7 in the free
        tracks only. The M7 straps are 0.544 um wide, and the M6 pairs put a
        via of each supply under every feed row of the chip.
-     - Sign-off grid, macros and ir of the routed top: 1.43% static drop
+     - Sign-off grid, macros and ir of the routed top: 1.18% static drop
        (an estimate on the SRAM's typical view)
        against the top's 2%, fed only where four rows of chip straps cross
-       the M7 straps (grid run, ``runs/iso_top_ir.rst``). The first grid gave
-       1.91%.
+       the M7 straps (release run of 1.1, ``runs/release.rst``). Release 1.0
+       gave 1.43% and the first grid 1.91% (``runs/iso_top_ir.rst``).
    * - 9
      - The clamp note gave the wrong largest distance (32,258, not 16,129).
      - minor
@@ -96,10 +96,12 @@ Bench runs are named by their plusargs in ``design.json``.
        budgeted.
      - minor
      - The estimate shows them, the channels keep room, and the SRAM clocks hang
-       on the register tree.
-     - Hold at FF of the routed top, +12.6 ps (grid run). Repair took about
-       10,600 hold buffers on the first grid, more than the estimate, and the
-       channels held them.
+       on the register tree. Since 1.1 they hang from a branch about 60 ps
+       ahead of the registers around them, so the inputs meet hold by
+       arrival.
+     - Hold at FF of the routed top, +10.5 ps, with 11 hold cells at the
+       SRAM inputs (release run of 1.1, ``runs/iso_top_budget.rst``). In 1.0
+       they took 1,390 hold cells, and repair about 10,600 in all.
    * - 12
      - M6 cannot cross the tile rows, so every north-south net uses M7.
      - minor
@@ -115,9 +117,9 @@ Bench runs are named by their plusargs in ``design.json``.
      - minor
      - Kept at 3.5 mW added, so no macro is modelled below 3.5 mW. Reported power
        includes both parts.
-     - Power and ir of the routed top in the grid run: 145.3 mW, of which
-       117.5 mW is in the tiles and memories (estimates on the SRAM's typical
-       view).
+     - Power and ir of the routed top in the release run of 1.1: 141.2 mW, of
+       which 117.5 mW is in the tiles and memories (estimates on the SRAM's
+       typical view).
    * - 14
      - Candidates two regions ahead at full particle rate keep five regions live,
        so a four-entry pT queue lets the fifth overwrite the first before its
