@@ -37,12 +37,10 @@ with the list ``models.f``. ``scan-flush`` and ``measure`` have ``-tile`` and
 Results on the current layouts
 ------------------------------
 
-``make checks`` and ``make iso_top-m7-check`` ran in the release runs on
-commits 7110cf3, 2cfc03e and bfeb2ed (``runs/release.rst``), on the tile of
-commit 6d92c69 and the top of commit 115a1a0. The figures below come from
-the grid run, the ``make release`` run on the working tree after the top was
-rebuilt with its new supply grid (``runs/iso_top_signoff.rst``). The tile's
-figures did not change.
+``make checks`` and ``make iso_top-m7-check`` ran in every release run
+(``runs/release.rst``). The figures below come from the release run of 1.1
+on commit ccc01ac, with release 1.0's in brackets where they changed. The
+tile's figures did not change.
 
 ==================  ======  =======================================================
 Check               Result  Figures
@@ -50,17 +48,17 @@ Check               Result  Figures
 scan-flush (tile)   PASS    4 chains of 788, 788, 788 and 789 flops
 scan-flush (top)    PASS    8 chains through the tiles, and 77 flops on ``reg_clk``
 xcheck              PASS    no unknown control or result output after reset
-flat-timing         PASS    func SS setup +34.9 ps, hold +31.5 ps at SS and
-                            +10.5 ps at FF; across the tile boundary setup
-                            +101.8 ps into and +298.6 ps out of the tiles, hold
-                            +52.7 and +33.6 ps at FF; shift setup +293.4 ps
+flat-timing         PASS    func SS setup +40.7 ps (+34.9), hold +30.2 ps at SS
+                            and +10.5 ps at FF; across the tile boundary setup
+                            +253.9 ps into and +376.7 ps out of the tiles, hold
+                            +57.9 and +13.9 ps at FF; shift setup +362.5 ps
 measure (tile)      PASS    17,858 cells, SLVT 0%, utilization 60.6%, clk skew
                             26.8 ps and insertion 159 to 185 ps at SS
-measure (top)       PASS    59,597 cells, SLVT 6.1%, utilization 71.7%, clk skew
-                            58.4 ps and insertion 397 to 455 ps at SS; reg_clk
-                            skew 5.6 ps
+measure (top)       PASS    38,637 cells (59,597), SLVT 3.8% (6.1%), utilization
+                            69.4% (71.7%), clk skew 41.0 ps and insertion 396 to
+                            437 ps at SS (397 to 455); reg_clk skew 6.3 ps
 region-latency      PASS    24 regions, 33 cycles on the RTL and the netlist
-m7 check            PASS    none of 16,025 M7 shapes on a reserved track
+m7 check            PASS    none of 17,520 M7 shapes on a reserved track
 floorplan-checks    PASS    tile: 58.9% placed, 2:1, 372 pins on the south
                             edge, M1 to M5, 4 chains; top: channels 8.10 um,
                             8 memories, 0 pins off their edge, 147 of 147
@@ -110,7 +108,22 @@ read into each of the eight tiles (``read_spef -path``) and the top's into the
 rest. ``write_parasitics.tcl`` extracts each level from its final database
 with the platform's ``rcx_patterns.rules`` and writes the netlist from the same
 database. Each mode and corner runs in a session of its own (12 to 14 s each
-on 4 threads). The grid run gave:
+on 4 threads). The release run of 1.1 gave:
+
+======  ======  =====  =======  =======  ===========  =============
+Mode    Corner  Check  WNS ps   TNS ps   Into tiles   Out of tiles
+======  ======  =====  =======  =======  ===========  =============
+func    SS      setup  \+40.7   0.0      \+253.9      \+376.7
+func    SS      hold   \+30.2   0.0      \+145.1      \+54.8
+shift   SS      setup  \+362.5  0.0      \+4,362.9    \+1,921.6
+shift   SS      hold   \+30.2   0.0      \+145.1      \+54.8
+func    FF      hold   \+10.5   0.0      \+57.9       \+13.9
+shift   FF      hold   \+10.5   0.0      \+57.9       \+13.9
+======  ======  =====  =======  =======  ===========  =============
+
+The worst hold path at FF lies inside a tile, as in 1.0. Out of the tiles
+hold at FF fell from +33.6 to +13.9 ps, since 1.1 pads only the ends under
+the margin. Release 1.0's grid run gave:
 
 ======  ======  =====  =======  =======  ===========  =============
 Mode    Corner  Check  WNS ps   TNS ps   Into tiles   Out of tiles
