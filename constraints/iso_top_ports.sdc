@@ -9,6 +9,8 @@ set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Hold the scan enable low, as the functional mode does, so that the scan
+# inputs of the flops are not timed
 set_case_analysis 0 [get_ports scan_en]
 
 # On-chip variation. The Liberty views hold these derates in their setup
