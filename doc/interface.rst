@@ -169,10 +169,18 @@ For candidate ``c`` and particle ``p`` of the same region::
     dphi = phi(p) - phi(c)
     dr2  = min(|deta|, 127)^2 + min(|dphi|, 127)^2      (0 to 32,258)
 
-The particle passes when ``present(p) = 1`` and ``inner < dr2 <= outer``, where
-``inner`` and ``outer`` are the thresholds of the particle's type. Note that a pair
-beyond the clamp on either axis can still pass an outer threshold of 16,129 or
-more, and that ``inner >= outer`` passes nothing.
+The particle passes when all three of these hold::
+
+    present(p) = 1
+    pT(p) >= pt_min
+    inner < dr2 <= outer
+
+where ``pt_min``, ``inner`` and ``outer`` are the least pT and the thresholds of the
+particle's type. A particle whose pT equals the least pT passes. A particle below
+the least pT of its type adds nothing to any cone, exactly like an empty slot.
+With every least pT at 0, which is the reset value, the test is that of release
+1.1. Note that a pair beyond the clamp on either axis can still pass an outer
+threshold of 16,129 or more, and that ``inner >= outer`` passes nothing.
 
 The cone sum of candidate ``c`` is the exact sum of the pT of every passing
 particle of the region (21 bits, at most 128 x 16,383 = 2,097,024). The ratio is::
@@ -257,8 +265,11 @@ sees ``reg_req`` to ``reg_ack``. Accesses complete in the order in which they ar
 made.
 
 Addresses count 32-bit words. Reads have no side effect. A read of an unmapped
-address returns 0. A write to a read-only or unmapped address is acknowledged and
-ignored.
+address (0x004 to 0x00F, and 0x020 and above) returns 0. A write to a read-only
+or unmapped address is acknowledged and ignored. The ``PT_MIN`` registers exist
+from release 1.2, which also changes ``ID``, so that software can tell the two
+engines apart. In release 1.1, ``ID`` reads 0x4953_4F01 and addresses 0x018 to
+0x01F are unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +282,7 @@ ignored.
    * - 0x000
      - ``ID``
      - RO
-     - 0x4953_4F01
+     - 0x4953_4F02
      - Engine identifier
    * - 0x001
      - ``STATUS``
@@ -296,17 +307,25 @@ ignored.
      - 0x1299_0000
      - [14:0] ``inner``, [30:16] ``outer`` of particle class ``c``. Bits 15 and 31
        read 0. The reset value is ``inner`` 0 and ``outer`` 4,761 (69^2).
+   * - 0x018 + c (c = 0 to 7)
+     - ``PT_MIN_c``
+     - RW
+     - 0
+     - [13:0] least pT of particle class ``c``, in the particle word's pT units
+       (0.25 GeV). Bits 31 to 14 read 0, and writes to them are ignored.
 
 ``STATUS``, ``FRAME_ERRORS`` and ``REGIONS`` are cleared by the compute reset. The
-``THRESHOLD`` registers are reset by the register reset only.
+``THRESHOLD`` and ``PT_MIN`` registers are reset by the register reset only.
 
 Threshold changes
 ~~~~~~~~~~~~~~~~~
 
-Every region is compared with all eight classes as they stood at one instant, so
-a region never sees a mixture of old and new thresholds. A change applies from a
-region boundary. Below, a region's first result leaves at the ``clk`` edge that
-drives its first result beat, and "within 32 cycles" includes the 32nd:
+Every region is compared with the thresholds and least pT values of all eight
+classes as they stood at one instant, so a region never sees a mixture of old and
+new values. A change applies from a region boundary. The rules below hold for a
+write of ``THRESHOLD_c`` and of ``PT_MIN_c`` alike. Below, a region's first result
+leaves at the ``clk`` edge that drives its first result beat, and "within 32
+cycles" includes the 32nd:
 
 * A region whose first result leaves within 32 cycles of ``clk`` after the
   ``reg_clk`` edge that takes the write request uses the old value.
@@ -315,7 +334,7 @@ drives its first result beat, and "within 32 cycles" includes the 32nd:
 * A region in between uses either the old or the new value.
 
 When several registers are written, each write applies by these rules on its
-own. A register reset is treated like a write of all eight reset values: regions
+own. A register reset is treated like a write of all sixteen reset values: regions
 whose first result leaves within 32 cycles after ``reg_rst_n`` falls use the old
 values, and those whose first result leaves 41 or more cycles after it falls use
 the reset values, until the next write.
@@ -346,8 +365,8 @@ Register reset
 ~~~~~~~~~~~~~~
 
 While ``reg_rst_n`` is low, ``reg_ack`` is low. It falls in the same cycle as
-``reg_rst_n``. A register reset returns the eight thresholds to their reset values
-and aborts the access in flight, which is never acknowledged. The access is made
+``reg_rst_n``. A register reset returns the eight thresholds and the eight least
+pT values to their reset values and aborts the access in flight, which is never acknowledged. The access is made
 again once the reset ends: if ``reg_req`` is still high, the engine takes it as a
 new access. A write that was aborted may or may not have been applied before the
 reset, so repeat it.
@@ -364,7 +383,7 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - A threshold write while a region drains
+   * - A ``THRESHOLD`` or ``PT_MIN`` write while a region drains
      - The region uses one complete set, old or new, by the rules under threshold
        changes.
    * - A read of ``STATUS``, ``FRAME_ERRORS`` or ``REGIONS`` in the cycle in which
@@ -381,7 +400,8 @@ Where requests meet
      - The access completes normally.
    * - A register reset during an access
      - The access is aborted and never acknowledged. Repeat it.
-   * - A register reset and a threshold write in the same cycle of ``clk``
+   * - A register reset and a ``THRESHOLD`` or ``PT_MIN`` write in the same cycle of
+       ``clk``
      - The reset wins and the register takes its reset value.
    * - Both resets together
      - Each does what it does alone.
