@@ -98,7 +98,7 @@ Edge 0 is the SRAM clock edge of a region's first read.
      - SRAM read of beat 0
      - ``iso_part_buffer``
    * - 1
-     - Read register after the bank mux (north strip)
+     - Least pT test and read register after the bank mux (north strip)
      - ``iso_part_buffer``
    * - 2
      - Feeder register (spine)
@@ -194,6 +194,31 @@ in a shadow and takes a complete set when class 7 arrives. The first beat of a
 region moves the complete set into the active set at the window stage. A region
 therefore always uses one set, taken at one instant, and a change applies within
 the window that the interface document gives under threshold changes.
+
+From release 1.2 the particle buffer also tests each particle against the least pT
+of its class, between the bank mux and the read register, and clears the present
+bit of a particle below it. The tiles are unchanged. The test sits in the north
+strip, on the memories' read path, which had 530 ps of setup slack at SS in
+release 1.1, so the region latency stays at 33 cycles.
+
+The least pT values follow the thresholds' snapshot exactly:
+
+* The sender takes all eight least pT values on the same edge as the thresholds
+  (edge S), through clock gates of its own with the same enable.
+* Five edges later (S+5) it copies them into the read copy. The snapshot still
+  holds S's values then, since the next snapshot is at S+8.
+* A region's first read request takes the read copy into the region copy at edge
+  0, and every beat of the region is tested against the region copy.
+* The thresholds of snapshot S reach a tile's complete set at S+11: eight cycles
+  of sending, the feeder register and the tile's input register. The window test
+  of a region's first beat uses the complete set as it stands after edge 5.
+
+A region whose first read is at edge 0 therefore gets the thresholds and the least
+pT values of the latest snapshot with S+11 <= 5, which is also the latest with
+S+5 <= -1. Both come from one instant, and a change of either kind applies within
+the same window. A compute reset holds the sender's slot at 7, so neither copy
+nor the tiles' complete set is updated during it, and both start again from the
+snapshot of the edge on which the reset ends.
 
 Dividers
 ~~~~~~~~

@@ -6,16 +6,17 @@ HANDOFF_DIR := $(BUILD)/handoff
 # the level's own cells and macros. The layout tool writes the netlist and
 # the constraints.
 level_setting = $(or $($(1)_$(2)),$($(2)))
+handoff_source = $(or $($(1)_HANDOFF_SOURCE),$($(1)_DIR))
 define handoff_views
 	@mkdir -p $(HANDOFF_DIR)/$(1)
 	for mode in func shift; do \
-	  env LEVEL=$(1) STAGE_DIR=$($(1)_DIR) SDC_FILE=constraints/$(1)_$$mode.sdc HANDOFF_MODE=$$mode \
+	  env LEVEL=$(1) STAGE_DIR=$(call handoff_source,$(1)) SDC_FILE=constraints/$(1)_$$mode.sdc HANDOFF_MODE=$$mode \
 	    HANDOFF_DIR=$(HANDOFF_DIR)/$(1) LIBERTY_SLOW='$(call level_setting,$(1),LIBERTY_SLOW)' \
 	    LIBERTY_FAST='$(call level_setting,$(1),LIBERTY_FAST)' DONT_USE='$(call level_setting,$(1),DONT_USE)' \
 	    $(PNR_RUN) -log $(HANDOFF_DIR)/$(1)/views_$$mode.log flow/handoff.tcl > /dev/null \
 	    || { tail -20 $(HANDOFF_DIR)/$(1)/views_$$mode.log; exit 1; }; \
 	done
-	env LEVEL=$(1) DEF_FILE=$($(1)_DIR)/final.def SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(1).spef \
+	env LEVEL=$(1) DEF_FILE=$(call handoff_source,$(1))/final.def SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(1).spef \
 	  CELL_LEFS='$(call level_setting,$(1),CELL_LEFS)' LIBERTY_SLOW='$(call level_setting,$(1),LIBERTY_SLOW)' \
 	  $(SPEF_RUN) -log $(HANDOFF_DIR)/$(1)/spef.log flow/handoff_spef.tcl > /dev/null \
 	  || { tail -20 $(HANDOFF_DIR)/$(1)/spef.log; exit 1; }
@@ -34,10 +35,8 @@ handoff-iso_tile: iso_tile-gds iso_tile-views
 handoff-iso_top: handoff-iso_tile
 	$(MAKE) handoff-iso_top-views
 
-handoff-iso_top-views: iso_top-gds iso_top-views
-	$(call handoff_views,iso_top)
-	cp $(iso_top_GDS) $(iso_top_HANDOFF_VIEWS) $(HANDOFF_DIR)/iso_top/
-	@ls -l $(HANDOFF_DIR)/iso_top
+# The top's views come from the layout of the release's top, which
+# iso_top_pt_min.mk names
 
 # Every level to GDS, the sign-off command at each level, the checks of the
 # hand-off views, and the own checks.
@@ -49,7 +48,7 @@ SIGNOFF_ARGS ?=
 iso_tile_SIGNOFF_JOBS ?= 4
 iso_top_SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff-iso_tile signoff-iso_top release
+.PHONY: signoff-iso_tile signoff-iso_top signoff-iso_top_pt_min release
 # Record each step's status by hand, since the recipe shell stops at the
 # first failing command
 signoff-iso_tile: handoff-iso_tile
@@ -57,14 +56,19 @@ signoff-iso_tile: handoff-iso_tile
 	@rm -f $(SIGNOFF_STATUS)/*
 	status=0; signoff run signoff/iso_tile.toml -j $(iso_tile_SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=$$?; echo $$status > $(SIGNOFF_STATUS)/iso_tile
 
-signoff-iso_top: handoff-iso_top signoff-iso_tile
+# The frozen top of release 1.1 is built and signed off first, since it is
+# the start of the ECO
+signoff-iso_top: iso_top-gds iso_top-views signoff-iso_tile
 	status=0; signoff run signoff/iso_top.toml -j $(iso_top_SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=$$?; echo $$status > $(SIGNOFF_STATUS)/iso_top
 
-signoff: signoff-iso_top
+signoff-iso_top_pt_min: handoff-iso_top signoff-iso_top
+	status=0; signoff run signoff/iso_top_pt_min.toml -j $(iso_top_SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=$$?; echo $$status > $(SIGNOFF_STATUS)/iso_top_pt_min
+
+signoff: signoff-iso_top_pt_min
 	status=0; $(MAKE) -k view-checks VIEW_REFERENCE=signoff || status=$$?; echo $$status > $(SIGNOFF_STATUS)/views
-	status=0; $(MAKE) checks iso_top-m7-check || status=$$?; echo $$status > $(SIGNOFF_STATUS)/checks
+	status=0; $(MAKE) -k checks iso_top-m7-check $(SIGNOFF_ECO_CHECKS) || status=$$?; echo $$status > $(SIGNOFF_STATUS)/checks
 	@failed=0; \
-	for step in iso_tile iso_top views checks; do \
+	for step in iso_tile iso_top iso_top_pt_min views checks; do \
 	  status=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); \
 	  echo "$$step: exit status $$status"; \
 	  [ "$$status" = 0 ] || failed=1; \
