@@ -54,7 +54,7 @@ def pick_stage(level_dir, level, choice):
 
 def level_parasitics(args, level, work):
     """The SPEF and netlist of a level's database, written here unless current"""
-    level_dir = Path(args.build) / level
+    level_dir = Path(args.top_dir) if level == "iso_top" and args.top_dir else Path(args.build) / level
     stage = pick_stage(level_dir, level, args.stage)
     database = level_dir / f"{stage}.odb"
     spef = work / f"{level}.{stage}.spef"
@@ -141,6 +141,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--stage", choices=STAGES + ["latest"], default="final",
                         help="stage whose databases are timed, or the latest saved of each level")
+    parser.add_argument("--top-dir", help="folder of the top's databases, else BUILD/iso_top")
     args = parser.parse_args()
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)

@@ -115,10 +115,17 @@ def main():
     parser.add_argument("--stage", choices=STAGES + ["latest"], default="final",
                         help="stage whose database is measured, or the latest saved")
     parser.add_argument("--clocks", help="clocks that must have arrivals, else those of the level")
+    parser.add_argument("--top-dir", help="folder of the top's databases, else BUILD/iso_top")
     args = parser.parse_args()
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     level_dir = Path(args.build) / args.level
+    if args.top_dir:
+        if args.level != "iso_top":
+            say("error: --top-dir names the top's folder, so it takes level iso_top")
+            print(f"MEASURE FAIL: {args.level}")
+            return 1
+        level_dir = Path(args.top_dir)
     report = Path(args.report) if args.report else ROOT / "build/checks" / f"measure_{args.level}.txt"
     report.parent.mkdir(parents=True, exist_ok=True)
 
@@ -147,8 +154,9 @@ def main():
     utilization = 100.0 * values["cell_area_um2"] / values["core_area_um2"]
     wires = WIRES[stage]
     clocks_note = "ideal clocks" if stage == "place" else "propagated clocks"
+    database = level_dir / f"{stage}.odb" if args.top_dir else f"{stage}.odb"
     lines = [
-        f"{args.level} from {stage}.odb ({wires} wires, {clocks_note}, no derates)",
+        f"{args.level} from {database} ({wires} wires, {clocks_note}, no derates)",
         "",
         f"{'Figure':<34}{'Value':>14}",
         f"{'-' * 34}{'-' * 14}",

@@ -16,6 +16,7 @@ RUN = ["+test=workload", "+period_ns=0.891"]
 VERILATOR = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "-Wno-SPECIFYIGN", "-Wno-ZERODLY", "--timescale", "1ns/1ps", "--top-module", "iso_top_tb"]
 GENERATOR = "scripts/region_latency.py"
+DESIGN = "design.json"
 PHYSICAL_ONLY = re.compile(r"^\s*(FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_\w+\s+\S+\s*\(\);\s*$")
 
 
@@ -167,11 +168,15 @@ def shown(path):
 
 def describe_runs(args, top_stage, top_netlist, tile_netlist):
     """The record's account of the two runs"""
+    design_text = ""
+    if Path(args.design) != Path(DESIGN):
+        design_text = f" The RTL and the bench are those that ``{shown(Path(args.design))}`` names."
     if args.rtl_log:
         rtl_text = (f"The RTL's latencies were read from the workload log of an earlier run, "
                     f"``{shown(Path(args.rtl_log))}``.")
     else:
         rtl_text = "The top bench ran ``+test=workload`` in Verilator on the RTL."
+    rtl_text += design_text
     if args.netlist_log:
         return (f"{rtl_text} The netlist's latencies were read from the workload log of an earlier run, "
                 f"``{shown(Path(args.netlist_log))}``.")
@@ -184,7 +189,7 @@ def describe_runs(args, top_stage, top_netlist, tile_netlist):
             f"decap and tap cells were left out of copies of the netlists.")
 
 
-def write_record(path, source, runs, rtl, gates, problems, times):
+def write_record(path, target, source, runs, rtl, gates, problems, times):
     regions = sorted(set(rtl) | set(gates))
     rows = [("Region", "RTL", "Netlist", "Verdict")]
     for region in regions:
@@ -209,7 +214,7 @@ def write_record(path, source, runs, rtl, gates, problems, times):
         "Region latency on the RTL and the top netlist",
         "=============================================",
         "",
-        *textwrap.wrap(f"This file is written by ``{GENERATOR}`` (``make region-latency``), so rerun that and "
+        *textwrap.wrap(f"This file is written by ``{GENERATOR}`` (``make {target}``), so rerun that and "
                        f"edit the script rather than this file. It measured the source of commit {source}.",
                        88, break_on_hyphens=False),
         "",
@@ -238,6 +243,9 @@ def main():
     parser.add_argument("--build-timeout", type=int, default=3600)
     parser.add_argument("--rtl-log", help="workload log of an earlier RTL run, read instead of running the RTL")
     parser.add_argument("--netlist-log", help="workload log of an earlier netlist run, read instead of running it")
+    parser.add_argument("--design", default=DESIGN, help="design file that names the RTL and the bench")
+    parser.add_argument("--top-dir", help="folder of the top's netlists, else BUILD/iso_top")
+    parser.add_argument("--target", default="region-latency", help="make target named in the record")
     args = parser.parse_args()
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -250,9 +258,16 @@ def main():
         say(f"source: commit {source}")
 
         # Sources and netlists
-        design = json.loads((ROOT / "design.json").read_text())
+        design_file = ROOT / args.design
+        if not design_file.exists():
+            raise LatencyError(f"missing design file {args.design}")
+        design = json.loads(design_file.read_text())
         bench = design["bench"]["files"]
         rtl_sources = design["files"] + bench
+        missing = [path for path in rtl_sources if not (ROOT / path).exists()]
+        if missing:
+            raise LatencyError(f"{len(missing)} sources that {args.design} names are missing, first {missing[0]}")
+        say(f"design {args.design}: {len(design['files'])} RTL files, {len(bench)} bench files")
         models = [line.strip() for line in Path(args.cells).read_text().splitlines() if line.strip()]
         if not models:
             raise LatencyError(f"{args.cells} lists no cell models")
@@ -260,7 +275,8 @@ def main():
         if args.top_netlist:
             top_stage, top_netlist = "given", Path(args.top_netlist)
         else:
-            top_stage, top_netlist = level_netlist(build / "iso_top", args.stage)
+            top_stage, top_netlist = level_netlist(Path(args.top_dir) if args.top_dir else build / "iso_top",
+                                                   args.stage)
         if args.tile_netlist:
             tile_stage, tile_netlist = "given", Path(args.tile_netlist)
         else:
@@ -301,7 +317,8 @@ def main():
     problems = compare(rtl, gates)
     times = {"rtl_build": rtl_build, "rtl_run": rtl_run, "gate_build": gate_build, "gate_run": gate_run}
     runs = describe_runs(args, top_stage, top_netlist, tile_netlist)
-    write_record(record, source, runs, rtl, gates, problems, None if args.rtl_log or args.netlist_log else times)
+    write_record(record, args.target, source, runs, rtl, gates, problems,
+                 None if args.rtl_log or args.netlist_log else times)
     say(f"record written to {record}")
     for problem in problems:
         say(f"error: {problem}")

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Scan chain flush of a placed level
 import argparse
+import json
 import re
 import subprocess
 import sys
@@ -12,7 +13,8 @@ import netlist  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 STAGES = ["final", "fill", "route", "global_route", "cts", "place"]
-BENCH = ROOT / "tests/scan/scan_flush_tb.sv"
+BENCH = "tests/scan/scan_flush_tb.sv"
+MEMORY_MODEL = ["iso_memory_trace_pkg.sv", "fakeram7_64x256.sv"]
 PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV|CKINV)\w*_ASAP7_75t_\w+$")
 INVERTING = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_\w+$")
@@ -119,6 +121,28 @@ def trace_chains(module, tile_chains):
     return chains
 
 
+def memory_model(design_file):
+    """The bench's memory model, taken from the design file's bench files"""
+    path = Path(design_file)
+    if not path.is_absolute():
+        path = ROOT / path
+    if not path.exists():
+        raise ScanError(f"missing design file {design_file}")
+    try:
+        bench = json.loads(path.read_text())["bench"]["files"]
+    except (ValueError, KeyError, TypeError) as error:
+        raise ScanError(f"no bench files in {design_file}: {error!r}")
+    files = []
+    for name in MEMORY_MODEL:
+        found = [file for file in bench if Path(file).name == name]
+        if len(found) != 1:
+            raise ScanError(f"{design_file} names {len(found)} bench files {name}, not one")
+        if not (ROOT / found[0]).exists():
+            raise ScanError(f"missing bench file {found[0]}, named by {design_file}")
+        files.append(str(ROOT / found[0]))
+    return files
+
+
 def cell_files(cells_list):
     files = [line.strip() for line in Path(cells_list).read_text().splitlines() if line.strip()]
     if not files:
@@ -130,9 +154,12 @@ def simulate(args, level, netlists, chains, work):
     plusargs = []
     for chain, (length, inversions, _) in enumerate(chains):
         plusargs += [f"+length_{chain}={length}", f"+invert_{chain}={inversions % 2}"]
-    sources = [str(BENCH)] + [str(path) for path in netlists]
+    bench = ROOT / args.bench
+    if not bench.exists():
+        raise ScanError(f"missing bench {args.bench}")
+    sources = [str(bench)] + [str(path) for path in netlists]
     if level == "iso_top":
-        sources += [str(ROOT / "tb/iso_memory_trace_pkg.sv"), str(ROOT / "tb/fakeram7_64x256.sv")]
+        sources += memory_model(args.design)
     models = []
     for path in cell_files(args.cells):
         models += ["-v", path]
@@ -186,6 +213,9 @@ def main():
     parser.add_argument("--netlist", help="the level's netlist, else its --stage netlist")
     parser.add_argument("--stage", choices=STAGES + ["latest"], default="final",
                         help="stage whose netlists are read, or the latest saved of each level")
+    parser.add_argument("--top-dir", help="folder of the top's netlists, else BUILD/iso_top")
+    parser.add_argument("--design", default="design.json", help="design file whose bench gives the memory model")
+    parser.add_argument("--bench", default=BENCH, help="scan bench, from the project's root")
     parser.add_argument("--cells", required=True, help="file that lists the kit's cell models")
     parser.add_argument("--work", default=str(ROOT / "build/checks/scan"))
     parser.add_argument("--timeout", type=int, default=1800)
@@ -196,6 +226,8 @@ def main():
 
     try:
         # Find the netlists
+        if args.level == "iso_tile" and args.top_dir:
+            raise ScanError("--top-dir names the top's folder, so it takes level iso_top")
         if args.level == "iso_tile" and args.netlist:
             if args.tile_netlist and args.tile_netlist != args.netlist:
                 raise ScanError("--netlist and --tile-netlist name different tile netlists")
@@ -214,7 +246,8 @@ def main():
             if args.netlist:
                 stage, path = "given", Path(args.netlist)
             else:
-                stage, path = level_netlist(build / "iso_top", "iso_top", args.stage)
+                top_dir = Path(args.top_dir) if args.top_dir else build / "iso_top"
+                stage, path = level_netlist(top_dir, "iso_top", args.stage)
             if not path.exists():
                 raise ScanError(f"missing netlist {path}")
             say(f"iso_top netlist: {path} ({stage})")
