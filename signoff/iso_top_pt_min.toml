@@ -16,8 +16,35 @@ gds = "build/eco/pt_min/iso_top/final/iso_top.gds"
 [frozen]
 start = "build/iso_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "the ECO removes the start's gates that drive nothing once the changed cones are copied in"
+# Written from the ECO's lists of removed and moved cells (reports/eco_removed.txt
+# and eco_moved.txt of the ECO's folder): 55 removed, 21 moved
+except = [
+  "_51675_", "_51867_", "_53544_", "_53545_", "_53546_", "_53547_", "_53562_", "_53570_",
+  "_53578_", "_53580_", "_53581_", "_53582_", "_53583_", "_53584_", "_53587_", "_53590_",
+  "_53591_", "_53592_", "_53593_", "_53594_", "_53597_", "_53598_", "_53599_", "_53600_",
+  "_53604_", "_53605_", "_53606_", "_53607_", "_53608_", "_53611_", "_53613_", "_53614_",
+  "_53615_", "_53618_", "_53619_", "_53620_", "_53621_", "_53622_", "_53625_", "_53626_",
+  "_53627_", "_53628_", "_53629_", "_53632_", "_53633_", "_53634_", "_53635_", "_53636_",
+  "_53639_", "_53640_", "_53641_", "_53642_", "_53643_", "_53648_", "rebuffer24393", "_35161_",
+  "_35226_", "_35233_", "_49118_", "_49123_", "_49129_", "_49140_", "_49151_", "_49160_",
+  "_51523_", "_51829_", "_52369_", "_52471_", "load_slew22532", "load_slew23159", "load_slew23248",
+  "load_slew23257", "rebuffer23455", "rebuffer23700", "rebuffer26653", "rebuffer26665"
+]
+reason = "the netlist update removes 55 start gates whose loads all went to the copied cones of the new synthesis, and the routed repair moves 21 start gates, most of them those that drive the particle type and pT bits into the new test, by a fraction of a micron"
+
+# The ECO's own targets that the sign-off measures: at least 95% of the
+# start's 38,637 placed cells (release 1.1's sign-off count) keep their
+# master and place, and setup at SS keeps the new paths' bar of 44.5 ps,
+# which untouched paths meet by far. The bars per path are the project's
+# endpoint comparison's.
+[[goal]]
+figure = "start_cells_kept_share"
+value = "1 - (cells_removed + cells_resized + cells_moved) / 38637"
+min = 0.95
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0445
 
 [[mode]]
 name = "func"

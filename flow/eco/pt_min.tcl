@@ -83,6 +83,53 @@ proc on_clock {iterm clock} {
   return 0
 }
 
+# Cell nearest a point
+proc nearest {insts x y} {
+  set best NULL
+  set best_distance inf
+  foreach inst $insts {
+    lassign [cell_center $inst] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Gather each new clock gate's registers around their middle. The netlist
+# update places them near their data pins, and the snapshot registers of
+# one class then lay 54 um apart, between the register file and the read
+# copy, with a clock slew of 102 ps at TT against the limit of 60 ps.
+foreach inst $added {
+  if {[$inst findITerm GCLK] eq "NULL"} {
+    continue
+  }
+  set registers {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers [$iterm getInst]
+    }
+  }
+  set x 0
+  set y 0
+  foreach register $registers {
+    lassign [cell_center $register] cx cy
+    set x [expr {$x + $cx}]
+    set y [expr {$y + $cy}]
+  }
+  # Gather at the register nearest the middle, since the middle itself may
+  # lie on a tile, which splits the group to the rows on either side
+  set count [llength $registers]
+  set anchor [nearest $registers [expr {$x / $count}] [expr {$y / $count}]]
+  set place [$anchor getLocation]
+  foreach register $registers {
+    $register setLocation {*}$place
+  }
+}
+legalize_new
+
 # Move each new clock gate to the middle of its registers, and size it for
 # them. The netlist update places a gate beside the clock leaf that it was
 # given, which can be 100 um from the registers, and the gated clock then
@@ -193,19 +240,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $successors] start scan flops on $::env(CLOCK_PORT) can take a new group in front"
 
-proc nearest {insts x y} {
-  set best NULL
-  set best_distance inf
-  foreach inst $insts {
-    lassign [cell_center $inst] cx cy
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  return $best
-}
 
 # Group the new scan flops by clock net, each in order along the row
 set groups [dict create]
