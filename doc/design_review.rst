@@ -166,3 +166,55 @@ Bench runs are named by their plusargs in ``design.json``.
        which a change applies.
      - ``test=register_reset``, and the threshold windows of
        ``model/iso_model.py`` in ``tests/test_model.py``.
+   * - 19
+     - The least pT change made by editing ``rtl/`` and committing release 1.1's
+       netlist as the ECO's start.
+     - serious
+     - The frozen sources stay as released and ``make`` rebuilds the 1.1 top from
+       them. The change is a set of patches in ``eco/pt_min/``, applied to a copy
+       in the build folder, and the ECO is a script on the rebuilt database.
+       Nothing generated is committed.
+     - The release run of 1.2: the start's GDS equals release 1.1's, and the
+       sign-off's lock check passes with ``tb/`` unchanged
+       (``runs/release.rst``).
+   * - 20
+     - New tile Liberty views, or crosstalk cures in the tile, in the same
+       release as the ECO.
+     - serious
+     - Either changes the tile and with it the top's start. The tile is frozen
+       in release 1.2: its views stay, and a tile path that fails the crosstalk
+       bound is listed for a later release.
+     - The release run of 1.2: the tile's GDS, LEF and Liberty are byte for byte
+       those of release 1.1 (``runs/release.rst``).
+   * - 21
+     - A crosstalk bound that doubles the coupling on every net, clock nets
+       included, in one corner.
+     - moderate
+     - At SS the capture clock is then late too, which adds setup slack, and at
+       FF with the coupling removed it is early, which adds hold slack. Late
+       paths read the coupling doubled and early paths read it removed, in one
+       on-chip-variation session per corner.
+     - ``make crosstalk`` and its self-test ``make crosstalk-selftest``, and the
+       path with a long coupled net in its capture clock in
+       ``runs/crosstalk.rst``.
+   * - 22
+     - The ECO judged against bars set at release 1.0's figures, so that a top
+       at +46 ps of setup would pass where 1.1 has +78.1 ps.
+     - serious
+     - Paths through no new or changed cell keep their 1.1 slack within 5 ps per
+       endpoint, and new paths have their own bars of +44.5 ps of setup at SS
+       and +10 ps of hold at SS and FF.
+     - ``make endpoint-compare`` against the rebuilt start, and its self-test
+       ``make endpoint-compare-selftest`` (``runs/iso_top_pt_min_eco.rst``).
+   * - 23
+     - ``ID`` reads 0x4953_4F02 in release 1.2, which breaks the rule that every
+       output equals release 1.1's with every least pT at 0, and the 1.1 bench's
+       check of ``ID``.
+     - minor
+     - ``ID`` is the one stated exception. The 1.1 bench stays in ``tb/`` for the
+       frozen design, and the patch changes its ``ID`` check and adds checks.
+       Its reads of 0x018 and 0x01F, which were unmapped in 1.1 and read 0
+       there, now read ``PT_MIN_0`` and ``PT_MIN_7``, so those two checks
+       change too.
+     - The frozen bench on the frozen RTL (sign-off of ``iso_top``) and the
+       patched bench on the patched RTL (sign-off of ``iso_top_pt_min``).

@@ -28,6 +28,14 @@ def main():
     design["bench"]["files"] = moved(design["bench"]["files"])
     design["bench"]["inc"] = moved(design["bench"]["inc"])
     design["bench"]["data"] = moved(design["bench"]["data"])
+
+    # The bench runs from the project's root, so the case run is told where
+    # the copy's case files are
+    cases = f"{prefix}/tests/cases"
+    design["bench"]["plusargs"] = [f"{entry} +case_dir={cases}" if entry.split()[0] == "+test=cases" else entry
+                                   for entry in design["bench"]["plusargs"]]
+    if not any("+case_dir=" in entry for entry in design["bench"]["plusargs"]):
+        sys.exit("eco_design: the bench has no +test=cases run to give the case folder to")
     design["spec"] = design["spec"]
     design["model"] = moved([design["model"]])[0]
     Path(args.out).write_text(json.dumps(design, indent=2) + "\n")

@@ -602,7 +602,7 @@
      $display("compute reset, results resume");
      compute_reset_assert();
      wait_cycles(8);
-@@ -1632,34 +1846,164 @@
+@@ -1632,34 +1846,167 @@
      wait_idle();
    endtask
  
@@ -743,13 +743,16 @@
 -    $readmemh("tests/cases/particles.hex", case_particles);
 -    $readmemh("tests/cases/candidates.hex", case_candidates);
 -    $readmemh("tests/cases/results.hex", case_results);
++    string folder;
++    // A copy of the sources run from elsewhere names its case folder
++    if (!$value$plusargs("case_dir=%s", folder)) folder = "tests/cases";
 +    case_layout = '{default: '0};
-+    $readmemh({"tests/cases/", prefix, "layout.hex"}, case_layout);
-+    $readmemh({"tests/cases/", prefix, "thresholds.hex"}, case_thresholds);
-+    $readmemh({"tests/cases/", prefix, "particles.hex"}, case_particles);
-+    $readmemh({"tests/cases/", prefix, "candidates.hex"}, case_candidates);
-+    $readmemh({"tests/cases/", prefix, "results.hex"}, case_results);
-+    if (with_pt_min) $readmemh({"tests/cases/", prefix, "values.hex"}, case_pt_min);
++    $readmemh({folder, "/", prefix, "layout.hex"}, case_layout);
++    $readmemh({folder, "/", prefix, "thresholds.hex"}, case_thresholds);
++    $readmemh({folder, "/", prefix, "particles.hex"}, case_particles);
++    $readmemh({folder, "/", prefix, "candidates.hex"}, case_candidates);
++    $readmemh({folder, "/", prefix, "results.hex"}, case_results);
++    if (with_pt_min) $readmemh({folder, "/", prefix, "values.hex"}, case_pt_min);
      groups = case_layout[0];
      regions = case_layout[1];
      if (groups < 1 || groups > CASE_GROUPS_MAX || groups * regions > CASE_REGIONS_MAX) begin
@@ -774,7 +777,7 @@
        wait_cycles(10);
        set_rates(g % 2 ? 70 : 100, g % 2 ? 100 : 70);
        for (int r = 0; r < regions; r++) begin
-@@ -1701,6 +2045,7 @@
+@@ -1701,6 +2048,7 @@
      maker.random_state = maker.random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
      if (maker.random_state == 0) maker.random_state = 64'h1;
      for (int c = 0; c < 8; c++) threshold_shadow[c] = THRESHOLD_RESET;
@@ -782,7 +785,7 @@
      $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
  
      // Assert both resets before the first clock edge, so that the reset
-@@ -1747,6 +2092,7 @@
+@@ -1747,6 +2095,7 @@
        "ahead": test_ahead();
        "idle": test_idle();
        "cases": test_cases();
@@ -790,7 +793,7 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -1757,6 +2103,8 @@
+@@ -1757,6 +2106,8 @@
                 part_complete.size(), cand_complete.size());
      $display("%0d result beats checked, %0d ratios below 255, %0d regions inside a threshold window",
               beats_checked, ratios_below_saturation, window_regions);
