@@ -78,12 +78,14 @@ $(pt_min_TOP_DIR)/spliced.v: $(pt_min_TOP_DIR)/splice.stamp
 # hold at 12 ps, as at the start's own routing.
 pt_min_SCAN_FLOP := SDFHx1_ASAP7_75t_R
 pt_min_ECO_SETTINGS := ROUTING_LAYERS HOLD_CELLS FILL_CELLS SCAN_FLOP CLOCK_PORT CLOCK_GATE SETUP_MARGIN HOLD_MARGIN \
-  SLEW_MARGIN
+  SLEW_MARGIN TAP_BUFFER CLOCK_TAP_BUFFER
 pt_min_ROUTING_LAYERS := $(iso_top_ROUTING_LAYERS)
 pt_min_HOLD_CELLS := $(iso_top_HOLD_CELLS)
 pt_min_FILL_CELLS := $(iso_top_FILL_CELLS)
 pt_min_CLOCK_PORT := clk
 pt_min_CLOCK_GATE := ICGx4_ASAP7_75t_R
+pt_min_TAP_BUFFER := BUFx2_ASAP7_75t_R
+pt_min_CLOCK_TAP_BUFFER := BUFx4_ASAP7_75t_L
 pt_min_SETUP_MARGIN := $(iso_top_ROUTE_SETUP_MARGIN)
 pt_min_HOLD_MARGIN := $(iso_top_ROUTE_HOLD_MARGIN)
 pt_min_SLEW_MARGIN := $(iso_top_SLEW_MARGIN)

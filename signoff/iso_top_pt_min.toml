@@ -17,20 +17,21 @@ gds = "build/eco/pt_min/iso_top/final/iso_top.gds"
 start = "build/iso_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # Written from the ECO's lists of removed and moved cells (reports/eco_removed.txt
-# and eco_moved.txt of the ECO's folder): 55 removed, 21 moved
+# and eco_moved.txt of the ECO's folder): 66 removed, 16 moved
 except = [
-  "_51675_", "_51867_", "_53544_", "_53545_", "_53546_", "_53547_", "_53562_", "_53570_",
-  "_53578_", "_53580_", "_53581_", "_53582_", "_53583_", "_53584_", "_53587_", "_53590_",
-  "_53591_", "_53592_", "_53593_", "_53594_", "_53597_", "_53598_", "_53599_", "_53600_",
-  "_53604_", "_53605_", "_53606_", "_53607_", "_53608_", "_53611_", "_53613_", "_53614_",
-  "_53615_", "_53618_", "_53619_", "_53620_", "_53621_", "_53622_", "_53625_", "_53626_",
-  "_53627_", "_53628_", "_53629_", "_53632_", "_53633_", "_53634_", "_53635_", "_53636_",
-  "_53639_", "_53640_", "_53641_", "_53642_", "_53643_", "_53648_", "rebuffer24393", "_35161_",
-  "_35226_", "_35233_", "_49118_", "_49123_", "_49129_", "_49140_", "_49151_", "_49160_",
-  "_51523_", "_51829_", "_52369_", "_52471_", "load_slew22532", "load_slew23159", "load_slew23248",
-  "load_slew23257", "rebuffer23455", "rebuffer23700", "rebuffer26653", "rebuffer26665"
+  "_51637_", "_52330_", "_52335_", "_52336_", "_53544_", "_53545_", "_53546_", "_53547_",
+  "_53561_", "_53562_", "_53566_", "_53568_", "_53569_", "_53578_", "_53580_", "_53581_",
+  "_53582_", "_53583_", "_53587_", "_53588_", "_53590_", "_53591_", "_53592_", "_53593_",
+  "_53597_", "_53598_", "_53599_", "_53600_", "_53604_", "_53605_", "_53606_", "_53607_",
+  "_53611_", "_53612_", "_53613_", "_53614_", "_53615_", "_53616_", "_53617_", "_53618_",
+  "_53619_", "_53620_", "_53621_", "_53622_", "_53623_", "_53624_", "_53625_", "_53626_",
+  "_53627_", "_53628_", "_53632_", "_53633_", "_53634_", "_53635_", "_53636_", "_53639_",
+  "_53640_", "_53641_", "_53642_", "_53646_", "_53647_", "_53648_", "_53649_", "_53650_",
+  "rebuffer24236", "rebuffer24393", "_35163_", "_49127_", "_49129_", "_49135_", "_51522_",
+  "_51829_", "_51950_", "_51952_", "_51955_", "_51956_", "load_slew23172", "load_slew23235",
+  "load_slew23236", "load_slew23248", "load_slew23271", "rebuffer26665"
 ]
-reason = "the netlist update removes 55 start gates whose loads all went to the copied cones of the new synthesis, and the routed repair moves 21 start gates, most of them those that drive the particle type and pT bits into the new test, by a fraction of a micron"
+reason = "the netlist update removes 66 start gates whose loads all went to the copied cones of the new synthesis, and the routed repair moves 16 start gates, most of them those that drive the particle type and pT bits into the new test, by a fraction of a micron"
 
 # The ECO's own targets that the sign-off measures: at least 95% of the
 # start's 38,637 placed cells (release 1.1's sign-off count) keep their

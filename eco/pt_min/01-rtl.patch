@@ -72,7 +72,15 @@
  
 --- a/rtl/iso_regs.sv
 +++ b/rtl/iso_regs.sv
-@@ -15,7 +15,8 @@
+@@ -4,6 +4,7 @@
+ (
+   input  logic                               clk,
+   input  logic                               clk_reg_rst_n,
++  input  logic                               scan_en,
+   input  logic                               access_valid,
+   input  logic                               access_write,
+   input  logic [11:0]                        access_address,
+@@ -15,7 +16,8 @@
    input  logic [2:0]                         status,
    input  logic [31:0]                        frame_errors,
    input  logic [31:0]                        regions,
@@ -82,7 +90,7 @@
  );
  
    // Register map
-@@ -24,16 +25,20 @@
+@@ -24,16 +26,20 @@
    localparam logic [11:0] FRAME_ERRORS_ADDRESS = 12'h002;
    localparam logic [11:0] REGIONS_ADDRESS = 12'h003;
    localparam logic [8:0] THRESHOLD_BLOCK = 9'h002;
@@ -105,19 +113,33 @@
    assign threshold_index = access_address[2:0];
  
    // Threshold writes
-@@ -47,12 +52,25 @@
+@@ -47,12 +53,39 @@
      end
    end
  
-+  // Least pT writes
-+  always_ff @(posedge clk) begin
-+    if (!clk_reg_rst_n) begin
-+      for (int c = 0; c < CLASSES; c++) begin
-+        pt_min_registers[c] <= '0;
++  // Least pT writes, one clock gate a class. The gates keep the new
++  // registers off the clock tree's leaves, whose other registers would
++  // otherwise take their clock later.
++  for (genvar c = 0; c < CLASSES; c++) begin : g_pt_min
++    logic pt_min_clk;
++    logic [PT_BITS-1:0] class_pt_min;
++
++    iso_clock_gate u_gate (
++      .clk       (clk),
++      .enable    (!clk_reg_rst_n || (access_valid && access_write && pt_min_selected && threshold_index == c)),
++      .scan_en   (scan_en),
++      .gated_clk (pt_min_clk)
++    );
++
++    always_ff @(posedge pt_min_clk) begin
++      if (!clk_reg_rst_n) begin
++        class_pt_min <= '0;
++      end else begin
++        class_pt_min <= access_write_data[PT_BITS-1:0];
 +      end
-+    end else if (access_valid && access_write && pt_min_selected) begin
-+      pt_min_registers[threshold_index] <= access_write_data[PT_BITS-1:0];
 +    end
++
++    assign pt_min_registers[c] = class_pt_min;
 +  end
 +
    // Reads
@@ -131,7 +153,7 @@
      end else begin
        case (access_address)
          ID_ADDRESS: access_read_data = ID_VALUE;
-@@ -68,6 +86,7 @@
+@@ -68,6 +101,7 @@
    always_comb begin
      for (int c = 0; c < CLASSES; c++) begin
        thresholds[c*THRESHOLD_BITS +: THRESHOLD_BITS] = threshold_registers[c];
@@ -240,7 +262,15 @@
    );
  
    // Feeders, one per column
-@@ -481,7 +487,8 @@
+@@ -473,6 +479,7 @@
+   iso_regs u_regs (
+     .clk               (clk),
+     .clk_reg_rst_n     (register_clk_rst_n),
++    .scan_en           (scan_en),
+     .access_valid      (access_valid),
+     .access_write      (access_write),
+     .access_address    (access_address),
+@@ -481,7 +488,8 @@
      .status            (status),
      .frame_errors      ({cand_frame_errors, part_frame_errors}),
      .regions           (regions),

@@ -158,10 +158,11 @@ foreach inst $added {
 }
 
 # Hang each new clock gate, and each new register clocked by the tree, on
-# the nearest leaf of the compute clock that has room. A gate's registers
-# then lie 60 to 100 ps behind the leaves' own registers. One level up, on
-# the net that feeds the nearest leaf buffer, a gate gained only 12 ps, since
-# that net is long and its slew twice a leaf's.
+# the nearest leaf of the compute clock that has room, and no two gates on
+# one leaf, so that the leaves' own registers keep their clock. A gate's
+# registers then lie 60 to 100 ps behind the leaves' own registers. One
+# level up, on the net that feeds the nearest leaf buffer, a gate gained
+# only 12 ps, since that net is long and its slew twice a leaf's.
 set leaves {}
 foreach net [$block getNets] {
   if {![string match "clknet_leaf_*_$::env(CLOCK_PORT)" [$net getName]]} {
@@ -187,6 +188,7 @@ set largest [lindex $loads [expr {int(0.9 * ([llength $loads] - 1))}]]
 puts "eco: [llength $leaves] leaves of $::env(CLOCK_PORT); nine in ten have at most $largest sinks, which new registers fill up to"
 
 set rehung 0
+set gated [dict create]
 foreach inst $added {
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
@@ -198,9 +200,13 @@ foreach inst $added {
   lassign [cell_center $inst] x y
   set best NULL
   set best_distance inf
+  set gate [expr {[$inst findITerm GCLK] ne "NULL"}]
   foreach net $leaves {
     set name [$net getName]
     if {[dict get $leaf_load $name] >= $largest} {
+      continue
+    }
+    if {$gate && [dict exists $gated $name]} {
       continue
     }
     lassign [dict get $leaf_place $name] lx ly
@@ -217,6 +223,9 @@ foreach inst $added {
   $clock disconnect
   $clock connect $best
   dict incr leaf_load [$best getName]
+  if {$gate} {
+    dict set gated [$best getName] 1
+  }
   incr rehung
 }
 puts "eco: $rehung new clock pins hung on their nearest leaf"
@@ -292,6 +301,54 @@ foreach inst $added {
   $enable disconnect
   $enable connect [[$neighbour findITerm SE] getNet]
 }
+
+# Buffer every start net that new cells load, beside the net's driver, so
+# that the start's own paths see one more pin and not the new wires. Without
+# it, 3,133 untouched endpoints of the start lost more than 5 ps of setup at
+# SS, up to 94 ps behind a bank mux gate that the new test loads.
+set taps [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      if {[llength [$net getBTerms]] == 0} {
+        continue
+      }
+    } elseif {![dict exists $before [[$driver getInst] getName]]} {
+      continue
+    }
+    dict lappend taps [$net getName] "[$inst getName]/[[$iterm getMTerm] getName]"
+  }
+}
+set tapped 0
+dict for {name pins} $taps {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [cell_center [$driver getInst]] x y
+  } else {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set cell $::env(TAP_BUFFER)
+  if {[string match "clknet_*" $name]} {
+    set cell $::env(CLOCK_TAP_BUFFER)
+  }
+  set microns [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location [list [expr {double($x) / $microns}] \
+    [expr {double($y) / $microns}]] -buffer_name eco_tap -net_name eco_tap_net
+  incr tapped
+}
+puts "eco: $tapped start nets buffered beside their drivers for their new loads"
+legalize_new
 
 # Drop the wires of every net on a new cell, and route them again
 proc reroute_new {} {
