@@ -31,3 +31,21 @@ iso_top,setup_slack_ns,0.078122
 iso_top,synth_cells,30481
 iso_top,timed_endpoints,47402
 iso_top,wire_length_um,495085
+iso_top_pt_min,bench_latency_max_cycles,33
+iso_top_pt_min,bench_latency_min_cycles,33
+iso_top_pt_min,bench_region_interval_cycles,8
+iso_top_pt_min,cell_area_um2,6991.36
+iso_top_pt_min,core_area_um2,82696
+iso_top_pt_min,die_area_um2,83381.9
+iso_top_pt_min,excepted_endpoints,1770
+iso_top_pt_min,exceptions,16
+iso_top_pt_min,hold_slack_ns,0.010952
+iso_top_pt_min,latency_spread_cycles,0
+iso_top_pt_min,max_delays_ns,2.673
+iso_top_pt_min,period_ns,0.891
+iso_top_pt_min,power_mw,137.579
+iso_top_pt_min,setup_slack_ns,0.059051
+iso_top_pt_min,start_cells_kept_share,0.996972
+iso_top_pt_min,synth_cells,32575
+iso_top_pt_min,timed_endpoints,49258
+iso_top_pt_min,wire_length_um,597801
