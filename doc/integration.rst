@@ -3,11 +3,14 @@ Integration notes
 
 Waitara-ISO is delivered to the correlator chip as one hardened block,
 ``iso_top``, which contains eight copies of the hardened comparator tile
-``iso_tile`` and eight ``fakeram7_64x256`` macros. Releases 1.0 and 1.1
-are described in the release notes (``release_notes.rst``). ``make handoff`` writes the
-views of both levels to ``build/handoff/``. The figures below come from the
-release run of release 1.1, commit ccc01ac (``runs/release.rst``), unless a
-section says otherwise.
+``iso_tile`` and eight ``fakeram7_64x256`` macros. Releases 1.0, 1.1 and
+1.2 are described in the release notes (``release_notes.rst``). Release 1.2
+adds a least pT per particle class, made as an ECO on the routed top of 1.1
+(``iso_top_pt_min`` in the sign-off), so the top's views of 1.2 come from the
+ECO's layout. The tile is that of 1.1. ``make handoff`` writes the views of
+both levels to ``build/handoff/``. The figures below come from the release
+run of release 1.1, commit ccc01ac (``runs/release.rst``), unless a section
+says otherwise.
 
 Views
 -----
@@ -196,6 +199,30 @@ The register port is a request/acknowledge port on ``reg_clk``. Raise
 steady until ``reg_ack`` rises. ``reg_ack`` is high for one ``reg_clk`` cycle,
 with ``reg_rdata`` valid in that cycle. An access takes 3 to 6 ``reg_clk``
 cycles. The register map is in the interface specification.
+
+Release 1.2 adds eight registers and changes ``ID``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Reset value
+     - Use
+   * - 0x000
+     - ``ID``
+     - 0x4953_4F02
+     - 0x4953_4F01 in releases 1.0 and 1.1. Read it first if your software
+       must run on both.
+   * - 0x018 + c
+     - ``PT_MIN_c``
+     - 0
+     - Least pT of particle class ``c`` in bits [13:0], in the particle word's
+       units of 0.25 GeV. A particle below it adds nothing to any cone.
+
+With every ``PT_MIN_c`` at 0, which the register reset restores, every output
+is that of release 1.1. A write of ``PT_MIN_c`` applies to regions by the same
+windows as a threshold write.
 
 Port budgets
 ------------

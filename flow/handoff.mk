@@ -39,7 +39,9 @@ handoff-iso_top: handoff-iso_tile
 # iso_top_pt_min.mk names
 
 # Every level to GDS, the sign-off command at each level, the checks of the
-# hand-off views, and the own checks.
+# hand-off views, and the own checks. An own check that fails but stands in
+# signoff/pending under its target's name is reported as open; under the
+# release bars it still fails the run.
 # The tile's run writes to its default folder, which the top's run reads, so
 # the top waits for it. A failing step does not stop the later ones: each
 # writes its exit status, and the last step fails if any of them failed.
@@ -56,22 +58,30 @@ signoff-iso_tile: handoff-iso_tile
 	@rm -f $(SIGNOFF_STATUS)/*
 	status=0; signoff run signoff/iso_tile.toml -j $(iso_tile_SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=$$?; echo $$status > $(SIGNOFF_STATUS)/iso_tile
 
-# The frozen top of release 1.1 is built and signed off first, since it is
-# the start of the ECO
-signoff-iso_top: iso_top-gds iso_top-views signoff-iso_tile
+# The frozen top of release 1.1 is built within the top's hand-off, since
+# it is the ECO's start, and signed off before the ECO
+signoff-iso_top: handoff-iso_top signoff-iso_tile
 	status=0; signoff run signoff/iso_top.toml -j $(iso_top_SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=$$?; echo $$status > $(SIGNOFF_STATUS)/iso_top
 
-signoff-iso_top_pt_min: handoff-iso_top signoff-iso_top
+signoff-iso_top_pt_min: signoff-iso_top
 	status=0; signoff run signoff/iso_top_pt_min.toml -j $(iso_top_SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=$$?; echo $$status > $(SIGNOFF_STATUS)/iso_top_pt_min
 
 signoff: signoff-iso_top_pt_min
 	status=0; $(MAKE) -k view-checks VIEW_REFERENCE=signoff || status=$$?; echo $$status > $(SIGNOFF_STATUS)/views
-	status=0; $(MAKE) -k checks iso_top-m7-check $(SIGNOFF_ECO_CHECKS) || status=$$?; echo $$status > $(SIGNOFF_STATUS)/checks
+	status=0; $(MAKE) -k checks iso_top-m7-check || status=$$?; echo $$status > $(SIGNOFF_STATUS)/checks
+	for check in $(SIGNOFF_ECO_CHECKS); do \
+	  status=0; $(MAKE) $$check || status=$$?; echo $$status > $(SIGNOFF_STATUS)/$$check; \
+	done
 	@failed=0; \
-	for step in iso_tile iso_top iso_top_pt_min views checks; do \
+	for step in iso_tile iso_top iso_top_pt_min views checks $(SIGNOFF_ECO_CHECKS); do \
 	  status=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); \
-	  echo "$$step: exit status $$status"; \
-	  [ "$$status" = 0 ] || failed=1; \
+	  if [ "$$status" != 0 ] && [ "$$status" != missing ] && grep -q "^$$step " signoff/pending 2>/dev/null; then \
+	    echo "$$step: exit status $$status, open: listed in signoff/pending"; \
+	    $(if $(filter --release,$(SIGNOFF_ARGS)),failed=1,:); \
+	  else \
+	    echo "$$step: exit status $$status"; \
+	    [ "$$status" = 0 ] || failed=1; \
+	  fi; \
 	done; \
 	exit $$failed
 

@@ -189,7 +189,7 @@ iso_top_pt_min-signoff: $(pt_min_GDS) $(pt_min_HANDOFF_VIEWS)
 # The hand-off views of the release's top come from the ECO's layout
 iso_top_HANDOFF_SOURCE := $(pt_min_TOP_DIR)
 
-handoff-iso_top-views: iso_top_pt_min-gds iso_top_pt_min-views
+handoff-iso_top-views: iso_top-gds iso_top_pt_min-gds iso_top_pt_min-views
 	$(call handoff_views,iso_top)
 	cp $(pt_min_GDS) $(pt_min_HANDOFF_VIEWS) $(HANDOFF_DIR)/iso_top/
 	@ls -l $(HANDOFF_DIR)/iso_top
@@ -197,4 +197,9 @@ handoff-iso_top-views: iso_top_pt_min-gds iso_top_pt_min-views
 # The ECO's own checks within make signoff: the per-endpoint comparison
 # with the start, the crosstalk bound at each level, and the own checks of
 # the ECO's top
-SIGNOFF_ECO_CHECKS := endpoint-compare crosstalk checks-pt_min
+SIGNOFF_ECO_CHECKS := endpoint-compare crosstalk crosstalk-pt_min checks-pt_min
+
+# The crosstalk bound of the release's top, beside that of release 1.1
+.PHONY: crosstalk-pt_min
+crosstalk-pt_min:
+	$(MAKE) crosstalk CROSSTALK_TOP=$(pt_min_TOP_DIR)
