@@ -203,3 +203,32 @@ SIGNOFF_ECO_CHECKS := endpoint-compare crosstalk crosstalk-pt_min checks-pt_min
 .PHONY: crosstalk-pt_min
 crosstalk-pt_min:
 	$(MAKE) crosstalk CROSSTALK_TOP=$(pt_min_TOP_DIR)
+
+# Trials of crosstalk cures on a copy of the ECO's database, outside the
+# release's layout: twice the spacing on the nets that the bound's records
+# list on failing paths, with TRIAL_REPAIR=1 repair on the routed wires, and
+# the bound of the result (runs/crosstalk.rst)
+TRIAL_NAME ?= spacing_trial
+TRIAL_RECORDS ?= $(CHECKS_DIR)/crosstalk/crosstalk.json
+TRIAL_PARTS ?= data clock
+TRIAL_REPAIR ?= 0
+pt_min_TRIAL_DIR = $(pt_min_DIR)/$(TRIAL_NAME)
+pt_min_TRIAL_ENV = LEVEL=iso_top SDC_FILE=$(iso_top_SDC) CELL_LEFS='$(iso_top_CELL_LEFS)' \
+  LIBERTY_SLOW='$(iso_top_LIBERTY_SLOW)' LIBERTY_FAST='$(iso_top_LIBERTY_FAST)' DONT_USE='$(iso_top_DONT_USE)' \
+  ROUTING_LAYERS='$(pt_min_ROUTING_LAYERS)' FILL_CELLS='$(pt_min_FILL_CELLS)' HOLD_CELLS='$(pt_min_HOLD_CELLS)' \
+  SETUP_MARGIN=$(pt_min_SETUP_MARGIN) HOLD_MARGIN=$(pt_min_HOLD_MARGIN)
+
+.PHONY: crosstalk-spacing-trial
+crosstalk-spacing-trial:
+	@mkdir -p $(pt_min_TRIAL_DIR)/spaced
+	$(PYTHON) scripts/crosstalk_nets.py $(TRIAL_RECORDS) --parts $(TRIAL_PARTS) --out $(pt_min_TRIAL_DIR)/nets.txt
+	env $(pt_min_TRIAL_ENV) STAGE_DIR=$(pt_min_TRIAL_DIR)/spaced START_DB=$(pt_min_TOP_DIR)/final.odb \
+	  NET_LIST=$(pt_min_TRIAL_DIR)/nets.txt $(PNR_RUN) -log $(pt_min_TRIAL_DIR)/spacing.log flow/eco/spacing_trial.tcl > /dev/null
+	@grep "^trial:" $(pt_min_TRIAL_DIR)/spacing.log
+	if [ "$(TRIAL_REPAIR)" = 1 ]; then \
+	  mkdir -p $(pt_min_TRIAL_DIR)/repaired; \
+	  env $(pt_min_TRIAL_ENV) STAGE_DIR=$(pt_min_TRIAL_DIR)/repaired START_DB=$(pt_min_TRIAL_DIR)/spaced/final.odb \
+	    $(PNR_RUN) -log $(pt_min_TRIAL_DIR)/repair.log flow/eco/repair_trial.tcl > /dev/null; \
+	fi
+	$(MAKE) crosstalk CROSSTALK_TOP=$(pt_min_TRIAL_DIR)/$(if $(filter 1,$(TRIAL_REPAIR)),repaired,spaced) \
+	  CROSSTALK_DIR=$(pt_min_TRIAL_DIR)/bound CROSSTALK_ARGS="--report-only --levels iso_top"
