@@ -276,6 +276,24 @@ each chain in the final netlist and shifts a pattern through it with the
 right polarity. Hold ``scan_en`` at 0 in normal operation. It also holds the
 clock gates' test enables.
 
+Crosstalk
+---------
+
+The sign-off times the block without crosstalk, and the top's wires have no
+crosstalk repair. ``make crosstalk`` bounds what coupling can do: each level
+is extracted with its coupling capacitance, and late paths read the coupling
+doubled while early paths read it removed, in one session per mode and
+corner (``runs/crosstalk.rst``). Under that bound the top of release 1.2
+loses up to 397 ps of setup at SS (-337.9 ps against +59.1 ps) and 107 ps of
+hold at FF (-95.6 ps against +11.0 ps). The failing nets are long repeater
+chains beside each other, the new logic's nets and the clock trunks on M6,
+and 699 of the 2,546 failing hold endpoints at FF are the port budgets'.
+The tile fails hold at FF by 6.5 ps on 19 input ports. The bound ignores
+timing windows, so it overstates the effect, and glitch noise is not
+analysed. Where your flow analyses crosstalk, time the block flat with the
+netlists and SPEF of ``make handoff``, whose SPEF keeps the coupling
+capacitors, and leave margin on paths into and out of the top.
+
 Estimates
 ---------
 

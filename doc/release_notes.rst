@@ -1,6 +1,110 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of Waitara-ISO is commit dff5f74 (tag ``v1.2``). It adds a least
+pT for each particle class, made as an ECO on the routed top of release 1.1.
+One ``make release`` run from a clean checkout of that commit gave SIGNOFF
+PASS at all three levels under the sign-off's release bars: the tile and the
+frozen top of 1.1, which the run rebuilds as the ECO's start, and the ECO's
+top ``iso_top_pt_min``, which is the top of 1.2 (``runs/release.rst``). Two
+of the project's own checks stay open and are listed in ``signoff/pending``:
+the ECO's untouched paths keep their slack within 5 ps at most endpoints but
+not at all, and the crosstalk bound fails at both levels. The release is
+therefore not signed off in full.
+
+What changed
+~~~~~~~~~~~~
+
+- Function. ``PT_MIN_0`` to ``PT_MIN_7`` at 0x018 to 0x01F hold a least pT
+  for each particle class, and a particle below the least pT of its class
+  adds nothing to any cone. ``ID`` reads 0x4953_4F02. With every least pT at
+  0, the reset value, every output is that of release 1.1. The interface
+  specification gives the register map, the test and the windows in which a
+  change applies.
+- Where the test sits. The particle buffer tests each particle between the
+  bank mux and the read register, in the north strip, on the memories' read
+  path, which had 530 ps of setup slack. The least pT values are taken into
+  the threshold sender's snapshot at the same edge as the thresholds, so a
+  region sees both as they stood at one instant. The region latency stays
+  at 33 cycles. The plan explains the timing.
+- How it was made. The frozen sources of 1.1 stay as they are, and ``make``
+  rebuilds the 1.1 top from them. The change is a set of patches in
+  ``eco/pt_min/`` (RTL, model, bench, case inputs and unit bench), applied to
+  a copy. The patched RTL is synthesized, its changed cones are copied into
+  the routed netlist, and the layout tool's netlist update takes that
+  netlist into the routed database, where a script places, stitches, repairs
+  and routes the new cells alone (``runs/iso_top_pt_min_eco.rst``). The ECO
+  has its own sign-off configuration, ``signoff/iso_top_pt_min.toml``, with
+  the same limits and a ``[frozen]`` table whose start is the 1.1 top.
+- Checks. ``make endpoint-compare`` compares every endpoint's slack with the
+  start's, and ``make crosstalk`` bounds the effect of coupling at each
+  level (``runs/crosstalk.rst``). The own checks run on the ECO's top as
+  well (``make checks-pt_min``).
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure is from the release runs of 1.1 and 1.2. The tile is that of
+1.1, byte for byte, and the start's GDS equals 1.1's.
+
+==================================  ==============  ==============
+Top                                 1.1             1.2
+==================================  ==============  ==============
+Setup slack, func, SS               \+78.1 ps       \+59.1 ps
+Setup slack, shift, SS              \+363.0 ps      \+348.9 ps
+Hold slack, SS                      \+33.2 ps       \+34.8 ps
+Hold slack, FF                      \+10.5 ps       \+11.0 ps
+Placed cells                        38,637          42,722
+Cell area                           6,464 um2       6,991 um2
+Power on the workload (estimate)    141.2 mW        137.6 mW
+Clock latency                       431 ps          443 ps
+Clock skew                          22.6 ps         119.9 ps
+Port skew                           11.9 ps         15.1 ps
+Static IR drop, four rows           1.18%           1.21%
+==================================  ==============  ==============
+
+The worst setup path of 1.2 is a new one, through the least pT test, with a
+bar of +44.5 ps. The clock skew counts the new registers behind their clock
+gates, which take their clock 60 to 100 ps after the leaves' own registers.
+The power is measured on the patched bench's workload, which runs with
+nonzero least values in some regions, so it is not the same activity as
+1.1's.
+
+ECO figures: 4,151 cells added, 66 removed, 35 resized, 16 moved and 5,693
+nets routed again, so 99.70% of the start's placed cells keep their master
+and place.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The known limitations of 1.1 hold for 1.2 as well. In addition:
+
+- Untouched paths. The ECO's new paths meet their bars, but 2,839 untouched
+  endpoints lose more than 5 ps of setup at SS (worst 69 ps) and 1,023 more
+  than 5 ps of hold at SS (worst 84 ps), because start gates and clock
+  leaves take new loads and start nets lose swept gates. All of them still
+  meet sign-off. Three attempts cut the count and none met the bar.
+- Crosstalk. Under the bound, the top fails setup at SS by up to 337 ps and
+  hold by up to 124 ps, as 1.1's did, through long repeater chains beside
+  each other and clock trunks on M6 without a spacing rule. No cure went
+  into the ECO, since spacing several hundred start nets would move the
+  start's own timing, which the ECO must keep. The tile fails hold at FF by
+  6.5 ps on 19 input ports and is frozen in this release.
+- Glitch noise and timing windows are not analysed, and the coupling
+  between the top's wires over a tile and the tile's own wires is only in
+  the merged layout's extraction (``runs/crosstalk.rst``).
+
+Rebuilding 1.2
+~~~~~~~~~~~~~~
+
+Check out ``v1.2`` and make ``build`` a link to an empty folder, then run
+``make -j2 release``. It builds the tile and the 1.1 top, makes the ECO,
+and signs off all three levels. Checkouts of ``v1.1`` and ``v1.0`` still
+build and sign off their releases.
+
 Release 1.1
 -----------
 
@@ -76,7 +180,14 @@ The known limitations of 1.0 below hold for 1.1 as well, but for the views,
 which are now read back. In addition:
 
 - Sign-off has no crosstalk analysis, and the top's nets over the tiles are
-  no longer buffered against noise, so they are unchecked for it.
+  no longer buffered against noise. The crosstalk bound, run on the 1.1
+  layouts for release 1.2 (``runs/crosstalk.rst``), fails at both levels.
+  With the coupling doubled on late paths and removed on early ones, the
+  tile's hold at FF falls from +7.0 to -6.5 ps on 19 input ports, while its
+  register paths meet. The top's setup at SS falls from +78.1 to -336.5 ps
+  and its hold from +10.5 to -92.9 ps at FF, through long repeater chains
+  beside each other and clock trunks on M6 without a spacing rule. The bound
+  ignores timing windows, so it overstates what coupling does.
 - The particle ingest and candidate port registers keep 1,331 hold cells.
   Their budgets count from the registers' mean clock arrival, and at SS the
   derates of the two clock paths open about 45 ps that their arrival cannot

@@ -56,6 +56,21 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
                            1.1, tile
 `release`_                 release     \+78.1  0.0      \+10.5  0      0         3.8  38,637      6,464
                            1.1, top
+`iso_top_pt_min_eco`_      ECO 1.2     \+55.1  0.0      \+12.2  0      0         8.8  42,722      --
+`iso_top_pt_min_eco`_      sign-off,   \+59.1  0.0      \+11.0  0      0         8.8  42,722      6,991
+                           ECO 1.2
+`crosstalk`_               bound, top  -336.5  --       -92.9   --     --        3.8  38,637      --
+                           1.1
+`crosstalk`_               bound, top  -337.9  --       -95.6   --     --        8.8  42,722      --
+                           1.2
+`crosstalk`_               bound,      -114.7  --       -68.3   --     --        --   --          --
+                           trial C
+`release`_                 release     \+44.7  0.0      \+7.0   0      0         0    17,858      2,733
+                           1.2, tile
+`release`_                 release     \+78.1  0.0      \+10.5  0      0         3.8  38,637      6,464
+                           1.2, start
+`release`_                 release     \+59.1  0.0      \+11.0  0      0         8.8  42,722      6,991
+                           1.2, top
 =========================  ==========  ======  =======  ======  =====  ========  ===  ==========  ============
 
 .. _iso_tile_count: iso_tile_count.rst
@@ -69,6 +84,8 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
 .. _iso_tile_eco: iso_tile_eco.rst
 .. _release: release.rst
 .. _iso_top_budget: iso_top_budget.rst
+.. _iso_top_pt_min_eco: iso_top_pt_min_eco.rst
+.. _crosstalk: crosstalk.rst
 
 The RTL is frozen at commit 7ff2805: the last RTL change, which declared the
 candidate buffer's registers per beat for the sign-off's RTL reader. Coverage
@@ -114,6 +131,15 @@ Run                    Commit    Files
 ``release`` 1.1        ccc01ac   ``make release`` from a clean checkout, top's
                                  GDS equal to the working tree's build of the
                                  same commit, tile's to release 1.0's
+``iso_top_pt_min_eco`` cfd1f59   the ECO on the rebuilt 1.1 top; the
+                                 earlier forms of the ECO from the working
+                                 tree, as the record says
+``crosstalk``          dff5f74   the bound of the 1.1 levels and of the
+                                 ECO's top; the trials from the working tree
+                                 of 872c0db
+``release`` 1.2        dff5f74   ``make release`` from a clean checkout, the
+                                 tile's and the start's GDS equal to release
+                                 1.1's, the ECO's DEF to the working tree's
 =====================  ========  =============================================
 
 The synthesis slack is the synthesis tool's own estimate of the layout.

@@ -29,6 +29,20 @@ floorplan-checks    ``scripts/check_floorplan.py``,                 Python alone
                     ``scripts/check_top_floorplan.py``
 ==================  ==============================================  ==============================
 
+Release 1.2 adds three checks and runs the others on the ECO's top as well:
+
+=========================  =============================================  ==============================
+Target                     Script                                         Tools
+=========================  =============================================  ==============================
+``endpoint-compare``       ``scripts/compare_endpoints.py``,              OpenROAD's extraction and
+                           ``scripts/compare_endpoints.tcl``              timer
+``crosstalk``,             ``scripts/crosstalk.py``,                      OpenROAD's extraction,
+``crosstalk-pt_min``       ``scripts/crosstalk.tcl``,                     OpenSTA
+                           ``scripts/crosstalk_extract.tcl``
+``checks-pt_min``          the scripts above, with options for the        as above
+                           patched design file and the ECO's folder
+=========================  =============================================  ==============================
+
 The kit models RVT cells only, so the first simulation target writes renamed
 LVT and SLVT copies of the kit's models to ``build/checks/cells/``, together
 with the list ``models.f``. ``scan-flush`` and ``measure`` have ``-tile`` and
@@ -255,3 +269,30 @@ sees only what reaches the ports. The scan bench leaves the functional inputs
 floating, so a flop that misses the scan enable shows as unknown bits rather
 than wrong ones. Flat timing uses one extraction for both corners, since the
 platform's rules hold one, and the SRAM's only Liberty at both corners.
+
+The ECO's top
+-------------
+
+``make checks-pt_min`` on the layout of commit cfd1f59, which the release
+run of 1.2 rebuilt byte for byte, passed every check in 4 minutes:
+
+::
+
+   SCAN FLUSH PASS: iso_top, 9 chains, top from final, tile from final
+   XCHECK PASS
+   MEASURE PASS: iso_top from final, SLVT 8.8%, utilization 70.0%
+   FLAT TIMING PASS: tile from final, top from final
+   REGION LATENCY PASS: 24 regions, 33 cycles
+   check_top_floorplan: build/eco/pt_min/iso_top/final.def: PASS
+   m7 check: PASS, none of 25151 M7 shapes lies on a reserved track
+
+The chains hold 4,417 to 4,614 flops and the ninth 77, with every new flop
+on a chain. Flat timing gives setup +40.7 ps and hold +10.5 ps, 1.1's own
+paths, and +345.8 ps of setup in shift mode. The clock skew over all the
+top's registers rose from 41.0 to 142.3 ps at SS, since the registers
+behind the new clock gates take their clock 60 to 100 ps after the leaves'
+own. The floorplan check reads the ECO's final DEF, since the ECO has no
+placed DEF of its own. ``make endpoint-compare`` and ``make crosstalk``
+fail, as ``signoff/pending`` says; their records are
+``iso_top_pt_min_eco.rst`` and ``crosstalk.rst``.
+
