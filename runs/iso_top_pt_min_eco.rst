@@ -136,7 +136,12 @@ in the full rows of the north strip, so the gate's load went from 1.3 fF to
 Run time
 --------
 
-On 8 threads, synthesis of the patched RTL took 8 s, the splice 18 s and the
-ECO stage about 60 s. The start's own layout, from the floorplan to the final
-database, took about 160 s in the release run of 1.1. The ECO is quicker by
-half; the sign-off of either takes over 20 minutes.
+In the release run of 1.2, on 8 threads and beside the tile's sign-off and a
+CI run, the start's own layout took 236 s from the floorplan to the final
+database (18:11:42 to 18:15:38 in the run's log). After the start, the ECO
+took 202 s: 39 s of splice and 163 s of the ECO stage, with the synthesis of
+the patched RTL (under 15 s) run beside the start's floorplan. Alone on the
+machine the ECO stage took about 60 s. The layout tool builds the whole top
+so quickly that the ECO saves little time. What it keeps is the start's
+placement, clock tree and wiring. The sign-off of either top takes over 20
+minutes.
