@@ -102,8 +102,9 @@ Rebuilding 1.2
 
 Check out ``v1.2`` and make ``build`` a link to an empty folder, then run
 ``make -j2 release``. It builds the tile and the 1.1 top, makes the ECO,
-and signs off all three levels. Checkouts of ``v1.1`` and ``v1.0`` still
-build and sign off their releases.
+and signs off all three levels. A clean checkout of ``v1.1`` rebuilt both
+levels' GDS byte for byte on the day of the 1.2 release, and the 1.2
+release run signed off that same 1.1 top as the ECO's start.
 
 Release 1.1
 -----------
