@@ -9,11 +9,12 @@ pT for each particle class, made as an ECO on the routed top of release 1.1.
 One ``make release`` run from a clean checkout of that commit gave SIGNOFF
 PASS at all three levels under the sign-off's release bars: the tile and the
 frozen top of 1.1, which the run rebuilds as the ECO's start, and the ECO's
-top ``iso_top_pt_min``, which is the top of 1.2 (``runs/release.rst``). Two
+top ``iso_top_pt_min``, which is the top of 1.2 (``runs/release.rst``). Three
 of the project's own checks stay open and are listed in ``signoff/pending``:
 the ECO's untouched paths keep their slack within 5 ps at most endpoints but
-not at all, and the crosstalk bound fails at both levels. The release is
-therefore not signed off in full.
+not at all, the crosstalk bound fails at both levels, and the top's timing
+views read one port path at FF 6.8 ps away from sign-off, over the
+tolerance of 5 ps. The release is therefore not signed off in full.
 
 What changed
 ~~~~~~~~~~~~
@@ -93,6 +94,11 @@ The known limitations of 1.1 hold for 1.2 as well. In addition:
   into the ECO, since spacing several hundred start nets would move the
   start's own timing, which the ECO must keep. The tile fails hold at FF by
   6.5 ps on 19 input ports and is frozen in this release.
+- Views. The top's timing views agree with sign-off within 2.3 ps but for
+  func setup at FF, 6.8 ps apart on the port path from ``cand_data[73]``.
+  The written constraints fix the input budget's reference register, while
+  sign-off takes the one nearest the mean clock arrival at each corner, and
+  the ECO's gated registers moved that mean.
 - Glitch noise and timing windows are not analysed, and the coupling
   between the top's wires over a tile and the tile's own wires is only in
   the merged layout's extraction (``runs/crosstalk.rst``).

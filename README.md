@@ -11,16 +11,18 @@ particle class has a least pT, below which a particle adds nothing to a cone.
 
 ![Top of release 1.2, north up: the SRAM strip, the north tile row, the spine and the south tile row, with the ECO's new cells in red](runs/iso_top_pt_min_eco.png)
 
-**Status: release 1.2, SIGNOFF PASS at every level, two own checks open.**
+**Status: release 1.2, SIGNOFF PASS at every level, three own checks open.**
 Release 1.2 is commit dff5f74 (tag `v1.2`). Its top is `iso_top_pt_min`,
 built as an ECO on the routed top of release 1.1: the frozen 1.1 sources
 rebuild that top, and a script brings the least pT test into it
 (`runs/iso_top_pt_min_eco.rst`). One `make release` run from a clean
 checkout gave SIGNOFF PASS under the sign-off's release bars at `iso_tile`,
-at the frozen `iso_top` and at `iso_top_pt_min` (`runs/release.rst`). Two
+at the frozen `iso_top` and at `iso_top_pt_min` (`runs/release.rst`). Three
 of the project's own checks fail and stand in `signoff/pending`: the
-comparison of the ECO's untouched endpoints with the start, and the
-crosstalk bound. The release is therefore not signed off in full. Release
+comparison of the ECO's untouched endpoints with the start, the crosstalk
+bound, and the read-back of the top's timing views, which differ from
+sign-off by 6.8 ps at one port path at FF against a tolerance of 5 ps. The
+release is therefore not signed off in full. Release
 1.1 (commit ccc01ac, tag `v1.1`) and release 1.0 (commit 4ffec86, tag `v1.0`)
 are signed off. The release notes (`doc/release_notes.rst`) say what each
 release contains, measures and leaves open.
@@ -103,8 +105,12 @@ These items stand open or were not checked in full:
   3.5 mW added to each SRAM's own power.
 - The top's IR drop assumes the chip feeds every M7 strap from M8 at four
   rows 46.17 um apart (`doc/integration.rst`).
-- `make handoff` reads every view back (`runs/iso_handoff_views.rst`). No
-  router has read the top's abstract, the Liberty check leaves out the scan,
+- `make handoff` reads every view back (`runs/iso_handoff_views.rst`). The
+  top's timing views of 1.2 read func setup at FF 6.8 ps above sign-off on
+  the port path from `cand_data[73]`, over the tolerance of 5 ps, since the
+  written constraints fix the input budget's reference register while
+  sign-off picks the one nearest the mean clock arrival at each corner
+  (`signoff/pending`). No router has read the top's abstract, the Liberty check leaves out the scan,
   reset and clock ports, and the tile's Liberty views still rest on the
   layout tool's extraction.
 - Flat timing (`scripts/flat_timing.tcl`) reads the tiles' parasitics before
