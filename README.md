@@ -157,7 +157,8 @@ Verilator and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts under
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file, as frozen for releases 1.0 and 1.1 |
+| `eco/` | Patches of the least pT change of release 1.2, applied to a copy of the frozen sources |
 | `tb/` | The top-level bench and the SRAM model |
 | `model/` | The reference model in Python |
 | `tests/` | Unit benches, the model's case files, and the inputs of the own checks |
