@@ -451,6 +451,10 @@ shift   FF      setup   625.3    527.2    0
 shift   FF      hold    12.1     -93.9    1,608
 ======  ======  ======  =======  =======  =======
 
+The flat top of 1.2 (release run of 1.2) gives setup -337.9 ps at SS against
++44.7 ps nominal, hold -130.2 ps at SS and -96.1 ps at FF against +10.2 ps,
+with 2,625 failing hold endpoints at FF, 702 of them at ports.
+
 The start's failures remain, on the same nets, and the new logic adds its
 own: its long nets from the least pT copies to the test in the north strip
 run beside each other and beside the read data.

@@ -1,6 +1,101 @@
 Release runs from a clean checkout
 ==================================
 
+Release 1.2
+-----------
+
+Run: ``make -j2 release`` in a fresh clone of commit dff5f74, with ``build``
+a link to an empty folder, each line of its output stamped with the time. It
+builds the tile, the frozen 1.1 top as the ECO's start, and the ECO, then
+signs off the tile, the start and the ECO's top under the release bars,
+reads the hand-off views back, and runs the own checks of both tops, the
+endpoint comparison and the crosstalk bound at 1.1 and at 1.2. It took
+149 minutes, the first 21 of them beside a CI run in another clone (20 passed,
+0 failed, in 1,267 s).
+
+Result: SIGNOFF PASS at all three levels under the release bars::
+
+    SIGNOFF PASS iso_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS iso_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS iso_top_pt_min: 31 passed; not applicable: antenna, rebuilt, faults
+
+The own checks and the checks of the views::
+
+    abstract m7: PASS, 147 M7 obstruction strips over the engine's tracks, none of 98 M7 pin shapes on a reserved track
+    VIEW TIMING PASS: iso_tile, every slack within 5 ps of sign-off (largest 3.9 ps)
+    VIEW TIMING FAIL: iso_top, 1 problems
+    VIEW ABSTRACT PASS: placed legally, every pin on its own GDS net, every GDS pin in the LEF, the reserved M7 tracks open and every other M7 shape blocked
+    VIEW LIBERTY PASS: ss, tt, ff, every port group within 3 ps of flat timing (largest 0.7 ps)
+    XCHECK PASS
+    MEASURE PASS: iso_tile from final, SLVT 0.0%, utilization 60.6%
+    MEASURE PASS: iso_top from final, SLVT 3.8%, utilization 69.4%
+    FLAT TIMING PASS: tile from final, top from final
+    SCAN FLUSH PASS: iso_tile, 4 chains, from final
+    SCAN FLUSH PASS: iso_top, 9 chains, top from final, tile from final
+    check_floorplan: build/iso_tile/place.def: PASS
+    check_top_floorplan: build/iso_top/place.def: PASS
+    m7 check: PASS, none of 17520 M7 shapes lies on a reserved track
+    REGION LATENCY PASS: 24 regions, 33 cycles
+    ENDPOINT COMPARE FAIL
+    CROSSTALK FAIL
+    CROSSTALK FAIL
+    XCHECK PASS
+    SCAN FLUSH PASS: iso_top, 9 chains, top from final, tile from final
+    MEASURE PASS: iso_top from final, SLVT 8.8%, utilization 70.0%
+    FLAT TIMING PASS: tile from final, top from final
+    check_top_floorplan: build/eco/pt_min/iso_top/final.def: PASS
+    m7 check: PASS, none of 25151 M7 shapes lies on a reserved track
+    REGION LATENCY PASS: 24 regions, 33 cycles
+    iso_tile: exit status 0
+    iso_top: exit status 0
+    iso_top_pt_min: exit status 0
+    views: exit status 2
+    checks: exit status 0
+    endpoint-compare: exit status 2, open: listed in signoff/pending
+    crosstalk: exit status 2, open: listed in signoff/pending
+    crosstalk-pt_min: exit status 2, open: listed in signoff/pending
+    checks-pt_min: exit status 0
+
+Three of them fail, so the release is not signed off in full, and ``make
+release`` ended with exit status 2. The endpoint comparison
+(``iso_top_pt_min_eco.rst``) and the crosstalk bound at both releases
+(``crosstalk.rst``) stood in ``signoff/pending`` at the release commit, so
+the run reports them as open. The view timing check of the top failed on
+func setup at FF, 6.8 ps from sign-off on one port path against a tolerance
+of 5 ps. Its pending row, which gives the cause, was written after the run.
+
+The tile's GDS is byte for byte that of release 1.1 (``iso_tile.gds``
+fb1f9c147cc75f45...), and so is the start's (``iso_top.gds``
+ed60e6d7892befdd...). The ECO's DEF equals the working tree's build of
+commit cfd1f59, on which the ECO's record ran. A clean checkout of ``v1.1``,
+built to GDS on the same day (``make iso_tile-gds iso_tile-views`` and then
+``make iso_top-gds``, 218 s), gave both GDS files byte for byte as well.
+
+==============================  ==============  ==============  ==============  ==========
+Figure                          Tile            Start (1.1)     Top (1.2)       Limit
+==============================  ==============  ==============  ==============  ==========
+Setup slack, func, SS           \+44.7 ps       \+78.1 ps       \+59.1 ps       0
+Setup slack, shift, SS          \+2,229.8 ps    \+363.0 ps      \+348.9 ps      0
+Hold slack, worst corner        \+7.0 ps (FF)   \+10.5 ps (FF)  \+11.0 ps (FF)  0
+Clock skew                      13.6 ps         22.6 ps         119.9 ps
+Port skew                       4.9 ps          11.9 ps         15.1 ps         44.6 ps
+Clock latency                   169 ps          431 ps          443 ps
+Static IR drop                  0.21%           1.18%           1.21%           1%, 2%
+Power on the workload           8.0 mW          141.2 mW        137.6 mW
+Placed cells                    17,858          38,637          42,722
+Cell area                       2,733 um2       6,464 um2       6,991 um2
+DRC markers in judged rules     0               0               0               0
+Lines, branches covered         100%, 100%      100%, 98.9%     100%, 99.0%     90%
+Mutants caught, all, control    100%, 80%       96.7%, 95.0%    96.7%, 95.0%    85%, 70%
+Start cells kept (ECO)                                          99.70%          95%
+==============================  ==============  ==============  ==============  ==========
+
+The top's power and IR drop are estimates. The top of 1.2 is timed and
+powered on the patched bench's workload, with nonzero least values in some
+regions. The ECO's frozen check found 4,151 cells added, 66 removed, 35
+resized, 16 moved and 5,693 nets routed again, all of them within the
+``except`` list of its configuration.
+
 Release 1.1
 -----------
 
