@@ -69,7 +69,8 @@
       "+test=extremes",
       "+test=ahead",
       "+test=idle",
-      "+test=cases"
+      "+test=cases",
+      "+test=least_pt"
     ]
   },
   "spec": "doc/interface.rst",

@@ -35,8 +35,10 @@ handoff-iso_tile: iso_tile-gds iso_tile-views
 handoff-iso_top: handoff-iso_tile
 	$(MAKE) handoff-iso_top-views
 
-# The top's views come from the layout of the release's top, which
-# iso_top_pt_min.mk names
+handoff-iso_top-views: iso_top-gds iso_top-views
+	$(call handoff_views,iso_top)
+	cp $(iso_top_GDS) $(iso_top_HANDOFF_VIEWS) $(HANDOFF_DIR)/iso_top/
+	@ls -l $(HANDOFF_DIR)/iso_top
 
 # Every level to GDS, the sign-off command at each level, the checks of the
 # hand-off views, and the own checks. An own check that fails but stands in
@@ -50,7 +52,7 @@ SIGNOFF_ARGS ?=
 iso_tile_SIGNOFF_JOBS ?= 4
 iso_top_SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff-iso_tile signoff-iso_top signoff-iso_top_pt_min release
+.PHONY: signoff-iso_tile signoff-iso_top release
 # Record each step's status by hand, since the recipe shell stops at the
 # first failing command
 signoff-iso_tile: handoff-iso_tile
@@ -58,22 +60,20 @@ signoff-iso_tile: handoff-iso_tile
 	@rm -f $(SIGNOFF_STATUS)/*
 	status=0; signoff run signoff/iso_tile.toml -j $(iso_tile_SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=$$?; echo $$status > $(SIGNOFF_STATUS)/iso_tile
 
-# The frozen top of release 1.1 is built within the top's hand-off, since
-# it is the ECO's start, and signed off before the ECO
 signoff-iso_top: handoff-iso_top signoff-iso_tile
 	status=0; signoff run signoff/iso_top.toml -j $(iso_top_SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=$$?; echo $$status > $(SIGNOFF_STATUS)/iso_top
 
-signoff-iso_top_pt_min: signoff-iso_top
-	status=0; signoff run signoff/iso_top_pt_min.toml -j $(iso_top_SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=$$?; echo $$status > $(SIGNOFF_STATUS)/iso_top_pt_min
+# Own checks that run after the views and the level checks
+SIGNOFF_OWN_CHECKS := crosstalk
 
-signoff: signoff-iso_top_pt_min
+signoff: signoff-iso_top
 	status=0; $(MAKE) -k view-checks VIEW_REFERENCE=signoff || status=$$?; echo $$status > $(SIGNOFF_STATUS)/views
 	status=0; $(MAKE) -k checks iso_top-m7-check || status=$$?; echo $$status > $(SIGNOFF_STATUS)/checks
-	for check in $(SIGNOFF_ECO_CHECKS); do \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  status=0; $(MAKE) $$check || status=$$?; echo $$status > $(SIGNOFF_STATUS)/$$check; \
 	done
 	@failed=0; \
-	for step in iso_tile iso_top iso_top_pt_min views checks $(SIGNOFF_ECO_CHECKS); do \
+	for step in iso_tile iso_top views checks $(SIGNOFF_OWN_CHECKS); do \
 	  status=$$(cat $(SIGNOFF_STATUS)/$$step 2>/dev/null || echo missing); \
 	  if [ "$$status" != 0 ] && [ "$$status" != missing ] && grep -q "^$$step " signoff/pending 2>/dev/null; then \
 	    echo "$$step: exit status $$status, open: listed in signoff/pending"; \

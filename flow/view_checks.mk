@@ -38,14 +38,13 @@ view-checks: view-timing-iso_tile view-timing-iso_top view-liberty view-abstract
 # make signoff each level's whole run has just timed the same layout, so
 # VIEW_REFERENCE=signoff takes the figures from its report instead.
 VIEW_REFERENCE ?= slack
-view_signoff_name = $(if $(filter iso_top,$(1)),iso_top_pt_min,$(1))
-view_reference = $(if $(filter signoff,$(VIEW_REFERENCE)),$(BUILD)/signoff/$(call view_signoff_name,$(1)),$(BUILD)/handoff_signoff_$(1))/report.json
+view_reference = $(if $(filter signoff,$(VIEW_REFERENCE)),$(BUILD)/signoff/$(1),$(BUILD)/handoff_signoff_$(1))/report.json
 view_reference_run = $(if $(filter signoff,$(VIEW_REFERENCE)),,view-signoff-$(1))
 
 .PHONY: view-signoff-iso_tile view-signoff-iso_top view-timing-iso_tile view-timing-iso_top
 view-signoff-iso_tile view-signoff-iso_top: view-signoff-%:
 	@mkdir -p $(VIEW_CHECKS_DIR)
-	signoff run signoff/$(call view_signoff_name,$*).toml --only slack -j $(VIEW_THREADS) --out $(BUILD)/handoff_signoff_$* \
+	signoff run signoff/$*.toml --only slack -j $(VIEW_THREADS) --out $(BUILD)/handoff_signoff_$* \
 	  > $(VIEW_CHECKS_DIR)/signoff_$*.log 2>&1 || true
 	@tail -3 $(VIEW_CHECKS_DIR)/signoff_$*.log
 

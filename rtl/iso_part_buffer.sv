@@ -4,6 +4,7 @@ module iso_part_buffer
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   input  logic                          write_enable,
   input  logic                          write_bank,
@@ -14,6 +15,7 @@ module iso_part_buffer
   input  logic                          read_first,
   input  logic                          read_bank,
   input  logic [2:0]                    read_address,
+  input  logic [CLASSES*PT_BITS-1:0]    read_pt_min,
 
   output logic                          beat_valid,
   output logic                          beat_first,
@@ -29,6 +31,8 @@ module iso_part_buffer
   logic sram_valid;
   logic sram_first;
   logic sram_bank;
+  logic [CLASSES*PT_BITS-1:0] region_pt_min;
+  logic [WORD_BITS-1:0] bank_word [QUARTERS];
 
   // Bank control
   for (genvar b = 0; b < 2; b++) begin : g_bank_control
@@ -129,10 +133,41 @@ module iso_part_buffer
     sram_bank <= read_bank;
   end
 
-  // Read register after the bank mux
+  // Hold the region's least pT from its first read, one gate a class
+  for (genvar c = 0; c < CLASSES; c++) begin : g_class
+    logic region_class_clk;
+
+    iso_clock_gate u_region_gate (
+      .clk       (clk),
+      .enable    (read_enable & read_first),
+      .scan_en   (scan_en),
+      .gated_clk (region_class_clk)
+    );
+
+    always_ff @(posedge region_class_clk) begin
+      region_pt_min[c*PT_BITS +: PT_BITS] <= read_pt_min[c*PT_BITS +: PT_BITS];
+    end
+  end
+
+  // Read register after the bank mux. A particle below its class's least pT
+  // is cleared to an empty slot.
   for (genvar q = 0; q < QUARTERS; q++) begin : g_read
-    always_ff @(posedge clk) begin
-      beat_data[q*WORD_BITS +: WORD_BITS] <= sram_bank ? read_word[1][q] : read_word[0][q];
+    assign bank_word[q] = sram_bank ? read_word[1][q] : read_word[0][q];
+
+    for (genvar p = 0; p < 4; p++) begin : g_particle
+      localparam int BASE = p * PARTICLE_BITS;
+      logic [TYPE_BITS-1:0] particle_type;
+      logic [PT_BITS-1:0] particle_pt;
+      logic keep;
+
+      assign particle_type = bank_word[q][BASE + TYPE_LSB +: TYPE_BITS];
+      assign particle_pt = bank_word[q][BASE + PT_LSB +: PT_BITS];
+      assign keep = (particle_pt >= region_pt_min[particle_type*PT_BITS +: PT_BITS]);
+
+      always_ff @(posedge clk) begin
+        beat_data[q*WORD_BITS + BASE +: PARTICLE_BITS] <= {bank_word[q][BASE + PRESENT_BIT] & keep,
+                                                           bank_word[q][BASE +: PRESENT_BIT]};
+      end
     end
   end
 

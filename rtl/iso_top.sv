@@ -78,6 +78,8 @@ module iso_top
   logic [2:0] threshold_class;
   logic [THRESHOLD_BITS-1:0] threshold_data;
   logic [CLASSES*THRESHOLD_BITS-1:0] thresholds;
+  logic [CLASSES*PT_BITS-1:0] pt_min;
+  logic [CLASSES*PT_BITS-1:0] read_pt_min;
 
   logic [QUARTERS-1:0] tile_part_valid;
   logic [QUARTERS-1:0] tile_part_first;
@@ -162,6 +164,7 @@ module iso_top
   iso_part_buffer u_part_buffer (
     .clk           (clk),
     .rst_n         (compute_rst_n),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_bank    (write_bank),
     .write_address (write_address),
@@ -170,6 +173,7 @@ module iso_top
     .read_first    (read_first),
     .read_bank     (read_bank),
     .read_address  (read_address),
+    .read_pt_min   (read_pt_min),
     .beat_valid    (beat_valid),
     .beat_first    (beat_first),
     .beat_data     (beat_data)
@@ -218,9 +222,11 @@ module iso_top
     .rst_n           (compute_rst_n),
     .scan_en         (scan_en),
     .thresholds      (thresholds),
+    .pt_min          (pt_min),
     .threshold_valid (threshold_valid),
     .threshold_class (threshold_class),
-    .threshold_data  (threshold_data)
+    .threshold_data  (threshold_data),
+    .read_pt_min     (read_pt_min)
   );
 
   // Feeders, one per column
@@ -473,6 +479,7 @@ module iso_top
   iso_regs u_regs (
     .clk               (clk),
     .clk_reg_rst_n     (register_clk_rst_n),
+    .scan_en           (scan_en),
     .access_valid      (access_valid),
     .access_write      (access_write),
     .access_address    (access_address),
@@ -481,7 +488,8 @@ module iso_top
     .status            (status),
     .frame_errors      ({cand_frame_errors, part_frame_errors}),
     .regions           (regions),
-    .thresholds        (thresholds)
+    .thresholds        (thresholds),
+    .pt_min            (pt_min)
   );
 
   // Chains are stitched in layout

@@ -53,8 +53,9 @@ reason = "request and acknowledge of the four-phase handshake, each through a tw
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_bridge.held_write", "u_reg_bridge.held_write_data", "u_reg_bridge.held_address"]
-to = ["u_regs.threshold_registers", "u_reg_bridge.held_read_data"]
-reason = "held still while the request is open; the clk side takes them on the access strobe, which follows from the request synchronizer"
+to = ["u_regs.threshold_registers", "u_regs.g_pt_min[*].class_pt_min", "u_regs.g_pt_min[*].u_gate.u_gate.ENA",
+  "u_reg_bridge.held_read_data"]
+reason = "held still while the request is open; the clk side takes them on the access strobe, which follows from the request synchronizer, and the least pT registers' clock gates open on that strobe too"
 
 [[crossing]]
 scheme = "qualified"

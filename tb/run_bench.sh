@@ -20,6 +20,7 @@ runs=(
   "+test=ahead"
   "+test=idle"
   "+test=cases"
+  "+test=least_pt"
 )
 if [ $# -gt 0 ]; then
   runs=("$@")

@@ -201,5 +201,125 @@ check("alternatives per region", [len(r.alternatives) for r in changed.regions],
 check("region 2 ratio old or new", [c[1][0].ratio for c in changed.beats[16].choices], [42, 0])
 check("choice names its thresholds", changed.beats[16].choices[1][0][0], (0, 0))
 
+# Release 1.1 cases with every least pT at 0
+CASES = Path(__file__).resolve().parent / "cases"
+
+
+def hex_lines(name):
+    lines = (CASES / name).read_text().splitlines()
+    return [int(line, 16) for line in lines if line and not line.startswith("//")]
+
+
+def words_of(beats, lanes):
+    return [(beat >> (64 * lane)) & ((1 << 64) - 1) for beat in beats for lane in range(lanes)]
+
+
+groups, regions_per_group = hex_lines("layout.hex")
+case_thresholds = [m.threshold_from_register(word) for word in hex_lines("thresholds.hex")]
+case_particles = hex_lines("particles.hex")
+case_candidates = hex_lines("candidates.hex")
+case_results = hex_lines("results.hex")
+differing = 0
+for region in range(groups * regions_per_group):
+    group = region // regions_per_group
+    particles = [m.particle_from_word(w) for w in words_of(case_particles[8 * region:8 * region + 8], 16)]
+    candidates = [m.candidate_from_word(w) for w in words_of(case_candidates[8 * region:8 * region + 8], 2)]
+    thresholds = case_thresholds[8 * group:8 * group + 8]
+    committed = case_results[16 * region:16 * region + 16]
+    for pt_min in ([0] * m.CLASSES, None):
+        words = [r.index << 29 | r.cone_sum << 8 | r.ratio
+                 for r in m.region_results(particles, candidates, thresholds, pt_min)]
+        differing += words != committed
+check("1.1 case regions", (groups * regions_per_group, len(case_results)), (24, 384))
+check("1.1 case results with every least pT at 0", differing, 0)
+
+# Least pT of one class
+near = m.Candidate(100, 0, 0)
+least = [0] * m.CLASSES
+least[2] = 500
+check("pT equal to the least pT passes", m.passes(m.Particle(500, 1, 0, kind=2), near, reset, least), True)
+check("pT one below fails", m.passes(m.Particle(499, 1, 0, kind=2), near, reset, least), False)
+check("pT one above passes", m.passes(m.Particle(501, 1, 0, kind=2), near, reset, least), True)
+check("other classes keep least pT 0", m.passes(m.Particle(0, 1, 0, kind=3), near, reset, least), True)
+check("least pT does not rescue a failed window", m.passes(m.Particle(900, 69, 1, kind=2), near, reset, least), False)
+check("empty slot above the least pT adds nothing",
+      m.passes(m.Particle(9000, 1, 0, kind=2, present=False), near, reset, least), False)
+top = [m.PT_MAX] * m.CLASSES
+check("least pT 0x3FFF passes pT 0x3FFF", m.passes(m.Particle(m.PT_MAX, 1, 0, kind=7), near, reset, top), True)
+check("least pT 0x3FFF fails pT 0x3FFE", m.passes(m.Particle(m.PT_MAX - 1, 1, 0, kind=7), near, reset, top), False)
+check("least pT register keeps bits 13 to 0", m.pt_min_from_register(0xFFFF_FFFF), 0x3FFF)
+check("least pT register ignores bits 31 to 14", m.pt_min_from_register(0xFFFF_C000), 0)
+
+# Eight classes against eight different least values
+values = [0, 1, 63, 256, 1000, 4095, 9000, 16382]
+particles = []
+for kind, value in enumerate(values):
+    for offset in (-1, 0, 1):
+        pt = value + offset
+        if 0 <= pt <= m.PT_MAX:
+            particles.append(m.Particle(pt, 2, 1, kind))
+    particles.append(m.Particle(min(value + 7, m.PT_MAX), 2, 1, kind, present=False))
+passing = [p.pt for p in particles if p.present and p.pt >= values[p.kind]]
+particles += [m.Particle(0, 0, 0, present=False)] * (128 - len(particles))
+candidates = [m.Candidate(m.PT_MAX, 0, 0)] * 16
+per_class = m.region_results(particles, candidates, reset, values)
+check("each class against its own least pT", per_class[0].cone_sum, sum(passing))
+check("each class at least pT 0", m.region_results(particles, candidates, reset)[0].cone_sum,
+      sum(p.pt for p in particles if p.present))
+shifted = values[1:] + values[:1]
+check("least pT follows the class, not the slot",
+      m.region_results(particles, candidates, reset, shifted)[0].cone_sum == per_class[0].cone_sum, False)
+
+# Least pT write windows
+request, ack = 1_000_000, 1_040_000
+write = m.ThresholdWrite(request, ack, 0x01B, 0xFFFF_C000 | 700)
+times = [request - 500_000, request + 32 * T, request + 32 * T + 1, ack + 40 * T - 1, ack + 40 * T, ack + 10 ** 6]
+choices = m.pt_min_choices(times, [write])
+check("least pT windows class 3", [c[3] for c in choices], [(0,), (0,), (0, 700), (0, 700), (700,), (700,)])
+check("least pT write leaves other classes", {c[k] for c in choices for k in range(8) if k != 3}, {(0,)})
+check("least pT write leaves the thresholds", m.threshold_choices(times, [write])[-1][3], (old,))
+check("write to 0x020 changes nothing", m.setting_updates(m.ThresholdWrite(0, 1, 0x020, 5)), [])
+check("write to 0x017 is a threshold", m.setting_updates(m.ThresholdWrite(0, 1, 0x017, 5)), [(7, (5, 0))])
+
+# Threshold and least pT of one class, one write after the other
+first = m.ThresholdWrite(1_000_000, 1_040_000, 0x01C, 300)
+second = m.ThresholdWrite(1_050_000, 1_090_000, 0x014, m.threshold_register(10, 900))
+
+
+def class_4_pairs(result_ps):
+    return [(s.pt_min[4], s.thresholds[4]) for s in m.setting_sets(result_ps, [first, second])]
+
+
+check("first write undecided, second old", class_4_pairs(1_075_000), [(0, old), (300, old)])
+check("first write new, second undecided", class_4_pairs(1_080_000), [(300, old), (300, (10, 900))])
+check("between the windows only the pair in between", class_4_pairs(1_076_000), [(300, old)])
+check("never the new threshold with the old least pT",
+      any((0, (10, 900)) in class_4_pairs(t) for t in range(1_000_000, 1_200_000, 500)), False)
+check("new pair after both windows",
+      [(s.pt_min[4], s.thresholds[4]) for s in m.setting_sets(1_090_000 + 40 * T, [first, second])],
+      [(300, (10, 900))])
+
+# Register reset of the least pT values
+fall = 2_000_000
+events = [m.ThresholdWrite(0, 40_000, 0x018, 250), m.ThresholdWrite(50_000, 90_000, 0x010, m.threshold_register(1, 2)),
+          m.RegisterReset(fall)]
+sets = m.setting_sets(fall + 33 * T, events)
+check("reset takes all sixteen registers together",
+      [(s.pt_min[0], s.thresholds[0]) for s in sets], [(250, (1, 2)), (0, old)])
+check("reset values from 41 cycles", m.setting_sets(fall + 41 * T, events), [m.Settings((old,) * 8, (0,) * 8)])
+check("old values up to 32 cycles", [s.pt_min[0] for s in m.setting_sets(fall + 32 * T, events)], [250])
+
+# Least pT choice on the result beats
+request = m.edge_ps(52 - 33)
+least_write = m.ThresholdWrite(request, request + 30_000, 0x018, 51)
+changed = m.expected_stream(transfers(regions_of(stream_particles, 4), 0),
+                            transfers(regions_of(stream_candidates, 4), 0), [least_write])
+check("least pT alternatives per region", [len(r.alternatives) for r in changed.regions], [1, 1, 2, 2])
+check("region 2 ratio old or new least pT", [c.results[0].ratio for c in changed.beats[16].choices], [42, 0])
+check("choice names its least pT", [c.pt_min[0] for c in changed.beats[16].choices], [0, 51])
+late = m.expected_stream(transfers(regions_of(stream_particles, 4), 0),
+                         transfers(regions_of(stream_candidates, 4), 0), initial_pt_min=[50] * 8)
+check("initial least pT equal to the particle pT", beat0_ratios(late), expected_ratio[:4])
+
 print(f"{'PASS' if failures == 0 else 'FAIL'}: {failures} failures")
 sys.exit(1 if failures else 0)

@@ -8,9 +8,10 @@ module iso_regport_tb;
   localparam int CLK_HIGH = 445;
   localparam int CLK_LOW = 446;
   localparam int ACCESS_LIMIT = 200;
-  localparam logic [31:0] ID_VALUE = 32'h4953_4F01;
+  localparam logic [31:0] ID_VALUE = 32'h4953_4F02;
   localparam int INNER_RESET = 0;
   localparam int OUTER_RESET = 4761;
+  localparam int PT_MIN_RESET = 0;
 
   logic reg_clk = 1'b0;
   logic clk = 1'b0;
@@ -39,6 +40,7 @@ module iso_regport_tb;
   logic [31:0] frame_errors = 32'd0;
   logic [31:0] regions = 32'd0;
   logic [8*30-1:0] thresholds;
+  logic [8*14-1:0] pt_min;
 
   int passed = 0;
   int failed = 0;
@@ -47,6 +49,7 @@ module iso_regport_tb;
   bit reset_in_access = 1'b0;
   int expected_inner [8];
   int expected_outer [8];
+  int expected_pt_min [8];
 
   // Clocks with a drifting phase
   always #REG_HALF_PERIOD reg_clk = ~reg_clk;
@@ -103,6 +106,7 @@ module iso_regport_tb;
   iso_regs u_regs (
     .clk(clk),
     .clk_reg_rst_n(clk_reg_rst_n),
+    .scan_en(1'b0),
     .access_valid(access_valid),
     .access_write(access_write),
     .access_address(access_address),
@@ -111,7 +115,8 @@ module iso_regport_tb;
     .status(status),
     .frame_errors(frame_errors),
     .regions(regions),
-    .thresholds(thresholds)
+    .thresholds(thresholds),
+    .pt_min(pt_min)
   );
 
   // Checks
@@ -129,6 +134,7 @@ module iso_regport_tb;
     for (int c = 0; c < 8; c++) begin
       expected_inner[c] = INNER_RESET;
       expected_outer[c] = OUTER_RESET;
+      expected_pt_min[c] = PT_MIN_RESET;
     end
   endfunction
 
@@ -136,11 +142,18 @@ module iso_regport_tb;
     return address >= 12'h010 && address <= 12'h017;
   endfunction
 
+  function automatic bit is_pt_min(input logic [11:0] address);
+    return address >= 12'h018 && address <= 12'h01f;
+  endfunction
+
   function automatic logic [31:0] expected_read(input logic [11:0] address);
     int c;
     if (is_threshold(address)) begin
       c = int'(address) - 16;
       return (32'(expected_outer[c]) << 16) | 32'(expected_inner[c]);
+    end
+    if (is_pt_min(address)) begin
+      return 32'(expected_pt_min[int'(address) - 24]);
     end
     case (address)
       12'h000: return ID_VALUE;
@@ -158,6 +171,9 @@ module iso_regport_tb;
       expected_inner[c] = int'(data[14:0]);
       expected_outer[c] = int'(data[30:16]);
     end
+    if (write && is_pt_min(address)) begin
+      expected_pt_min[int'(address) - 24] = int'(data[13:0]);
+    end
   endfunction
 
   function automatic void check_thresholds(input string when);
@@ -170,8 +186,11 @@ module iso_regport_tb;
       if (thresholds[30*c+15 +: 15] != 15'(expected_outer[c])) begin
         mismatches++;
       end
+      if (pt_min[14*c +: 14] !== 14'(expected_pt_min[c])) begin
+        mismatches++;
+      end
     end
-    check(mismatches == 0, $sformatf("threshold bus %s: %0d fields differ", when, mismatches));
+    check(mismatches == 0, $sformatf("threshold and least pT buses %s: %0d fields differ", when, mismatches));
   endfunction
 
   // Run one access and leave the request up when asked
@@ -219,7 +238,7 @@ module iso_regport_tb;
     for (int address = 0; address < 4; address++) begin
       read_check(12'(address));
     end
-    for (int address = 16; address < 24; address++) begin
+    for (int address = 16; address < 32; address++) begin
       read_check(12'(address));
     end
   endtask
@@ -285,9 +304,10 @@ module iso_regport_tb;
   // Stimulus
   logic [31:0] value;
   time release_time;
-  logic [11:0] address_choices [16] = '{12'h000, 12'h001, 12'h002, 12'h003, 12'h010, 12'h011,
+  logic [11:0] address_choices [24] = '{12'h000, 12'h001, 12'h002, 12'h003, 12'h010, 12'h011,
                                         12'h012, 12'h013, 12'h014, 12'h015, 12'h016, 12'h017,
-                                        12'h004, 12'h018, 12'h810, 12'hfff};
+                                        12'h018, 12'h019, 12'h01c, 12'h01f, 12'h004, 12'h00f,
+                                        12'h020, 12'h027, 12'h810, 12'h818, 12'h118, 12'hfff};
 
   initial begin
     reset_model();
@@ -326,6 +346,35 @@ module iso_regport_tb;
     end
     read_all();
 
+    $display("regport: least pT writes, bits 31 to 14 ignored");
+    for (int c = 0; c < 8; c++) begin
+      write_access(12'h018 + 12'(c), 32'hffff_ffff);
+      check_thresholds($sformatf("after all-ones write to least pT %0d", c));
+    end
+    read_all();
+    for (int c = 0; c < 8; c++) begin
+      write_access(12'h018 + 12'(c), 32'hffff_c000);
+      check_thresholds($sformatf("after write of bits 31 to 14 to least pT %0d", c));
+    end
+    read_all();
+    for (int c = 0; c < 8; c++) begin
+      write_access(12'h018 + 12'(c), $urandom());
+      check_thresholds($sformatf("after write to least pT %0d", c));
+    end
+    read_all();
+
+    $display("regport: unmapped neighbours of the register blocks");
+    for (int address = 4; address < 16; address++) begin
+      write_access(12'(address), $urandom());
+      read_check(12'(address));
+    end
+    for (int address = 32; address < 48; address++) begin
+      write_access(12'(address), $urandom());
+      read_check(12'(address));
+    end
+    check_thresholds("after writes to the neighbours");
+    read_all();
+
     $display("regport: compute status values");
     for (int i = 0; i < 6; i++) begin
       status = 3'($urandom());
@@ -340,7 +389,7 @@ module iso_regport_tb;
     for (int i = 0; i < 40; i++) begin
       logic [11:0] address;
       address = 12'($urandom());
-      if (address > 12'h003 && !is_threshold(address)) begin
+      if (address > 12'h003 && !is_threshold(address) && !is_pt_min(address)) begin
         write_access(address, $urandom());
         read_check(address);
       end
@@ -356,7 +405,7 @@ module iso_regport_tb;
       logic write;
       logic [31:0] data;
       logic [31:0] expected;
-      address = address_choices[$urandom_range(0, 15)];
+      address = address_choices[$urandom_range(0, 23)];
       write = 1'($urandom());
       data = $urandom();
       expected = expected_read(address);
@@ -375,7 +424,7 @@ module iso_regport_tb;
       logic [31:0] data;
       int offset;
       int length;
-      address = 12'h010 + 12'(i % 8);
+      address = 12'h010 + 12'(i % 16);
       data = $urandom();
       offset = 300 + i * 1750;
       length = (i % 3 == 0) ? 250 : 4000 + i * 1100;
@@ -400,7 +449,7 @@ module iso_regport_tb;
     for (int i = 0; i < 4; i++) begin
       logic [11:0] address;
       logic [31:0] data;
-      address = 12'h013 + 12'(i);
+      address = 12'h013 + 12'(4 * i);
       data = $urandom();
       fork
         access(1'b1, address, data, 1'b0, value);
@@ -429,7 +478,7 @@ module iso_regport_tb;
       pulse_reset(2000 + i * 900);
       wait (reg_rst_n && ack_rst_n);
       release_time = $time;
-      write_access(12'h010 + 12'(i), $urandom());
+      write_access(12'h010 + 12'(3 * i), $urandom());
       check(first_strobe - release_time < 2 * REG_PERIOD, $sformatf("access %0d taken at once", i));
       read_all();
       check_thresholds($sformatf("after release access %0d", i));
@@ -439,7 +488,7 @@ module iso_regport_tb;
     for (int i = 0; i < 8; i++) begin
       logic [11:0] address;
       logic [31:0] data;
-      address = 12'h010 + 12'(i);
+      address = 12'h010 + 12'(2 * i);
       data = $urandom();
       idle(2);
       #(300 + i * 1300);

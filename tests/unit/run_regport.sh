@@ -3,6 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 build="$root/build/unit_regport"
 mkdir -p "$build"
 
@@ -10,6 +11,7 @@ sources=(
   "$root/rtl/iso_pkg.sv"
   "$root/rtl/iso_sync.sv"
   "$root/rtl/iso_reset_sync.sv"
+  "$root/rtl/iso_clock_gate.sv"
   "$root/rtl/iso_reg_bridge.sv"
   "$root/rtl/iso_regs.sv"
   "$root/tests/unit/iso_regport_tb.sv"
@@ -19,8 +21,8 @@ sources=(
 # The bench drives the request with nonblocking assignments and times resets from variables.
 echo "run_regport: building in $build"
 verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-INITIALDLY -Wno-ZERODLY \
-  --top-module iso_regport_tb -Mdir "$build/obj" -o iso_regport_tb \
-  "${sources[@]}" > "$build/build.log" 2>&1 || {
+  -Wno-SPECIFYIGN --top-module iso_regport_tb -Mdir "$build/obj" -o iso_regport_tb \
+  "${sources[@]}" -v "$cells" > "$build/build.log" 2>&1 || {
   tail -n 40 "$build/build.log"
   echo "run_regport: build failed"
   exit 1
@@ -38,7 +40,7 @@ fi
 # Run it again in the four-state simulator
 echo "run_regport: running in the simulator"
 status=0
-(cd "$build" && timeout 60 "$root/tools/sim_unit.sh" iso_regport_tb --timescale 1ps/1ps "${sources[@]}") \
+(cd "$build" && timeout 60 "$root/tools/sim_unit.sh" iso_regport_tb --timescale 1ps/1ps "${sources[@]}" -v "$cells") \
   > "$build/simulator.log" 2>&1 || status=$?
 tail -n 2 "$build/simulator.log"
 if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS" "$build/simulator.log"; then
