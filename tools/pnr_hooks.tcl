@@ -21,3 +21,15 @@ proc repair_routed {setup_margin hold_margin layers rules} {
     -extract_args [list -ext_model_file $rules] \
     -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 }
+
+# Run repairs with the layout tool's crosstalk terms in its timing: late
+# edges slow and early edges speed up by each net's share of coupling and
+# the neighbours whose windows meet them. The fitted terms and the layout
+# parts of the aim stay off, so that nominal timing is otherwise the
+# sign-off's, and the aim ends with the body.
+proc with_coupling {body} {
+  set_signoff_parts -layout 0 -fitted_terms 0
+  set_signoff_aim -coupling 2 -share 1 -early 1 -ports 0
+  uplevel 1 $body
+  set_signoff_aim -off
+}

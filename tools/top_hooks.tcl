@@ -29,3 +29,9 @@ proc repair_routed_missed {setup_margin hold_margin layers rules} {
 proc skip_noise_cures {} {
   set_signoff_parts -noise_cures 0
 }
+
+# Keep nets to a range of routing layers, which the routers and repairs
+# hold to and which nets behind new buffers take over
+proc keep_net_layers {nets layers} {
+  set_net_routing -layers $layers {*}$nets
+}
