@@ -40,12 +40,13 @@ iso_tile_CTS_TCL := flow/tile/cts.tcl
 iso_tile_CTS_SCRIPTS := flow/tile/cts.tcl flow/tile/clock_report.tcl flow/common/open.tcl \
   flow/common/reports.tcl $(PNR_HOOKS)
 iso_tile_CTS_SETTINGS := CLOCK_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_SKEW CLOCK_SINK_SLEW \
-  SETUP_MARGIN HOLD_MARGIN
+  CLOCK_RULE_LEVELS SETUP_MARGIN HOLD_MARGIN
 iso_tile_CLOCK_LAYER := M5
 iso_tile_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 iso_tile_CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 iso_tile_CLOCK_SKEW := 30
 iso_tile_CLOCK_SINK_SLEW := 60
+iso_tile_CLOCK_RULE_LEVELS := full
 iso_tile_SETUP_MARGIN := 10
 iso_tile_HOLD_MARGIN := 8
 $(eval $(call layout_stage,iso_tile,cts,CTS,place))

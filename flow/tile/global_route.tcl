@@ -15,12 +15,15 @@ set_global_routing_layer_adjustment $bottom_layer-$top_layer $::env(LAYER_ADJUST
 set report_folder [file join $::env(STAGE_DIR) reports]
 global_route -verbose -congestion_report_file [file join $report_folder global_route.congestion.rpt]
 
-# Repair on the routed wires and update the routes of the changed nets
+# Repair on the routed wires, with coupling in the timing, and update the
+# routes of the changed nets
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_all_nets
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+with_coupling {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_folder global_route.congestion.rpt]
 check_placement
