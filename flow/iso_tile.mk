@@ -102,7 +102,7 @@ $(iso_tile_GDS): $(iso_tile_DIR)/final.odb $(iso_tile_DIR)/final/klayout.lyt scr
 	$(PYTHON_EXE) scripts/gds_without_time.py $@
 
 # Views for the top: the abstract, and Liberty at each corner, each corner
-# in a session of its own with its cells alone
+# in a session of its own with its cells alone on OpenROAD's extraction
 iso_tile_VIEW_DIR := $(iso_tile_DIR)/views
 iso_tile_VIEW_SDC := constraints/iso_tile_views.sdc
 iso_tile_VIEW_CORNERS := ss tt ff
@@ -111,16 +111,29 @@ iso_tile_VIEWS := $(iso_tile_VIEW_DIR)/iso_tile.lef \
 view_liberty = $(call liberty,$(REPAIR_VT),$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1)))))
 
 $(iso_tile_VIEW_DIR)/views.stamp: $(iso_tile_DIR)/final.odb FORCE
-	$(call write_stamp,$< $(iso_tile_VIEW_SDC) $(iso_tile_SDC_PARTS) flow/tile/views.tcl flow/tile/abstract.tcl,PNR_VERSION $(KIT_SETTINGS))
+	$(call write_stamp,$< flow/tile/abstract.tcl,PNR_VERSION $(KIT_SETTINGS))
 
 $(iso_tile_VIEW_DIR)/iso_tile.lef: $(iso_tile_VIEW_DIR)/views.stamp
 	env LEVEL=iso_tile STAGE_DIR=$(iso_tile_DIR) START_STAGE=final VIEW_FILE=$@ \
 	  $(PNR_RUN) -log $(iso_tile_VIEW_DIR)/abstract.log flow/tile/abstract.tcl > /dev/null \
 	  || { tail -20 $(iso_tile_VIEW_DIR)/abstract.log; exit 1; }
 
-$(iso_tile_VIEW_DIR)/iso_tile_%.lib: $(iso_tile_VIEW_DIR)/views.stamp
+# Extract once with OpenROAD, as for the hand-off SPEF and at sign-off, and
+# time every corner's view on that extraction
+iso_tile_VIEW_SPEF := $(iso_tile_VIEW_DIR)/iso_tile.spef
+
+$(iso_tile_VIEW_SPEF): $(iso_tile_DIR)/final.odb flow/handoff_spef.tcl
+	@mkdir -p $(@D)
+	env LEVEL=iso_tile DEF_FILE=$(iso_tile_DIR)/final.def SPEF_FILE=$@ \
+	  $(SPEF_RUN) -log $(iso_tile_VIEW_DIR)/spef.log flow/handoff_spef.tcl > /dev/null \
+	  || { tail -20 $(iso_tile_VIEW_DIR)/spef.log; exit 1; }
+
+$(iso_tile_VIEW_DIR)/liberty.stamp: $(iso_tile_DIR)/final.odb $(iso_tile_VIEW_SPEF) FORCE
+	$(call write_stamp,$< $(iso_tile_VIEW_SPEF) $(iso_tile_VIEW_SDC) $(iso_tile_SDC_PARTS) flow/tile/views.tcl,PNR_VERSION $(KIT_SETTINGS))
+
+$(iso_tile_VIEW_DIR)/iso_tile_%.lib: $(iso_tile_VIEW_DIR)/liberty.stamp
 	env LEVEL=iso_tile STAGE_DIR=$(iso_tile_DIR) START_STAGE=final VIEW_CORNER=$* \
-	  VIEW_SDC=$(iso_tile_VIEW_SDC) VIEW_FILE=$@ VIEW_LIBERTY='$(call view_liberty,$*)' \
+	  VIEW_SDC=$(iso_tile_VIEW_SDC) VIEW_FILE=$@ VIEW_SPEF=$(iso_tile_VIEW_SPEF) VIEW_LIBERTY='$(call view_liberty,$*)' \
 	  $(PNR_RUN) -log $(iso_tile_VIEW_DIR)/view_$*.log flow/tile/views.tcl > /dev/null \
 	  || { tail -20 $(iso_tile_VIEW_DIR)/view_$*.log; exit 1; }
 	@grep -h "slowest" $(iso_tile_DIR)/reports/view_$*.clock.rpt

@@ -12,7 +12,11 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
-extract_parasitics -for_timing -ext_model_file [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+
+# Read OpenROAD's extraction, which the top's views, the hand-off SPEF and
+# sign-off use too. The layout tool's own put about 9% more capacitance on
+# the nets.
+read_spef $::env(VIEW_SPEF)
 
 # Write the view
 set corner $::env(VIEW_CORNER)
