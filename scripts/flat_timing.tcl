@@ -13,11 +13,14 @@ if {[llength $tiles] != 8} {
   error "expected 8 tiles, found [llength $tiles]"
 }
 
-# Read the tile's parasitics into each copy, then the top's
+# Read the top's parasitics, then the tile's into each copy. The top comes
+# first because OpenSTA's top-level read replaces the whole network of a net
+# and so drops the tile's side of every net at a tile pin. This timer merges
+# both sides in either order, but the reads should not rely on it.
+read_spef $::env(TOP_SPEF)
 foreach tile $tiles {
   read_spef -path $tile $::env(TILE_SPEF)
 }
-read_spef $::env(TOP_SPEF)
 
 # Read the mode's constraints. The port budgets count from the mean clock
 # arrival once the top has a tree, so parasitics come first.
