@@ -14,6 +14,7 @@ STAGES = ["final", "fill", "route", "global_route", "cts", "place"]
 WIRES = {"final": "extracted", "fill": "extracted", "route": "extracted", "global_route": "global_routing",
          "cts": "placement", "place": "placement"}
 SESSIONS = [("func", "ss"), ("shift", "ss"), ("func", "ff"), ("shift", "ff")]
+SHOWN_MISSING = 20
 
 
 class TimingError(Exception):
@@ -84,10 +85,15 @@ def number(text):
 def read_summary(path):
     slack = {}
     boundary = {}
+    parasitics = {"counts": None, "missing": []}
     for line in path.read_text().splitlines():
         fields = line.split()
         if fields[:1] == ["slack"] and len(fields) == 4:
             slack[fields[1]] = (fields[2], fields[3])
+        elif fields[:1] == ["parasitics"] and len(fields) == 5 and all(field.isdigit() for field in fields[1:]):
+            parasitics["counts"] = [int(field) for field in fields[1:]]
+        elif fields[:1] == ["missing"] and len(fields) == 4:
+            parasitics["missing"].append(tuple(fields[1:]))
         elif fields[:1] == ["boundary"] and len(fields) == 4:
             value = None if fields[3] == "none" else number(fields[3])
             if value is None and fields[3] != "none":
@@ -95,17 +101,37 @@ def read_summary(path):
             boundary[(fields[1], fields[2])] = value
         else:
             raise TimingError(f"unread line in {path}: {line}")
-    return slack, boundary
+    return slack, boundary, parasitics
 
 
-def judge(results):
+def judge_parasitics(mode, corner, parasitics):
+    """Problems of one session's parasitics: a load that no network joins to its driver"""
+    if parasitics["counts"] is None:
+        return [f"{mode} {corner} wrote no count of nets without parasitics"]
+    nets, loads, unannotated, missing = parasitics["counts"]
+    say(f"{mode} at {corner}: {unannotated} drivers without parasitics, {nets} nets at tile pins with {loads} loads, "
+        f"{missing} loads without parasitics")
+    if missing != len(parasitics["missing"]):
+        return [f"{mode} {corner} counts {missing} loads without parasitics but lists {len(parasitics['missing'])}"]
+    if nets == 0 or loads == 0:
+        return [f"{mode} {corner} found no net at a tile pin"]
+    problems = [f"{mode} {corner}: loaded net {net} has no parasitics from {driver} to {load}"
+                for net, driver, load in parasitics["missing"][:SHOWN_MISSING]]
+    if missing > SHOWN_MISSING:
+        problems.append(f"{mode} {corner}: {missing} loads without parasitics in all")
+    return problems
+
+
+def judge(results, sessions):
     """Print the table and list what fails: a missing or infinite slack, a violation, no boundary path"""
     problems = []
+    for mode, corner in sessions:
+        problems += judge_parasitics(mode, corner, results[(mode, corner)][2])
     print(f"\n{'Mode':<7}{'Corner':<8}{'Check':<7}{'WNS ps':>10}{'TNS ps':>12}"
           f"{'Into tiles':>12}{'Out of tiles':>14}")
     expected = {"ss": ["setup", "hold"], "ff": ["hold"]}
-    for mode, corner in SESSIONS:
-        slack, boundary = results[(mode, corner)]
+    for mode, corner in sessions:
+        slack, boundary, _ = results[(mode, corner)]
         for kind in expected[corner]:
             if kind not in slack:
                 problems.append(f"{mode} {corner} has no {kind} slack")
@@ -142,7 +168,11 @@ def main():
     parser.add_argument("--stage", choices=STAGES + ["latest"], default="final",
                         help="stage whose databases are timed, or the latest saved of each level")
     parser.add_argument("--top-dir", help="folder of the top's databases, else BUILD/iso_top")
+    parser.add_argument("--sessions", nargs="+", choices=[f"{mode}_{corner}" for mode, corner in SESSIONS],
+                        help="time these sessions alone")
     args = parser.parse_args()
+    sessions = [(mode, corner) for mode, corner in SESSIONS
+                if args.sessions is None or f"{mode}_{corner}" in args.sessions]
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
 
@@ -160,7 +190,7 @@ def main():
             say(f"note: the top is not routed; its wires are estimated from its {top_stage} database")
 
         # One session for each mode and corner
-        for mode, corner in SESSIONS:
+        for mode, corner in sessions:
             summary = work / f"{mode}_{corner}.summary"
             summary.unlink(missing_ok=True)
             env = {"LIBERTY": args.liberty_slow if corner == "ss" else args.liberty_fast,
@@ -180,14 +210,14 @@ def main():
         return 1
 
     # Tables
-    problems = judge(results)
+    problems = judge(results, sessions)
     print(f"\nWorst paths across the tile boundary: {work}/MODE_CORNER.CHECK.into.rpt and .out_of.rpt")
     for problem in problems:
         say(f"error: {problem}")
     if problems:
         print("FLAT TIMING FAIL")
         return 1
-    print(f"FLAT TIMING PASS: tile from {tile_stage}, top from {top_stage}")
+    print(f"FLAT TIMING PASS: tile from {tile_stage}, top from {top_stage}, every loaded net with parasitics")
     return 0
 
 

@@ -21,6 +21,101 @@ read_spef $::env(TOP_SPEF)
 foreach tile $tiles {
   read_spef -path $tile $::env(TILE_SPEF)
 }
+set out [open $::env(SUMMARY_FILE) w]
+
+# Read the drivers without parasitics, or with part of them
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set section ""
+set listed {unannotated {} partial {}}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {[regexp {^Found (\d+) unannotated drivers} $name -> count(unannotated)]} {
+    set section unannotated
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers} $name -> count(partial)]} {
+    set section partial
+  } elseif {$name ne ""} {
+    if {$section eq ""} {
+      error "unread line of the annotation report: $line"
+    }
+    dict lappend listed $section $name
+  }
+}
+foreach section {unannotated partial} {
+  if {![info exists count($section)] || $count($section) != [llength [dict get $listed $section]]} {
+    error "the annotation report gives no count of $section drivers, or one that its list does not match"
+  }
+}
+
+# Find the loads that no parasitic network joins to their driver
+set missing [dict create]
+proc cut_loads {driver loads} {
+  set cut {}
+  foreach load $loads {
+    foreach edge {rise fall} {
+      set elmore [sta::find_elmore $driver $load $edge max]
+      if {$elmore eq "" || $elmore <= 0} {
+        lappend cut $load
+        break
+      }
+    }
+  }
+  return $cut
+}
+
+# Take every load of an unannotated driver, and those of a partly
+# annotated driver that its network leaves out
+foreach section {unannotated partial} {
+  foreach name [dict get $listed $section] {
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+      set driver [get_ports -quiet $name]
+    }
+    if {$driver eq ""} {
+      error "no pin or port $name of the annotation report"
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net eq ""} {
+      continue
+    }
+    set loads [sta::net_load_pins $net]
+    if {$section eq "partial"} {
+      set loads [cut_loads $driver $loads]
+    }
+    foreach load $loads {
+      dict set missing "[get_full_name $driver] [get_full_name $load]" [get_full_name $net]
+    }
+  }
+}
+
+# Check every load of the nets at tile pins. Such a net takes one side from
+# each file, merged into one network, and the timer counts a driver whose
+# network holds one side alone as annotated. So every load must have an
+# Elmore delay from every driver.
+set boundary [dict create]
+foreach pin [get_pins -of_objects [get_cells u_tile_*]] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne ""} {
+    dict set boundary [get_full_name $net] $net
+  }
+}
+set pairs 0
+dict for {name net} $boundary {
+  set loads [sta::net_load_pins $net]
+  foreach driver [sta::net_driver_pins $net] {
+    incr pairs [llength $loads]
+    foreach load [cut_loads $driver $loads] {
+      dict set missing "[get_full_name $driver] [get_full_name $load]" $name
+    }
+  }
+}
+
+# Write what is missing
+dict for {pins net} $missing {
+  puts $out "missing $net $pins"
+}
+puts $out "parasitics [dict size $boundary] $pairs $count(unannotated) [dict size $missing]"
+puts "flat: $count(unannotated) drivers without parasitics, [dict size $boundary] nets at tile pins with $pairs loads,\
+  [dict size $missing] loads without parasitics"
 
 # Read the mode's constraints. The port budgets count from the mean clock
 # arrival once the top has a tree, so parasitics come first.
@@ -29,8 +124,6 @@ read_sdc $::env(SDC_FILE)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-
-set out [open $::env(SUMMARY_FILE) w]
 
 # Worst and total negative slack
 set checks {min}
