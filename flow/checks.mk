@@ -74,13 +74,19 @@ measure-top:
 
 # Flat timing of the top with the tile's netlist and parasitics in each of
 # its eight places, by mode and corner
-.PHONY: flat-timing
-flat-timing: THREADS = $(CHECKS_THREADS)
+FLAT_TIMING_TOP ?= $(BUILD)/iso_top
+FLAT_TIMING_OPTIONS = --build $(BUILD) --top-dir $(FLAT_TIMING_TOP) --pnr '$(PNR_RUN)' \
+  --liberty-slow '$(CHECKS_LIBERTY_SLOW) $(SRAM_LIB)' --liberty-fast '$(CHECKS_LIBERTY_FAST) $(SRAM_LIB)' \
+  --func-sdc constraints/iso_top_func.sdc --shift-sdc constraints/iso_top_shift.sdc --platform $(PLATFORM_DIR)
+
+.PHONY: flat-timing flat-timing-selftest
+flat-timing flat-timing-selftest: THREADS = $(CHECKS_THREADS)
 flat-timing:
-	$(PYTHON) scripts/flat_timing.py --build $(BUILD) --pnr '$(PNR_RUN)' \
-	  --liberty-slow '$(CHECKS_LIBERTY_SLOW) $(SRAM_LIB)' --liberty-fast '$(CHECKS_LIBERTY_FAST) $(SRAM_LIB)' \
-	  --func-sdc constraints/iso_top_func.sdc --shift-sdc constraints/iso_top_shift.sdc \
-	  --platform $(PLATFORM_DIR) --work $(CHECKS_DIR)/flat_timing
+	$(PYTHON) scripts/flat_timing.py $(FLAT_TIMING_OPTIONS) --work $(CHECKS_DIR)/flat_timing
+
+# The same check on parasitics with one net taken out at a time, then whole
+flat-timing-selftest:
+	$(PYTHON) scripts/flat_timing.py $(FLAT_TIMING_OPTIONS) --work $(CHECKS_DIR)/flat_timing_selftest --selftest
 
 # Unknown values at the top's outputs, on the RTL from an unknown start
 .PHONY: xcheck

@@ -3,7 +3,9 @@
 import argparse
 import math
 import os
+import re
 import shlex
+import shutil
 import subprocess
 import sys
 import time
@@ -15,6 +17,8 @@ WIRES = {"final": "extracted", "fill": "extracted", "route": "extracted", "globa
          "cts": "placement", "place": "placement"}
 SESSIONS = [("func", "ss"), ("shift", "ss"), ("func", "ff"), ("shift", "ff")]
 SHOWN_MISSING = 20
+SIMPLE_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_]*(\[[0-9]+\])?$")
+MISSING_LINE = re.compile(r"loaded net (\S+) has no parasitics from (\S+) to (\S+)$")
 
 
 class TimingError(Exception):
@@ -154,6 +158,175 @@ def judge(results, sessions):
     return problems
 
 
+def spef_nets(path):
+    """Each net of a SPEF as its key, name and connections (kind, instance, pin, direction, cell)"""
+    names = {}
+    nets = []
+    section = None
+    with open(path) as spef:
+        for line in spef:
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "*NAME_MAP":
+                section = "map"
+            elif fields[0] == "*D_NET":
+                nets.append((fields[1], names.get(fields[1], fields[1]), []))
+                section = None
+            elif fields[0] == "*CONN":
+                section = "conn"
+            elif section == "map" and len(fields) == 2 and fields[0][1:].isdigit():
+                names[fields[0]] = fields[1]
+            elif section == "conn" and fields[0] in ("*P", "*I"):
+                cell = fields[fields.index("*D") + 1] if "*D" in fields else None
+                if fields[0] == "*P":
+                    nets[-1][2].append(("P", None, names.get(fields[1], fields[1]), fields[2], cell))
+                else:
+                    instance, pin = fields[1].rsplit(":", 1)
+                    nets[-1][2].append(("I", names.get(instance, instance), pin, fields[2], cell))
+            elif fields[0].startswith("*") and not fields[0][1:].isdigit():
+                section = None
+    return nets
+
+
+def first_net(nets, wanted):
+    """The first net with simple names whose connections sort as wanted: ports, drivers, loads, tile pins"""
+    for key, name, connections in nets:
+        if not SIMPLE_NAME.match(name) or any(instance and not SIMPLE_NAME.match(instance)
+                                              for _, instance, _, _, _ in connections):
+            continue
+        ports = [direction for kind, _, _, direction, _ in connections if kind == "P"]
+        cells = [(direction, cell) for kind, _, _, direction, cell in connections if kind == "I"]
+        drivers = [cell for direction, cell in cells if direction == "O" and cell != "iso_tile"]
+        loads = [cell for direction, cell in cells if direction == "I" and cell != "iso_tile"]
+        tile_pins = [direction for direction, cell in cells if cell == "iso_tile"]
+        if (sorted(ports), len(drivers), len(loads), tile_pins) == wanted:
+            return key, name, connections
+    raise TimingError(f"no net for the self-test with ports, drivers, loads and tile pins {wanted}")
+
+
+def drop_net(source, target, key):
+    """Copy a SPEF without one net"""
+    dropped = 0
+    skipping = False
+    with open(source) as spef, open(target, "w") as copy:
+        for line in spef:
+            if line.startswith("*D_NET ") and line.split()[1] == key:
+                skipping = True
+                dropped += 1
+            if not skipping:
+                copy.write(line)
+            elif line.startswith("*END"):
+                skipping = False
+    if dropped != 1:
+        raise TimingError(f"{dropped} nets {key} in {source}")
+
+
+def child_command(args, work, sessions=None):
+    command = [sys.executable, str(Path(__file__).resolve()), "--build", args.build, "--pnr", args.pnr,
+               "--liberty-slow", args.liberty_slow, "--liberty-fast", args.liberty_fast,
+               "--func-sdc", args.func_sdc, "--shift-sdc", args.shift_sdc, "--platform", args.platform,
+               "--work", str(work), "--timeout", str(args.timeout), "--stage", args.stage]
+    if args.top_dir:
+        command += ["--top-dir", args.top_dir]
+    if sessions:
+        command += ["--sessions"] + sessions
+    return command
+
+
+def run_child(args, work, sessions=None):
+    """Run the check in a folder of its own, and return its exit code and output"""
+    shown = ", ".join(sessions) if sessions else "every session"
+    say(f"self-test: running the check in {work} on {shown}")
+    start = time.time()
+    try:
+        result = subprocess.run(child_command(args, work, sessions), cwd=ROOT, stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, text=True, timeout=args.timeout * 6)
+    except subprocess.TimeoutExpired:
+        raise TimingError(f"the check in {work} timed out")
+    (work / "check.out").write_text(result.stdout)
+    say(f"self-test: exit {result.returncode} after {time.time() - start:.0f} s, output in {work}/check.out")
+    return result.returncode, result.stdout
+
+
+def selftest(args):
+    """Show that the check fails on each net taken out of the parasitics, and passes on the whole ones"""
+    work = Path(args.work)
+    failures = []
+    try:
+        # Whole parasitics
+        good = work / "good"
+        shutil.rmtree(good, ignore_errors=True)
+        good.mkdir(parents=True)
+        code, output = run_child(args, good)
+        if code != 0 or "FLAT TIMING PASS" not in output:
+            failures.append(f"the whole parasitics did not pass (exit {code})")
+        top_dir = Path(args.top_dir) if args.top_dir else Path(args.build) / "iso_top"
+        files = {}
+        for level, level_dir in (("iso_tile", Path(args.build) / "iso_tile"), ("iso_top", top_dir)):
+            stage = pick_stage(level_dir, level, args.stage)
+            files[level] = [good / f"{level}.{stage}.spef", good / f"{level}.{stage}.v"]
+            if not all(path.exists() for path in files[level]):
+                raise TimingError(f"the check in {good} wrote no parasitics or netlist of {level}")
+
+        # One net taken out at a time. A tile net is missing in all eight
+        # tiles, and a net into or out of the tiles keeps its other side.
+        tile_nets = spef_nets(files["iso_tile"][0])
+        top_nets = spef_nets(files["iso_top"][0])
+        tiles = sorted({instance for _, _, connections in top_nets
+                        for _, instance, _, _, cell in connections if cell == "iso_tile"})
+        if len(tiles) != 8:
+            raise TimingError(f"the top's parasitics name {len(tiles)} tiles, not 8")
+        cases = []
+        key, name, connections = first_net(tile_nets, (["I"], 0, 1, []))
+        loads = {f"{tile}/{instance}/{pin}" for tile in tiles
+                 for kind, instance, pin, direction, _ in connections if kind == "I"}
+        cases.append(("tile_input", f"the tile's side of input {name}", "iso_tile", key, 2, loads))
+        key, name, connections = first_net(tile_nets, (["O"], 1, 0, []))
+        drivers = {f"{tile}/{instance}/{pin}" for tile in tiles
+                   for kind, instance, pin, direction, _ in connections if kind == "I"}
+        cases.append(("tile_output", f"the tile's side of output {name}", "iso_tile", key, 1, drivers))
+        key, name, connections = first_net(tile_nets, ([], 1, 1, []))
+        loads = {f"{tile}/{instance}/{pin}" for tile in tiles
+                 for kind, instance, pin, direction, _ in connections if kind == "I" and direction == "I"}
+        cases.append(("tile_net", f"net {name} inside the tile", "iso_tile", key, 2, loads))
+        key, name, connections = first_net(top_nets, ([], 1, 0, ["I"]))
+        cases.append(("top_input", f"the top's side of net {name} into a tile", "iso_top", key, 0, {name}))
+        key, name, connections = first_net(top_nets, ([], 1, 1, []))
+        cases.append(("top_net", f"net {name} of the top", "iso_top", key, 0, {name}))
+
+        for case, what, level, key, field, expected in cases:
+            folder = work / case
+            shutil.rmtree(folder, ignore_errors=True)
+            folder.mkdir(parents=True)
+            for path in files["iso_tile"] + files["iso_top"]:
+                if path != files[level][0]:
+                    os.link(path, folder / path.name)
+            drop_net(files[level][0], folder / files[level][0].name, key)
+            say(f"self-test: {case}: {what} taken out")
+            code, output = run_child(args, folder, ["func_ss"])
+            reported = [match.groups() for match in map(MISSING_LINE.search, output.splitlines()) if match]
+            for line in output.splitlines():
+                if MISSING_LINE.search(line) or line.startswith("FLAT TIMING"):
+                    print(f"    {line}")
+            found = {triple[field] for triple in reported}
+            if code != 1 or "FLAT TIMING FAIL" not in output:
+                failures.append(f"{case}: the check did not fail (exit {code})")
+            elif found != expected:
+                failures.append(f"{case}: the check named {sorted(found)} rather than {sorted(expected)}")
+            else:
+                say(f"self-test: {case}: failed as it should, naming {len(expected)} of {len(expected)}")
+    except (TimingError, OSError, ValueError) as error:
+        failures.append(str(error))
+
+    for failure in failures:
+        say(f"self-test error: {failure}")
+    if failures:
+        print("FLAT TIMING SELFTEST FAIL")
+        return 1
+    print(f"FLAT TIMING SELFTEST PASS: {len(cases)} inputs with a net taken out failed, the whole parasitics passed")
+    return 0
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=str(ROOT / "build"))
@@ -170,7 +343,11 @@ def main():
     parser.add_argument("--top-dir", help="folder of the top's databases, else BUILD/iso_top")
     parser.add_argument("--sessions", nargs="+", choices=[f"{mode}_{corner}" for mode, corner in SESSIONS],
                         help="time these sessions alone")
+    parser.add_argument("--selftest", action="store_true",
+                        help="run the check on copies of the parasitics with one net taken out, and on the whole ones")
     args = parser.parse_args()
+    if args.selftest:
+        return selftest(args)
     sessions = [(mode, corner) for mode, corner in SESSIONS
                 if args.sessions is None or f"{mode}_{corner}" in args.sessions]
     work = Path(args.work)
