@@ -296,3 +296,116 @@ placed DEF of its own. ``make endpoint-compare`` and ``make crosstalk``
 fail, as ``signoff/pending`` says; their records are
 ``iso_top_pt_min_eco.rst`` and ``crosstalk.rst``.
 
+
+Nets at a tile pin
+------------------
+
+A net that crosses a tile edge takes part of its wire from each SPEF. The
+flat check reads the tile's file into each of the eight tiles by
+``read_spef -path`` and the top's file at the top, and until now it read the
+tiles first. In OpenSTA that order drops the tile's side of these nets
+(Crosstalk bound, section How the bound is timed), so both orders were
+timed in the layout tool's timer and in OpenSTA 3.1.0 on release 1.2's
+layouts, the tile of 1.2 and the ECO's top, with the files that the check
+extracts.
+
+The net below is ``_14387_``, driven by ``_35651_/Y`` (INVx1) at the top and
+loading ``u_tile_1_2/input976/A`` through ``u_tile_1_2/cand_data[5]``. The
+top's SPEF holds 0.246 fF of its wire and the tile's 0.320 fF. The driver
+delay is the arc from A rising to Y falling at SS, and the wire delay is the
+wire arc to the load.
+
+===========  ===========  ========  ===========  ===========  ===============================
+Timer        Order        Wire fF   Driver ps    Wire ps      Nets at tile pins short of wire
+===========  ===========  ========  ===========  ===========  ===============================
+layout tool  tiles first  0.566     20.93        0.170        0 of 2,194
+layout tool  top first    0.566     20.93        0.170        0 of 2,194
+OpenSTA      tiles first  0.000     16.53        0.000        2,194 of 2,194
+OpenSTA      top first    0.566     20.92        0.170        0 of 2,194
+===========  ===========  ========  ===========  ===========  ===============================
+
+In the layout tool's timer every one of the 2,194 nets at a tile pin had
+the same wire capacitance and wire delays in both orders, to 0.00001 fF and
+0.001 ps, and each net's wire capacitance is the sum of its totals in the
+two files (two nets differ by up to 0.02 fF). OpenSTA counted all 2,194
+drivers as partly annotated with the tiles first and none with the top
+first, and with the tiles first it timed the driver on the load's pin
+capacitance alone (0.506 fF), with no wire model. With the top first the two
+timers agree on these nets within 0.12 fF and 0.12 ps. Both list 1,000
+drivers without parasitics in either order, and with the top first none of
+them is loaded. They are unused adder outputs and SRAM read bits.
+
+The layout tool's timer has a limit of its own. It counts a driver as
+annotated when its network holds only one side of such a net. With the
+tile's side of ``cand_data[5]`` taken out of the tile's SPEF, ``_14387_``
+kept 0.246 fF of wire, the wire delay fell to 0 and the driver delay to
+18.47 ps, and the annotation report still found 0 partly annotated
+drivers.
+
+Fix
+~~~
+
+The order and the method were both changed. The top's file is now read
+first, as OpenSTA needs, although the layout tool's timer gives the same
+figures either way. Each session then fails on every load that no parasitic
+network joins to its driver. It takes the loads of every driver that the
+annotation report lists, and for each net at a tile pin it asks for an
+Elmore delay above zero from each driver to each load. Each session prints
+its count::
+
+   flat_timing: func at ss: 1000 drivers without parasitics, 2194 nets at tile pins with 3155 loads, 0 loads without parasitics
+
+To time release 1.2's top, copy its ``final.odb`` into a folder of your
+build and name that folder, for example
+``make flat-timing FLAT_TIMING_TOP=build/eco/pt_min/iso_top``. The run took
+27 s on 4 threads. Worst slack before and after the change:
+
+======  ======  =====  ==========  ==========
+Mode    Corner  Check  Before ps   After ps
+======  ======  =====  ==========  ==========
+func    SS      setup  \+40.7      \+40.7
+func    SS      hold   \+31.5      \+31.5
+shift   SS      setup  \+345.8     \+345.8
+shift   SS      hold   \+31.5      \+31.5
+func    FF      hold   \+10.5      \+10.5
+shift   FF      hold   \+10.5      \+10.5
+======  ======  =====  ==========  ==========
+
+No figure moved. At three decimals both orders give the same worst slack in
+every session (for example +40.716 ps of setup and +10.546 ps of hold at
+FF), and the paths across the tile boundary kept their slack. Only the
+order of the eight equal hold paths at FF in the worst-path report changed.
+
+Self-test
+~~~~~~~~~
+
+``make flat-timing-selftest`` runs the whole check on the current layouts,
+then func mode at SS on five copies of the parasitics, each with one net
+taken out. The nets are the first with plain names of each kind. It passes
+only when the whole parasitics pass and each copy fails naming exactly the
+loads that lost their wire, in 60 s on 4 threads:
+
+===================================================  =====================================
+Net taken out                                        Check's message
+===================================================  =====================================
+the tile's side of input ``cand_data[0]``            8 loads, one in each tile
+the tile's side of output ``row_first``              8 loads at the top, one for each tile
+``_03175_`` inside the tile                          8 loads, one in each tile
+the top's side of ``_13370_`` into ``u_tile_0_0``    1 load
+``_13373_`` of the top                               1 load
+===================================================  =====================================
+
+::
+
+   flat_timing: error: func ss: loaded net _13375_ has no parasitics from _34639_/Y to u_tile_0_0/input941/A
+   flat_timing: error: func ss: loaded net _13370_ has no parasitics from _34634_/Y to u_tile_0_0/input981/A
+   FLAT TIMING FAIL
+   FLAT TIMING SELFTEST PASS: 5 inputs with a net taken out failed, the whole parasitics passed
+
+With the Elmore test taken out of a scratch copy of the check, the three
+copies that lose one side of a net at a tile pin passed, and the self-test
+failed. The old order loses no net in the layout tool's timer, so the
+self-test does not use it. A net inside one level whose network leaves out
+a load is caught only if the timer lists its driver as partly annotated,
+which it did in none of these runs. OpenSTA itself does not run in the
+check.
