@@ -9,3 +9,7 @@ proc repair_routed_setup {margin} {
 proc repair_routed_hold {margin} {
   repair_timing -hold -hold_margin $margin -skip_cell_moves -skip_placing_again
 }
+
+proc repair_routed_hold_missed {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only -skip_cell_moves -skip_placing_again
+}
