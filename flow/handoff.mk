@@ -2,24 +2,40 @@
 
 HANDOFF_DIR := $(BUILD)/handoff
 
-# One session for each mode, since each reads its own constraints, with
-# the level's own cells and macros. The layout tool writes the netlist and
-# the constraints.
+# The extraction first, then the netlist in the layout tool, and then the
+# constraints in one session for each mode and corner with that corner's
+# cells and the level's macros alone. Sign-off picks each port budget's
+# reference register again in each one-corner session, so one file for all
+# corners disagrees with it at all but one. OpenROAD writes them, since the
+# layout tool's timer picked other registers than sign-off's at every
+# corner of the 1.2 top.
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_SDC_RUN = openroad -threads $(THREADS) -no_splash -exit
 level_setting = $(or $($(1)_$(2)),$($(2)))
 handoff_source = $(or $($(1)_HANDOFF_SOURCE),$($(1)_DIR))
+handoff_liberty_iso_tile = $(call view_tile_liberty,$(1))
+handoff_liberty_iso_top = $(call top_view_liberty,$(call view_corner,$(1)),$(1))
 define handoff_views
 	@mkdir -p $(HANDOFF_DIR)/$(1)
-	for mode in func shift; do \
-	  env LEVEL=$(1) STAGE_DIR=$(call handoff_source,$(1)) SDC_FILE=constraints/$(1)_$$mode.sdc HANDOFF_MODE=$$mode \
-	    HANDOFF_DIR=$(HANDOFF_DIR)/$(1) LIBERTY_SLOW='$(call level_setting,$(1),LIBERTY_SLOW)' \
-	    LIBERTY_FAST='$(call level_setting,$(1),LIBERTY_FAST)' DONT_USE='$(call level_setting,$(1),DONT_USE)' \
-	    $(PNR_RUN) -log $(HANDOFF_DIR)/$(1)/views_$$mode.log flow/handoff.tcl > /dev/null \
-	    || { tail -20 $(HANDOFF_DIR)/$(1)/views_$$mode.log; exit 1; }; \
-	done
 	env LEVEL=$(1) DEF_FILE=$(call handoff_source,$(1))/final.def SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(1).spef \
 	  CELL_LEFS='$(call level_setting,$(1),CELL_LEFS)' LIBERTY_SLOW='$(call level_setting,$(1),LIBERTY_SLOW)' \
 	  $(SPEF_RUN) -log $(HANDOFF_DIR)/$(1)/spef.log flow/handoff_spef.tcl > /dev/null \
 	  || { tail -20 $(HANDOFF_DIR)/$(1)/spef.log; exit 1; }
+	env LEVEL=$(1) STAGE_DIR=$(call handoff_source,$(1)) SDC_FILE=constraints/$(1)_func.sdc \
+	  HANDOFF_DIR=$(HANDOFF_DIR)/$(1) LIBERTY_SLOW='$(call level_setting,$(1),LIBERTY_SLOW)' \
+	  LIBERTY_FAST='$(call level_setting,$(1),LIBERTY_FAST)' DONT_USE='$(call level_setting,$(1),DONT_USE)' \
+	  $(PNR_RUN) -log $(HANDOFF_DIR)/$(1)/netlist.log flow/handoff.tcl > /dev/null \
+	  || { tail -20 $(HANDOFF_DIR)/$(1)/netlist.log; exit 1; }
+	@# Remove the one file per mode of earlier releases
+	rm -f $(HANDOFF_DIR)/$(1)/$(1)_func.sdc $(HANDOFF_DIR)/$(1)/$(1)_shift.sdc
+	for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
+	  env DEF_FILE=$(call handoff_source,$(1))/final.def SPEF_FILE=$(HANDOFF_DIR)/$(1)/$(1).spef \
+	    CELL_LEFS='$(call level_setting,$(1),CELL_LEFS)' SDC_FILE=constraints/$(1)_$$mode.sdc HANDOFF_CORNER=$$corner \
+	    $(foreach corner,$(HANDOFF_CORNERS),LIBERTY_$(corner)='$(call handoff_liberty_$(1),$(corner))') \
+	    HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$${mode}_$$corner.sdc \
+	    $(HANDOFF_SDC_RUN) -log $(HANDOFF_DIR)/$(1)/constraints_$${mode}_$$corner.log flow/handoff_sdc.tcl > /dev/null \
+	    || { tail -20 $(HANDOFF_DIR)/$(1)/constraints_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 endef
 
 .PHONY: handoff handoff-iso_tile handoff-iso_top handoff-iso_top-views signoff

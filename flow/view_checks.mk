@@ -4,6 +4,10 @@ VIEW_CHECKS_DIR := $(BUILD)/view_checks
 VIEW_THREADS := 8
 VIEW_STA = sta -threads $(1)
 VIEW_OPENROAD = openroad -threads $(VIEW_THREADS)
+VIEW_JOBS = $(shell expr $(VIEW_THREADS) / 2)
+
+# The port budgets' helper that the level's constraints source
+ARRIVAL_HELPER := /opt/signoff/sdc.tcl
 
 # Tolerances, derived in runs/iso_handoff_views.rst. Sign-off extracts the
 # layout again, so its slack may differ from the hand-off extraction's.
@@ -48,19 +52,22 @@ view-signoff-iso_tile view-signoff-iso_top: view-signoff-%:
 	  > $(VIEW_CHECKS_DIR)/signoff_$*.log 2>&1 || true
 	@tail -3 $(VIEW_CHECKS_DIR)/signoff_$*.log
 
-# Each level's netlist, extraction and written constraints against
-# sign-off's slack, in every mode at every corner that sign-off times
+# Each level's netlist, extraction and written constraints of each corner
+# against sign-off's slack, in every mode at every corner that sign-off
+# times, and each port budget's reference register against the one that
+# the level's constraints pick at that corner
+view_macros_iso_tile :=
+view_macros_iso_top := fakeram7_64x256 iso_tile
+view_timing = $(PYTHON) scripts/check_view_timing.py $(1) --views $(2) --reference $(call view_reference,$(1)) \
+  $(foreach corner,$(VIEW_CORNERS),--liberty '$(corner)=$(call view_$(subst iso_,,$(1))_liberty,$(corner))') \
+  --arrival-helper $(ARRIVAL_HELPER) --macros '$(view_macros_$(1))' --sta '$(call VIEW_STA,2)' --jobs $(VIEW_JOBS) \
+  --tolerance $(VIEW_TIMING_TOLERANCE) --work $(3)
+
 view-timing-iso_tile: $(call view_reference_run,iso_tile)
-	$(PYTHON) scripts/check_view_timing.py iso_tile --views $(HANDOFF_DIR)/iso_tile \
-	  --reference $(call view_reference,iso_tile) \
-	  $(foreach corner,$(VIEW_CORNERS),--liberty '$(corner)=$(call view_tile_liberty,$(corner))') \
-	  --sta '$(call VIEW_STA,4)' --jobs 2 --tolerance $(VIEW_TIMING_TOLERANCE) --work $(VIEW_CHECKS_DIR)/timing_iso_tile
+	$(call view_timing,iso_tile,$(HANDOFF_DIR)/iso_tile,$(VIEW_CHECKS_DIR)/timing_iso_tile)
 
 view-timing-iso_top: $(call view_reference_run,iso_top)
-	$(PYTHON) scripts/check_view_timing.py iso_top --views $(HANDOFF_DIR)/iso_top \
-	  --reference $(call view_reference,iso_top) \
-	  $(foreach corner,$(VIEW_CORNERS),--liberty '$(corner)=$(call view_top_liberty,$(corner))') \
-	  --sta '$(call VIEW_STA,4)' --jobs 2 --tolerance $(VIEW_TIMING_TOLERANCE) --work $(VIEW_CHECKS_DIR)/timing_iso_top
+	$(call view_timing,iso_top,$(HANDOFF_DIR)/iso_top,$(VIEW_CHECKS_DIR)/timing_iso_top)
 
 # The top's Liberty at each corner against the flat netlists at its ports
 .PHONY: view-liberty
@@ -87,10 +94,7 @@ view-abstract:
 VIEW_SELFTEST_DIR := $(BUILD)/view_selftest
 VIEW_BROKEN := $(VIEW_SELFTEST_DIR)/views
 
-view_selftest_timing = $(PYTHON) scripts/check_view_timing.py iso_tile --views $(VIEW_BROKEN)/$(1) \
-  --reference $(call view_reference,iso_tile) \
-  $(foreach corner,$(VIEW_CORNERS),--liberty '$(corner)=$(call view_tile_liberty,$(corner))') \
-  --sta '$(call VIEW_STA,4)' --jobs 2 --tolerance $(VIEW_TIMING_TOLERANCE) --work $(VIEW_SELFTEST_DIR)/work/$(1)
+view_selftest_timing = $(call view_timing,iso_tile,$(VIEW_BROKEN)/$(1),$(VIEW_SELFTEST_DIR)/work/$(1))
 view_selftest_liberty = $(PYTHON) scripts/check_view_liberty.py --views $(VIEW_BROKEN)/$(1) \
   --tile-views $(HANDOFF_DIR)/iso_tile --liberty 'ss=$(call view_top_cells,ss)' \
   --sdc constraints/iso_top_ports.sdc --sta '$(call VIEW_STA,4)' --jobs 2 \
@@ -100,7 +104,7 @@ view_selftest_abstract = $(PYTHON_EXE) scripts/check_view_abstract.py --top-lef 
   --platform $(PLATFORM_DIR) --site $(PLACE_SITE) --openroad '$(VIEW_OPENROAD)' --work $(VIEW_SELFTEST_DIR)/work/$(1)
 
 VIEW_SELFTESTS := spef_scaled:timing spef_dropped_net:timing sdc_no_derates:timing sdc_input_delay:timing \
-  liberty_shifted_arc:liberty lef_moved_pin:abstract lef_reserved_track:abstract
+  sdc_reference_pin:timing liberty_shifted_arc:liberty lef_moved_pin:abstract lef_reserved_track:abstract
 
 # Run every case and count those that passed, since one check passing on
 # a bad view must not hide how the others fared

@@ -106,6 +106,23 @@ def shift_input_delays(source, target):
     return f"{count} maximum input delays raised by {INPUT_DELAY_SHIFT:g} ps"
 
 
+def swap_reference_pin(source, target):
+    """The FF constraints with the reference register that the SS constraints count from"""
+    def references(path):
+        return set(re.findall(r"-reference_pin \[get_pins \{([^}]*)\}\]", Path(path).read_text()))
+
+    slow = Path(str(source).replace("_ff.sdc", "_ss.sdc"))
+    fast_pins, slow_pins = references(source), references(slow)
+    if len(fast_pins) != 1 or len(slow_pins) != 1:
+        raise BreakError(f"expected one reference pin in {source} and in {slow}: {fast_pins}, {slow_pins}")
+    fast_pin, slow_pin = fast_pins.pop(), slow_pins.pop()
+    if fast_pin == slow_pin:
+        raise BreakError(f"{source} and {slow} count from the same register {fast_pin}")
+    text = Path(source).read_text()
+    Path(target).write_text(text.replace(f"{{{fast_pin}}}", f"{{{slow_pin}}}"))
+    return f"reference pin {fast_pin} replaced by the SS constraints' {slow_pin}"
+
+
 def shift_arc(source, target):
     """The late clock-to-output tables of one output raised"""
     lines = Path(source).read_text().splitlines(keepends=True)
@@ -176,8 +193,9 @@ def block_reserved_track(source, target):
 CASES = {
     "spef_scaled": ("iso_tile", "iso_tile.spef", scale_spef),
     "spef_dropped_net": ("iso_tile", "iso_tile.spef", drop_net),
-    "sdc_no_derates": ("iso_tile", "iso_tile_func.sdc", drop_derates),
-    "sdc_input_delay": ("iso_tile", "iso_tile_func.sdc", shift_input_delays),
+    "sdc_no_derates": ("iso_tile", "iso_tile_func_ss.sdc", drop_derates),
+    "sdc_input_delay": ("iso_tile", "iso_tile_func_ss.sdc", shift_input_delays),
+    "sdc_reference_pin": ("iso_tile", "iso_tile_func_ff.sdc", swap_reference_pin),
     "liberty_shifted_arc": ("iso_top", "iso_top_ss.lib", shift_arc),
     "lef_moved_pin": ("iso_top", "iso_top.lef", move_pin),
     "lef_reserved_track": ("iso_top", "iso_top.lef", block_reserved_track),

@@ -92,10 +92,12 @@ def read_log(log, what):
 
 
 def read_summary(path, corners):
-    """Slack in ps by corner and check, and the count of loaded nets without parasitics"""
+    """Slack in ps by corner and check, the count of loaded nets without parasitics, and each clock's
+    register nearest the mean arrival"""
     slacks = {}
     unit = None
     unannotated = None
+    nearest = {}
     if not path.exists():
         raise ViewError(f"no summary {path}")
     for line in path.read_text().splitlines():
@@ -104,14 +106,35 @@ def read_summary(path, corners):
             unit = float(fields[1])
         elif fields[:1] == ["unannotated"] and len(fields) == 2:
             unannotated = int(fields[1])
+        elif fields[:1] == ["reference"] and len(fields) == 3:
+            nearest[fields[1]] = None if fields[2] == "none" else pin_name(fields[2])
         elif fields[:1] == ["slack"] and len(fields) == 4 and fields[1] in corners and fields[2] in CHECKS:
             slacks[(fields[1], fields[2])] = None if fields[3] == "none" else float(fields[3])
         else:
             raise ViewError(f"unread line in {path}: {line}")
-    if unit is None or unannotated is None or len(slacks) != len(corners) * len(CHECKS):
+    if unit is None or unannotated is None or not nearest or len(slacks) != len(corners) * len(CHECKS):
         raise ViewError(f"incomplete summary {path}")
     scale = unit / 1e-12
-    return {key: (None if value is None else value * scale) for key, value in slacks.items()}, unannotated
+    return {key: (None if value is None else value * scale) for key, value in slacks.items()}, unannotated, nearest
+
+
+def pin_name(text):
+    return text.replace("\\", "")
+
+
+def written_references(path):
+    """The reference pins of each clock's port budgets in written constraints"""
+    found = {}
+    for line in path.read_text().splitlines():
+        if not re.match(r"set_(input|output)_delay ", line):
+            continue
+        clock = re.search(r"-clock \[get_clocks \{?([^}\]]+)\}?\]", line)
+        if clock is None:
+            raise ViewError(f"unread port budget in {path}: {line[:120]}")
+        reference = re.search(r"-reference_pin \[get_pins \{?([^}\]]+(?:\][^}\]]*)*)\}?\]", line)
+        pins = found.setdefault(clock.group(1), set())
+        pins.add(pin_name(reference.group(1)) if reference else None)
+    return found
 
 
 def main():
@@ -125,6 +148,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, help="timer sessions at once")
     parser.add_argument("--tolerance", type=float, required=True, help="largest slack difference in ps")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--arrival-helper", required=True,
+                        help="Tcl file with at_mean_arrival, as the level's constraints source it")
+    parser.add_argument("--macros", default="", help="cells of the level's macros, which the mean leaves out")
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
     work = Path(args.work)
@@ -135,45 +161,59 @@ def main():
     results = {}
     problems = []
     try:
-        # Hand-off files and the kit's Liberty
-        files = {"netlist": views / f"{level}.v", "spef": views / f"{level}.spef"}
-        files.update({mode: views / f"{level}_{mode}.sdc" for mode in MODES})
-        liberty = dict(item.split("=", 1) for item in args.liberty)
-        for path in list(files.values()) + [Path(p) for files_of_corner in liberty.values() for p in files_of_corner.split()]:
-            if not path.exists() or path.stat().st_size == 0:
-                raise ViewError(f"missing or empty {path}")
+        # Hand-off files for every session that sign-off times, and the kit's Liberty
         reference, sessions = reference_slacks(args.reference)
         say(f"{level}: sign-off times {', '.join(f'{mode} at {corner}' for mode, corner in sessions)} "
             f"({args.reference})")
+        files = {"netlist": views / f"{level}.v", "spef": views / f"{level}.spef"}
+        files.update({session: views / f"{level}_{session[0]}_{session[1]}.sdc" for session in sessions})
+        liberty = dict(item.split("=", 1) for item in args.liberty)
         for mode, corner in sessions:
             if corner not in liberty:
                 raise ViewError(f"no Liberty given for {corner}")
+        for path in list(files.values()) + [Path(p) for files_of_corner in liberty.values() for p in files_of_corner.split()]:
+            if not path.exists() or path.stat().st_size == 0:
+                raise ViewError(f"missing or empty {path}")
 
-        # One timer session for each mode, with every corner that sign-off times
-        corners = sorted({corner for _, corner in sessions}, key=CORNER_ORDER.index)
-
-        def session(mode):
-            what = f"{level} {mode}"
-            summary = work / f"{mode}.summary"
+        # One timer session for each mode and corner, with the constraints written for that corner
+        def session(mode, corner):
+            what = f"{level} {mode} at {corner}"
+            summary = work / f"{mode}_{corner}.summary"
             summary.unlink(missing_ok=True)
-            log = work / f"{mode}.log"
-            env = {"CORNERS": " ".join(corners), "LEVEL": level, "NETLIST": str(files["netlist"]),
-                   "SPEF": str(files["spef"]), "SDC_FILE": str(files[mode]), "MODE": mode,
-                   "SUMMARY_FILE": str(summary), "REPORT_PREFIX": str(work / mode)}
-            env.update({f"LIBERTY_{corner}": liberty[corner] for corner in corners})
-            say(f"{what}: started at {', '.join(corners)}")
+            log = work / f"{mode}_{corner}.log"
+            env = {"CORNERS": corner, "LEVEL": level, "NETLIST": str(files["netlist"]),
+                   "SPEF": str(files["spef"]), "SDC_FILE": str(files[(mode, corner)]), "MODE": mode,
+                   "SUMMARY_FILE": str(summary), "REPORT_PREFIX": str(work / mode),
+                   f"LIBERTY_{corner}": liberty[corner], "ARRIVAL_HELPER": args.arrival_helper,
+                   "MACRO_CELLS": args.macros}
+            say(f"{what}: started")
             run_session(args, env, log, what)
-            return read_log(log, what), read_summary(summary, corners)
+            return read_log(log, what), read_summary(summary, [corner])
 
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            futures = {mode: pool.submit(session, mode) for mode in MODES}
-            for mode, future in futures.items():
-                log_problems, (slacks, unannotated) = future.result()
+            futures = {key: pool.submit(session, *key) for key in sessions}
+            for (mode, corner), future in futures.items():
+                log_problems, (slacks, unannotated, nearest) = future.result()
                 problems += log_problems
+                what = f"{level} {mode} at {corner}"
                 if unannotated:
-                    problems.append(f"{level} {mode}: {unannotated} loaded nets without parasitics")
-                for corner in corners:
-                    results[(mode, corner)] = {check: slacks[(corner, check)] for check in CHECKS}
+                    problems.append(f"{what}: {unannotated} loaded nets without parasitics")
+                results[(mode, corner)] = {check: slacks[(corner, check)] for check in CHECKS}
+
+                # Each port budget must count from the register that sign-off's constraints take at this corner
+                written = written_references(files[(mode, corner)])
+                for clock, pin in sorted(nearest.items(), key=lambda item: item[0]):
+                    pins = written.get(clock, set())
+                    if pins == {pin}:
+                        say(f"{what}: {clock} budgets from {pin}, the register nearest the mean arrival")
+                    elif pin is None and not pins:
+                        say(f"{what}: {clock} has no port budget")
+                    else:
+                        names = ", ".join(sorted(str(name) for name in pins)) or "no port budget"
+                        problems.append(f"{what}: {clock} budgets count from {names}, the register nearest the "
+                                        f"mean arrival is {pin}")
+                for clock in sorted(set(written) - set(nearest)):
+                    problems.append(f"{what}: port budgets on {clock}, which the session does not know")
     except (ViewError, OSError, ValueError) as error:
         say(f"error: {error}")
         print(f"VIEW TIMING FAIL: {level}")

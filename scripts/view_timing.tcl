@@ -1,9 +1,6 @@
-# Timing of a level from its hand-off views
+# Timing of a level from its hand-off views at one corner
 
-# Read each corner's cells into a corner of its own, as the session that
-# wrote the constraints had them. The written constraints name the slow
-# corner's library for the port drivers, and each corner maps that cell
-# to its own.
+# Read this corner's cells alone, with the constraints written for it
 set corners $::env(CORNERS)
 define_corners {*}$corners
 foreach corner $corners {
@@ -43,6 +40,25 @@ foreach line [split $annotation "\n"] {
   }
 }
 puts $out "unannotated $missing"
+
+# Find the register nearest each clock's mean arrival, as the project's
+# constraints pick it, for the check to compare with the written one
+set ::clock_tree_built 1
+source $::env(ARRIVAL_HELPER)
+
+# The helper leaves the macros out of the mean by the database's block
+# masters, and this session reads no database, so name them. Without this
+# the SRAMs and tiles at the top join the mean and move the pick.
+proc ::clock_arrival::macros {} {
+  return $::env(MACRO_CELLS)
+}
+foreach clock [all_clocks] {
+  set words [at_mean_arrival [get_name $clock]]
+  set at [lsearch -exact $words -reference_pin]
+  set pin [expr {$at < 0 ? "none" : [get_full_name [lindex $words $at+1]]}]
+  puts $out "reference [get_name $clock] $pin"
+  puts "views: $::env(MODE) [get_name $clock] nearest the mean arrival: $pin"
+}
 
 # Worst setup and hold slack at each corner, with the path behind each
 foreach corner $corners {
