@@ -69,12 +69,16 @@ view-timing-iso_tile: $(call view_reference_run,iso_tile)
 view-timing-iso_top: $(call view_reference_run,iso_top)
 	$(call view_timing,iso_top,$(HANDOFF_DIR)/iso_top,$(VIEW_CHECKS_DIR)/timing_iso_top)
 
-# The top's Liberty at each corner against the flat netlists at its ports
+# The top's Liberty at each corner against the flat netlists at its ports:
+# the port groups and resets in func mode, the scan chains in shift mode,
+# and the clock ports' insertion
+VIEW_PORT_BUDGETS := --sdc func=constraints/iso_top_ports.sdc --sdc shift=constraints/iso_top_ports_shift.sdc
+
 .PHONY: view-liberty
 view-liberty:
 	$(PYTHON) scripts/check_view_liberty.py --views $(HANDOFF_DIR)/iso_top --tile-views $(HANDOFF_DIR)/iso_tile \
 	  $(foreach corner,$(VIEW_CORNERS),--liberty '$(corner)=$(call view_top_cells,$(corner))') \
-	  --sdc constraints/iso_top_ports.sdc --sta '$(call VIEW_STA,2)' --jobs 3 \
+	  $(VIEW_PORT_BUDGETS) --sta '$(call VIEW_STA,2)' --jobs $(VIEW_JOBS) \
 	  --tolerance $(VIEW_LIBERTY_TOLERANCE) --work $(VIEW_CHECKS_DIR)/liberty
 
 # The top's abstract in the placer, against its GDS and the reserved tracks
@@ -89,7 +93,7 @@ view-abstract:
 
 # Self-test: each check must fail on a broken copy of its view. The timing
 # cases break the tile's views, whose read-back agrees with sign-off, and
-# need the tile's reference from an earlier run. The Liberty case is timed
+# need the tile's reference from an earlier run. The Liberty cases are timed
 # at SS alone.
 VIEW_SELFTEST_DIR := $(BUILD)/view_selftest
 VIEW_BROKEN := $(VIEW_SELFTEST_DIR)/views
@@ -97,14 +101,15 @@ VIEW_BROKEN := $(VIEW_SELFTEST_DIR)/views
 view_selftest_timing = $(call view_timing,iso_tile,$(VIEW_BROKEN)/$(1),$(VIEW_SELFTEST_DIR)/work/$(1))
 view_selftest_liberty = $(PYTHON) scripts/check_view_liberty.py --views $(VIEW_BROKEN)/$(1) \
   --tile-views $(HANDOFF_DIR)/iso_tile --liberty 'ss=$(call view_top_cells,ss)' \
-  --sdc constraints/iso_top_ports.sdc --sta '$(call VIEW_STA,4)' --jobs 2 \
+  $(VIEW_PORT_BUDGETS) --sta '$(call VIEW_STA,2)' --jobs $(VIEW_JOBS) \
   --tolerance $(VIEW_LIBERTY_TOLERANCE) --work $(VIEW_SELFTEST_DIR)/work/$(1)
 view_selftest_abstract = $(PYTHON_EXE) scripts/check_view_abstract.py --top-lef $(VIEW_BROKEN)/$(1)/iso_top.lef \
   --gds $(HANDOFF_DIR)/iso_top/iso_top.gds --tech-lef $(TECH_LEF) --cell-lefs '$(VIEW_ABSTRACT_LEFS)' \
   --platform $(PLATFORM_DIR) --site $(PLACE_SITE) --openroad '$(VIEW_OPENROAD)' --work $(VIEW_SELFTEST_DIR)/work/$(1)
 
 VIEW_SELFTESTS := spef_scaled:timing spef_dropped_net:timing sdc_no_derates:timing sdc_input_delay:timing \
-  sdc_reference_pin:timing liberty_shifted_arc:liberty lef_moved_pin:abstract lef_reserved_track:abstract
+  sdc_reference_pin:timing liberty_shifted_arc:liberty liberty_scan_arc_removed:liberty \
+  liberty_reset_arc_shifted:liberty lef_moved_pin:abstract lef_reserved_track:abstract
 
 # Run every case and count those that passed, since one check passing on
 # a bad view must not hide how the others fared

@@ -12,6 +12,8 @@ ARC_SHIFT = 20.0
 PIN_SHIFT = 1.0
 MOVED_PIN = "part_valid"
 SHIFTED_ARC_PIN = "cand_ready"
+DROPPED_ARC_PIN = "scan_in[3]"
+SHIFTED_RESET_PIN = "rst_n"
 
 # An M7 obstruction over tracks 0 to 15 of the second group of 48
 RESERVED_OBSTRUCTION = "     RECT  3.072 0 4.096 10 ;\n"
@@ -123,38 +125,75 @@ def swap_reference_pin(source, target):
     return f"reference pin {fast_pin} replaced by the SS constraints' {slow_pin}"
 
 
-def shift_arc(source, target):
-    """The late clock-to-output tables of one output raised"""
+def edit_timing_groups(source, target, pin_name, edit):
+    """The Liberty view with each timing group of one pin passed through edit, which returns the new
+    text or None to drop the group; the count of groups that edit changed"""
     lines = Path(source).read_text().splitlines(keepends=True)
     out = []
     pin = None
     group = []
-    shifted = 0
+    changed = 0
     for line in lines:
         match = re.match(r'\s*pin\("?([^")]+)"?\)', line)
         if match:
             pin = match.group(1)
-        if pin == SHIFTED_ARC_PIN and re.match(r"\s*timing\(\)", line):
+        if pin == pin_name and re.match(r"\s*timing\(\)", line):
             group = [line]
             continue
         if group:
             group.append(line)
             if line.strip() == "}" and group[-2].strip() == "}":
                 text = "".join(group)
-                if "sdf_cond" not in text and "rising_edge" in text and not shifted:
-                    text = re.sub(r"(cell_(?:rise|fall)\(\w+\) \{\s*values\()([^)]*)\)",
-                                  lambda m: m.group(1) + re.sub(r"-?\d+\.?\d*(?:e-?\d+)?",
-                                                                lambda n: f"{float(n.group(0)) + ARC_SHIFT:g}",
-                                                                m.group(2)) + ")", text)
-                    shifted += 1
-                out.append(text)
+                edited = edit(text, changed)
+                if edited != text:
+                    changed += 1
+                if edited is not None:
+                    out.append(edited)
                 group = []
             continue
         out.append(line)
-    if not shifted:
-        raise BreakError(f"no late clock-to-output arc of {SHIFTED_ARC_PIN} in {source}")
     Path(target).write_text("".join(out))
+    return changed
+
+
+def raise_tables(text, groups):
+    """Every value of the named tables in a timing group raised by ARC_SHIFT"""
+    return re.sub(r"((?:%s)\(\w+\) \{\s*values\()([^)]*)\)" % "|".join(groups),
+                  lambda m: m.group(1) + re.sub(r"-?\d+\.?\d*(?:e-?\d+)?",
+                                                lambda n: f"{float(n.group(0)) + ARC_SHIFT:g}", m.group(2)) + ")",
+                  text)
+
+
+def shift_arc(source, target):
+    """The late clock-to-output tables of one output raised"""
+    def edit(text, changed):
+        if "sdf_cond" not in text and "rising_edge" in text and not changed:
+            return raise_tables(text, ["cell_rise", "cell_fall"])
+        return text
+
+    if not edit_timing_groups(source, target, SHIFTED_ARC_PIN, edit):
+        raise BreakError(f"no late clock-to-output arc of {SHIFTED_ARC_PIN} in {source}")
     return f"late clock-to-output of {SHIFTED_ARC_PIN} raised by {ARC_SHIFT:g} ps"
+
+
+def drop_scan_arcs(source, target):
+    """Every setup and hold arc of one scan input removed"""
+    count = edit_timing_groups(source, target, DROPPED_ARC_PIN, lambda text, changed: None)
+    if not count:
+        raise BreakError(f"no arc of {DROPPED_ARC_PIN} in {source}")
+    return f"{count} arcs of {DROPPED_ARC_PIN} removed"
+
+
+def shift_reset_arc(source, target):
+    """The release check of one reset raised"""
+    def edit(text, changed):
+        if "setup_rising" in text:
+            return raise_tables(text, ["rise_constraint", "fall_constraint"])
+        return text
+
+    if not edit_timing_groups(source, target, SHIFTED_RESET_PIN, edit):
+        raise BreakError(f"no setup arc of {SHIFTED_RESET_PIN} in {source}")
+    return f"setup arc of {SHIFTED_RESET_PIN} raised by {ARC_SHIFT:g} ps"
 
 
 def move_pin(source, target):
@@ -197,6 +236,8 @@ CASES = {
     "sdc_input_delay": ("iso_tile", "iso_tile_func_ss.sdc", shift_input_delays),
     "sdc_reference_pin": ("iso_tile", "iso_tile_func_ff.sdc", swap_reference_pin),
     "liberty_shifted_arc": ("iso_top", "iso_top_ss.lib", shift_arc),
+    "liberty_scan_arc_removed": ("iso_top", "iso_top_ss.lib", drop_scan_arcs),
+    "liberty_reset_arc_shifted": ("iso_top", "iso_top_ss.lib", shift_reset_arc),
     "lef_moved_pin": ("iso_top", "iso_top.lef", move_pin),
     "lef_reserved_track": ("iso_top", "iso_top.lef", block_reserved_track),
 }
