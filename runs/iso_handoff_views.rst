@@ -2,13 +2,15 @@ Hand-off views read back
 ========================
 
 ``make handoff`` writes the views and then reads each one back
-(``flow/view_checks.mk``). This record has two runs: one on the views of
+(``flow/view_checks.mk``). This record has three runs: one on the views of
 release 1.0 (commit 4ffec86), which found the top's SPEF and Liberty out of
-step with sign-off's extraction, and one on the views of the 1.1 layout
-(commit aa43e3b with the hand-off changes below, ``make handoff``), after the
-fix. ``make handoff`` takes the sign-off reference from ``signoff run
-signoff/LEVEL.toml --only slack`` on the same layouts, whose figures equal
-those of a whole run at every mode and corner.
+step with sign-off's extraction, one on the views of the 1.1 layout (commit
+aa43e3b with the hand-off changes of that release, ``make handoff``), after
+the fix, and one on the layouts of release 1.2 with the per-corner
+constraints, the tile's views on OpenROAD's extraction and the wider
+Liberty check described first below. ``make handoff`` takes the sign-off
+reference from ``signoff run signoff/LEVEL.toml --only slack`` on the same
+layouts, whose figures equal those of a whole run at every mode and corner.
 
 Each view is read by the tool that a chip team would use for it:
 
@@ -18,13 +20,15 @@ Each view is read by the tool that a chip team would use for it:
    * - View
      - Read by
      - Against
-   * - ``LEVEL.v``, ``LEVEL.spef``, ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - OpenSTA, one session per mode with SS, TT and FF as corners
-     - Sign-off's worst setup and hold slack in each mode at each corner
+   * - ``LEVEL.v``, ``LEVEL.spef``, ``LEVEL_MODE_CORNER.sdc``
+     - OpenSTA, one session per mode and corner with that corner's
+       constraints
+     - Sign-off's worst setup and hold slack in each mode at each corner,
+       and the register that the port budgets count from at that corner
    * - ``iso_top_ss.lib``, ``iso_top_tt.lib``, ``iso_top_ff.lib``
      - OpenSTA, in a wrapper with the top's ports
      - Flat OpenSTA timing of the top's and the tiles' netlists and SPEF,
-       per port group
+       per port group, reset, scan chain and clock port
    * - ``iso_top.lef``
      - OpenROAD's detailed placer and ``check_placement``
      - ``iso_top.gds`` in KLayout, and the reserved M7 tracks
@@ -32,6 +36,247 @@ Each view is read by the tool that a chip team would use for it:
 At the top the tiles enter by their hand-off Liberty, as in sign-off. Every
 session reads only the hand-off files, the kit's cell Liberty (the tile's
 flavours, and SLVT too at the top) and the SRAM's Liberty.
+
+Release 1.2
+-----------
+
+The 1.2 layouts (the tile of 1.1 and the ECO's top) were copied into a
+build folder of their own, their views and hand-off were written again by
+the current flow, and the checks were run against the release run's
+sign-off reports. No layout was rebuilt. Every check passed::
+
+   VIEW TIMING PASS: iso_tile, every slack within 5 ps of sign-off (largest 1.7 ps)
+   VIEW TIMING PASS: iso_top, every slack within 5 ps of sign-off (largest 1.2 ps)
+   VIEW LIBERTY PASS: ss, tt, ff, every port group, scan chain, reset and clock insertion within 3 ps of flat timing (largest 2.7 ps)
+   VIEW ABSTRACT PASS: placed legally, every pin on its own GDS net, every GDS pin in the LEF, the reserved M7 tracks open and every other M7 shape blocked
+
+Constraints at each corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run of 1.2 read the top's func setup at FF from the views as
+232.5 ps against 225.7 ps at sign-off, on the port path from
+``cand_data[73]`` to ``u_cand_buffer.held_data[23]``. Each port budget
+counts from the register nearest the mean clock arrival
+(``at_mean_arrival``), and sign-off picks that register again in each
+one-corner session. The hand-off wrote one file per mode from a session
+that held SS and FF together, and named a ``u_cand_buffer`` register at
+every corner. At FF that register is clocked 7.5 ps before sign-off's
+``u_part_buffer.beat_data[445]``, so in the views the inputs arrived 7.5
+ps earlier than at sign-off. The tile's files had the same flaw, within
+the tolerance.
+
+The hand-off now writes the constraints of each mode at each corner,
+``LEVEL_MODE_CORNER.sdc`` (``flow/handoff_sdc.tcl``). Each file comes from
+a session of its own with that corner's cells, the level's macros, the
+final DEF and the hand-off SPEF, all read before the constraints, as
+sign-off reads them. OpenROAD writes them. The layout tool's timer picked
+other registers than sign-off's at every corner of the 1.2 top even in a
+one-corner session on the same SPEF (``u_cand_buffer.g_entry[1]`` at SS,
+``u_reduce.captured_sum[424]`` at TT, ``u_part_ingest.write_data[22]`` at
+FF). The timing check reads each corner's file in a session with that
+corner's cells alone, and fails when a written reference register is not
+the one that the constraints' own helper picks in that session. The check
+names the SRAM and the tile as macros to the helper, which otherwise takes
+them from the database that a netlist session lacks.
+
+The registers that the func budgets count from:
+
+========  =======  ======================================  ======================================
+Clock     Corner   Release 1.2 hand-off                    Sign-off, and the new hand-off
+========  =======  ======================================  ======================================
+clk       SS       ``u_cand_buffer.g_entry[0]...``         ``u_threshold_sender.snapshot[73]``
+clk       TT       ``u_cand_buffer.g_entry[0]...``         ``u_cand_buffer.g_entry[4]...``
+clk       FF       ``u_cand_buffer.g_entry[0]...``         ``u_part_buffer.beat_data[445]``
+reg_clk   SS       ``u_reg_bridge.held_write_data[10]``    ``u_reg_bridge.held_write_data[29]``
+reg_clk   TT       ``u_reg_bridge.held_write_data[10]``    ``u_reg_bridge.held_write_data[26]``
+reg_clk   FF       ``u_reg_bridge.held_write_data[10]``    ``u_reg_bridge.reg_rdata[4]``
+========  =======  ======================================  ======================================
+
+The tile's are ``complete_set[7]`` at SS, ``complete_set[4]`` at TT and
+``g_row[3]...`` at FF, against ``g_row[0]...`` at every corner before. In
+shift mode the scan enable is high, and OpenSTA with the kit's Liberty
+passes no clock through a clock gate whose scan enable is held at 1. The
+registers behind the gates then drop out of the mean, and the shift files
+name other registers than sign-off, which times those registers. A reader
+of the views with the kit's Liberty can time the budgets only from such a
+register, and the shift figures below agree with sign-off within 1.7 ps.
+
+Worst slack in ps, sign-off against the views of release 1.2 and the new
+views:
+
+========  ======  =======  ==========  ==========  ==========  ==========  ==========  ==========
+Level     Mode    Corner   Setup,      Setup,      Setup,      Hold,       Hold,       Hold,
+                           sign-off    1.2 views   new views   sign-off    1.2 views   new views
+========  ======  =======  ==========  ==========  ==========  ==========  ==========  ==========
+tile      func    SS       44.7        44.7        44.7        30.7        30.7        30.7
+tile      func    TT       252.2       255.2       252.2       17.2        16.4        17.2
+tile      func    FF       296.6       300.5       296.6       7.0         8.1         7.0
+tile      shift   SS       2,229.8     2,229.5     2,228.1     30.7        30.7        30.7
+tile      shift   TT       2,306.7     2,309.7     2,306.8     17.2        16.4        16.1
+tile      shift   FF       2,351.1     2,355.0     2,349.8     7.0         8.1         7.9
+top       func    SS       59.1        59.1        59.1        34.8        34.6        34.8
+top       func    TT       171.9       176.3       171.9       18.1        17.5        18.1
+top       func    FF       225.7       232.5       225.7       11.0        8.6         11.0
+top       shift   SS       348.9       348.9       348.9       34.8        34.6        34.8
+top       shift   TT       526.4       528.9       526.4       18.1        17.5        18.1
+top       shift   FF       625.3       629.6       625.3       11.0        10.9        12.1
+========  ======  =======  ==========  ==========  ==========  ==========  ==========  ==========
+
+In func mode the new views now give sign-off's figures to 0.05 ps at
+every corner. The largest difference is 1.7 ps, in shift mode.
+
+Tile Liberty on OpenROAD's extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's Liberty views were written on the layout tool's own
+extraction, while the top's views, the hand-off SPEF and sign-off use
+OpenROAD's. ``make iso_tile-views`` now extracts the tile once with
+``flow/handoff_spef.tcl`` and writes each corner's view in a session of its
+own that reads that SPEF (``flow/tile/views.tcl``). The same script given
+a SPEF that the layout tool writes from its own extraction gives the 1.2
+views back to 0.22 ps at SS and 0.01 ps at TT and FF, so the old and new
+views differ by the extraction alone.
+
+A few arcs of the 1.2 tile, read at 20 ps input and clock transitions and
+10 fF of load, in ps:
+
+=======  ===================================  ==========  ==========  ==========
+Corner   Arc                                  Old view    New view    Difference
+=======  ===================================  ==========  ==========  ==========
+SS       Setup of ``part_data[0]``            -18.55      -16.76      +1.79
+SS       Setup of ``cand_data[0]``            -18.01      -16.26      +1.75
+SS       Clock to ``row_valid``, late rise    364.12      361.68      -2.44
+SS       Clock to ``row_sum[61]``, late rise  379.42      371.16      -8.26
+SS       Clock insertion, latest              180.85      179.72      -1.13
+FF       Setup of ``part_data[0]``            -19.54      -19.04      +0.50
+FF       Setup of ``cand_data[0]``            -19.23      -18.75      +0.48
+FF       Clock to ``row_valid``, late rise    188.38      187.38      -1.00
+FF       Clock to ``row_sum[61]``, late rise  193.93      190.67      -3.26
+FF       Clock insertion, latest              107.23      106.86      -0.37
+=======  ===================================  ==========  ==========  ==========
+
+Over all 2,024 tables, clock to output moved by 0 to -8.4 ps at SS, -5.3
+at TT and -3.3 at FF, setup and hold constraints by -3.7 to +3.5 ps, and
+the clock insertion by at most 1.1 ps. The clock pin's capacitance fell by
+0.015 fF. The top reads these views in synthesis, layout and sign-off, so
+a top built on them will differ from 1.2 by these amounts at its tile
+pins. The top's Liberty views, which hold the tile's, were written again
+from the 1.2 top on the new tile views. The top's view timing gave the same
+figures with the new tile views as with the old.
+
+Liberty check at the scan, reset and clock ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty check now compares every port of the top. The new groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Timed in
+     - What the view holds
+   * - ``rst``
+     - ``rst_n``
+     - func, 445 ps before ``clk``
+     - The recovery check of the reset synchronizers, as a setup arc at the
+       port. No removal, since the functional mode drops the resets' hold
+       checks.
+   * - ``reg_rst``, ``reg_rst_clk``
+     - ``reg_rst_n``
+     - func, 5 ns before ``reg_clk`` and 445 ps before ``clk``
+     - The same, in each domain the register reset is released into
+   * - ``scan0`` to ``scan8``
+     - ``scan_in[i]``, ``scan_out[i]``
+     - shift (``constraints/iso_top_ports_shift.sdc``), half the 5 ns
+       period on either side
+     - Setup and hold at the chain's first scan input, and clock to output
+       of its last flop. Each chain is a group of its own.
+   * - ``clk``, ``reg_clk``
+     - The clock ports
+     - func, without derates
+     - The minimum and maximum clock tree path at no input transition,
+       against the earliest and latest arrival of each edge at any
+       register or macro clock pin of the flat netlists
+
+The clock pins' pulse width and period arcs are not compared.
+
+Two findings came on the way. First, the flat side read the tiles'
+parasitics before the top's, which in OpenSTA drops the tile side of the
+nets that cross a tile's edge. The chains' last flops sit in the tiles,
+and their scan outputs came out up to 91 ps early (``ss scan1 out setup:
+1515.7 ps by the Liberty view, 1606.7 ps flat``). The check now reads the
+top's parasitics first. Second, the top's views of release 1.2 hold the
+tile views written on the layout tool's extraction. With them the scan
+outputs of the tiles' chains read 3.3 to 5.6 ps later than flat timing at
+SS and TT, in 11 comparisons (``ss scan1 out setup: 1515.7 ps by the
+Liberty view, 1521.3 ps flat, -5.6 ps apart``). With the top's views
+written again on the new tile views, every comparison is within 2.7 ps.
+
+The new groups at SS, in ps (the other corners are alike):
+
+============  ================  ======  ==========  ==========  ==========  ==========
+Group         Port              Side    Setup,      Setup,      Hold,       Hold,
+                                        view        flat        view        flat
+============  ================  ======  ==========  ==========  ==========  ==========
+rst           ``rst_n``         in      278.5       278.7
+reg_rst       ``reg_rst_n``     in      5,045.7     5,045.7
+reg_rst_clk   ``reg_rst_n``     in      805.0       805.0
+scan0         ``scan_in[0]``    in      2,520.0     2,520.3     -188.5      -188.5
+scan0         ``scan_out[0]``   out     1,504.3     1,506.0     831.1       831.4
+scan1         ``scan_out[1]``   out     1,518.6     1,521.3     811.7       811.0
+scan8         ``scan_in[8]``    in      2,405.6     2,405.6     -2.5        -2.5
+scan8         ``scan_out[8]``   out     2,101.2     2,101.6     306.7       306.8
+============  ================  ======  ==========  ==========  ==========  ==========
+
+========  ============  ==========  ==========  ==========  ==========
+Corner    Clock         Earliest,   Earliest,   Latest,     Latest,
+                        view        flat        view        flat
+========  ============  ==========  ==========  ==========  ==========
+SS        ``clk``       344.3       344.9       545.6       545.6
+SS        ``reg_clk``   83.6        83.6        88.5        88.5
+FF        ``clk``       209.4       210.1       320.4       320.3
+FF        ``reg_clk``   51.0        51.0        54.6        54.6
+========  ============  ==========  ==========  ==========  ==========
+
+The rising edge is shown. The earliest arrival is at an SRAM's clock pin,
+the latest at a register of the top.
+
+Self-test and run time
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-check-selftest`` gained three cases: the tile's FF
+constraints with the SS constraints' reference register, the top's SS view
+without the arcs of ``scan_in[3]``, and the same view with the release
+check of ``rst_n`` raised by 20 ps. On the new 1.2 views every check failed
+on its bad view (9 min 19 s)::
+
+   selftest spef_scaled: failed as it must: view_timing: error: iso_tile func at ss: clk budgets count from complete_set[7][4]$_DFF_P_/CLK, the register nearest the mean arrival is active_phi[6][9]$_DFF_P_/CLK
+   selftest spef_dropped_net: failed as it must: view_timing: error: iso_tile func at ss: 1 loaded nets without parasitics
+   selftest sdc_no_derates: failed as it must: view_timing: error: iso_tile func at ss: clk budgets count from complete_set[7][4]$_DFF_P_/CLK, the register nearest the mean arrival is g_row[4].g_column[3].u_pair.delta_eta[4]$_DFF_P_/CLK
+   selftest sdc_input_delay: failed as it must: view_timing: error: iso_tile func at ss: setup slack -16.7 ps from the views, 44.7 ps at sign-off, -61.5 ps apart
+   selftest sdc_reference_pin: failed as it must: view_timing: error: iso_tile func at ff: clk budgets count from complete_set[7][4]$_DFF_P_/CLK, the register nearest the mean arrival is g_row[3].g_column[3].u_pair.distance[12]$_DFF_P_/CLK
+   selftest liberty_shifted_arc: failed as it must: view_liberty: error: ss cand out setup: -239.8 ps by the Liberty view, -218.4 ps flat, -21.4 ps apart
+   selftest liberty_scan_arc_removed: failed as it must: view_liberty: error: ss scan3 in setup: a path on one side only
+   selftest liberty_reset_arc_shifted: failed as it must: view_liberty: error: ss rst in setup: 258.5 ps by the Liberty view, 278.7 ps flat, -20.2 ps apart
+   selftest lef_moved_pin: failed as it must: view_abstract: error: pin part_valid: M5 (54.184, 184.596) (54.208, 184.68) lies on no GDS pin shape
+   selftest lef_reserved_track: failed as it must: view_abstract: error: M7 obstruction (3.072, 0) (4.096, 10) covers reserved track 48
+   selftest: 0 of 10 checks passed on a bad view
+
+The scaled SPEF and the constraints without derates move the clock
+arrivals, so their first error is the reference register. Both also fail
+on the slack (``func at ss: setup slack 33.7 ps from the views, 44.7 ps at
+sign-off`` and ``setup slack 87.3 ps``). With the SS register in the FF
+constraints the tile's slack moves by only 1.7 ps, within the tolerance,
+and the register comparison alone catches it.
+
+
+All runs used 4 threads, beside other runs on the machine. Writing the
+tile's views took 16 s (the extraction and three corners), the top's
+Liberty views 14 s, the tile's hand-off 1 min 52 s and the top's 4 min 12
+s, most of it in the six OpenROAD sessions that read the top's DEF. The
+timing check took 39 s for the tile and 1 min 36 s for the top, the
+Liberty check 5 min 18 s (12 sessions, up from 6).
 
 Release 1.1
 -----------
@@ -317,9 +562,16 @@ Open and unchecked
 ------------------
 
 - No router has read the abstract, and no DRC ran on a chip around it.
-- The Liberty check compares the four port groups. The scan, reset and
-  clock ports, and paths between the two clocks, are not compared.
-- Both written SDC files can be read only with the SS cells loaded.
-- The tile's Liberty views, which the top's layout reads, are still written
-  on the layout tool's extraction. Only the top's Liberty is compared with
-  flat timing.
+- The Liberty check compares every port of the top, but not the paths
+  between the two clocks, nor the clock pins' pulse width and period arcs.
+- The tile's Liberty views are compared with flat timing only inside the
+  top's.
+- In shift mode the written constraints count from registers that the
+  kit's Liberty clocks with the scan enable high, which are not the ones
+  sign-off takes.
+- The 1.2 sign-off reports were made with the tile views on the layout
+  tool's extraction. No top has yet been built or signed off on the new
+  tile views.
+- For the 1.2 run ``make`` was kept from the layouts by marking them old
+  (``make -o``), and the hand-off and checks ran target by target rather
+  than as ``make handoff`` or ``make signoff``.
