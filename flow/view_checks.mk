@@ -6,8 +6,8 @@ VIEW_STA = sta -threads $(1)
 VIEW_OPENROAD = openroad -threads $(VIEW_THREADS)
 VIEW_JOBS = $(shell expr $(VIEW_THREADS) / 2)
 
-# The port budgets' helper that the level's constraints source
-ARRIVAL_HELPER := /opt/signoff/sdc.tcl
+# Procedures of the port budgets, which the level's constraints source
+ARRIVAL_PROCS := /opt/signoff/sdc.tcl
 
 # Tolerances, derived in runs/iso_handoff_views.rst. Sign-off extracts the
 # layout again, so its slack may differ from the hand-off extraction's.
@@ -60,7 +60,7 @@ view_macros_iso_tile :=
 view_macros_iso_top := fakeram7_64x256 iso_tile
 view_timing = $(PYTHON) scripts/check_view_timing.py $(1) --views $(2) --reference $(call view_reference,$(1)) \
   $(foreach corner,$(VIEW_CORNERS),--liberty '$(corner)=$(call view_$(subst iso_,,$(1))_liberty,$(corner))') \
-  --arrival-helper $(ARRIVAL_HELPER) --macros '$(view_macros_$(1))' --sta '$(call VIEW_STA,2)' --jobs $(VIEW_JOBS) \
+  --arrival-procs $(ARRIVAL_PROCS) --macros '$(view_macros_$(1))' --sta '$(call VIEW_STA,2)' --jobs $(VIEW_JOBS) \
   --tolerance $(VIEW_TIMING_TOLERANCE) --work $(3)
 
 view-timing-iso_tile: $(call view_reference_run,iso_tile)

@@ -75,9 +75,9 @@ one-corner session on the same SPEF (``u_cand_buffer.g_entry[1]`` at SS,
 ``u_reduce.captured_sum[424]`` at TT, ``u_part_ingest.write_data[22]`` at
 FF). The timing check reads each corner's file in a session with that
 corner's cells alone, and fails when a written reference register is not
-the one that the constraints' own helper picks in that session. The check
-names the SRAM and the tile as macros to the helper, which otherwise takes
-them from the database that a netlist session lacks.
+the one that the constraints' own ``at_mean_arrival`` picks in that
+session. The check names the SRAM and the tile as macros to it, since it
+otherwise takes them from the database that a netlist session lacks.
 
 The registers that the func budgets count from:
 

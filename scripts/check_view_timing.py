@@ -148,7 +148,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, help="timer sessions at once")
     parser.add_argument("--tolerance", type=float, required=True, help="largest slack difference in ps")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--arrival-helper", required=True,
+    parser.add_argument("--arrival-procs", required=True,
                         help="Tcl file with at_mean_arrival, as the level's constraints source it")
     parser.add_argument("--macros", default="", help="cells of the level's macros, which the mean leaves out")
     parser.add_argument("--timeout", type=int, default=900)
@@ -184,7 +184,7 @@ def main():
             env = {"CORNERS": corner, "LEVEL": level, "NETLIST": str(files["netlist"]),
                    "SPEF": str(files["spef"]), "SDC_FILE": str(files[(mode, corner)]), "MODE": mode,
                    "SUMMARY_FILE": str(summary), "REPORT_PREFIX": str(work / mode),
-                   f"LIBERTY_{corner}": liberty[corner], "ARRIVAL_HELPER": args.arrival_helper,
+                   f"LIBERTY_{corner}": liberty[corner], "ARRIVAL_PROCS": args.arrival_procs,
                    "MACRO_CELLS": args.macros}
             say(f"{what}: started")
             run_session(args, env, log, what)

@@ -44,9 +44,9 @@ puts $out "unannotated $missing"
 # Find the register nearest each clock's mean arrival, as the project's
 # constraints pick it, for the check to compare with the written one
 set ::clock_tree_built 1
-source $::env(ARRIVAL_HELPER)
+source $::env(ARRIVAL_PROCS)
 
-# The helper leaves the macros out of the mean by the database's block
+# at_mean_arrival leaves the macros out of the mean by the database's block
 # masters, and this session reads no database, so name them. Without this
 # the SRAMs and tiles at the top join the mean and move the pick.
 proc ::clock_arrival::macros {} {
