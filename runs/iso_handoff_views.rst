@@ -132,10 +132,10 @@ The tile's Liberty views were written on the layout tool's own
 extraction, while the top's views, the hand-off SPEF and sign-off use
 OpenROAD's. ``make iso_tile-views`` now extracts the tile once with
 ``flow/handoff_spef.tcl`` and writes each corner's view in a session of its
-own that reads that SPEF (``flow/tile/views.tcl``). The same script given
-a SPEF that the layout tool writes from its own extraction gives the 1.2
-views back to 0.22 ps at SS and 0.01 ps at TT and FF, so the old and new
-views differ by the extraction alone.
+own that reads that SPEF (``flow/tile/views.tcl``). Given instead a SPEF
+that the layout tool wrote of its own extraction, in a session outside the
+flow, the same script gives the 1.2 views back to 0.22 ps at SS and 0.01 ps
+at TT and FF, so the old and new views differ by the extraction alone.
 
 A few arcs of the 1.2 tile, read at 20 ps input and clock transitions and
 10 fF of load, in ps:
