@@ -372,6 +372,124 @@ and then hold to the flow's margins with every wired cell locked, and routes
 again only the nets of the cells that were added, resized or moved. Neither
 signed-off layout needed it.
 
+Crosstalk
+---------
+
+The design must meet the project's crosstalk bound at both levels and flat:
+every late path is timed with its coupling capacitance doubled and every early
+path without it, in one on-chip-variation session per mode and corner, with the
+port budgets counted from their reference register's nominal arrival
+(``doc/integration.rst`` gives the model). Three things carry the bound: a
+rule on the clock trees, a plan for the top's long data nets, and repair that
+sees the coupling.
+
+Clock trees
+~~~~~~~~~~~
+
+Every clock net above the leaves, at both levels, is routed on the tree
+builder's rule of twice the layer's spacing at the default width
+(``clock_tree_synthesis -apply_ndr full``). At the top the register port's
+clock, which is buffered after the tree is built, takes the rule of the
+compute clock's root. The leaves keep the default rule. They are short, the
+nets into the tiles end on single M5 tracks, and giving every leaf of the top
+the rule as well made hold under the bound worse, not better (attempt 2 in
+``runs/crosstalk_layout.rst``). Clock nets keep off the reserved M7 tracks like
+every other net. ``scripts/check_clock_rule.py`` measures the share from each
+level's DEF and fails below 100% of the nets above the leaves.
+
+Long nets of the top
+~~~~~~~~~~~~~~~~~~~~
+
+The layout's script finds each group of long nets by the registers that launch
+and capture it, after the clock tree and again after repair at global route,
+and plans every net of the group whose pins span more than 30 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - From
+     - To
+     - Rule
+     - Layers
+     - Least drive
+   * - Candidate paths
+     - ``u_cand_buffer``
+     - feeders
+     - twice the spacing
+     - M4 to M7
+     - x4
+   * - Threshold bus
+     - ``u_threshold_sender``
+     - feeders
+     - twice the spacing
+     - M4 to M7
+     - x4
+   * - Read data
+     - ``u_part_buffer``
+     - feeders
+     - twice the spacing
+     - M4 to M7
+     - x4
+   * - Least pT values
+     - ``u_threshold_sender``
+     - ``u_part_buffer``
+     - twice the spacing
+     - M4 to M7
+     - x4
+   * - Spine buses into the tiles
+     - feeders
+     - tiles
+     - default
+     - M2 to M7
+     - x4
+   * - Spine buses out of the tiles
+     - tiles
+     - ``u_reduce``
+     - default
+     - M2 to M7
+     - x4
+
+The sizes follow from what the bound adds to a stage. Doubled coupling adds
+the coupled share s of the wire's capacitance C to the load of a late edge, so
+a driver of resistance R slows by about R x s x C. At SS an INVx1 drives with
+about 6.4 kOhm, an INVx2 with 3.2 kOhm and an INVx4 or BUFx4 with 1.6 kOhm. A
+75 um run on M4 holds about 14 fF. With an INVx1 and the 65% coupled share of
+release 1.2's long nets the stage loses about 58 ps, which is what the 1.2
+crosstalk record found (65 to 93 ps a net). With a driver of x4 and the rule,
+which takes the share to 30% (median of the ruled nets in attempt 1, against
+62% for the other nets over 10 fF), the same stage loses about 7 ps.
+
+The layers follow from resistance. M2 and M3 have 46 and 36 Ohm/um and carry
+the pins, while M4 has 20, M6 12 and M7 13 Ohm/um. Repeaters are placed by
+repair, which sees the coupling (below). For a BUFx4 on M6 the spacing that
+gives the least delay per length is about sqrt(2 R C_in / (r c)), some 50 um at
+nominal coupling and 40 um under the bound, and the delay changes little
+within a third of that. The candidate paths run about 350 um from the west end
+to the fourth column, so they take six to eight repeaters.
+
+The spine's own buses keep the default rule. About 1,460 of them run over
+30 um inside the 30 um spine, and with the rule on them the first global
+route overflowed on 253,674 tracks against 114,621 without it (attempt 1),
+so the rule would cost the spine its routability. They get the least drive
+only.
+
+Repair under the bound
+~~~~~~~~~~~~~~~~~~~~~~
+
+Setup and hold repair after the clock tree, at global route and on the routed
+wires time the coupling with the layout tool's own crosstalk terms (see
+``tools/README.rst``). A last stage on the routed top, ``make
+iso_top-crosstalk``, then repairs hold on the bound itself. It extracts the
+routed top with its coupling, writes each mode's port budgets at each corner
+from the reference's nominal arrival in a session of that corner, and repairs
+hold in one session that times both modes at both corners, each in a scene of
+its own with coupling doubled on late paths and removed on early paths. One
+session keeps the setup slack of every scene, so hold padding at FF never
+takes the slack of SS. Hold is padded to 5 ps in the layout tool's timing,
+which reads a few ps more pessimistically than the bound's own. Only the nets
+of the cells that it adds or resizes are routed again.
+
 Scan
 ----
 

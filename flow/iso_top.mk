@@ -5,7 +5,7 @@ LEVELS += iso_top
 iso_top_DIR := $(BUILD)/iso_top
 iso_top_SDC := constraints/iso_top_func.sdc
 iso_top_SDC_PARTS := constraints/iso_top_shift.sdc
-iso_top_LAYOUT_SCRIPTS := cts clock_report scan_order repair modes global_route route fill final views route_picture
+iso_top_LAYOUT_SCRIPTS := cts clock_report scan_order repair modes long_nets global_route route crosstalk_settle crosstalk_repair crosstalk_route fill final views route_picture
 iso_top_HOOKS = $(COMMON_SCRIPTS) $(TOP_HOOKS)
 iso_top_SCRIPTS := $(filter-out $(patsubst %,flow/top/%.tcl,$(iso_top_LAYOUT_SCRIPTS)),$(wildcard flow/top/*.tcl))
 
@@ -153,12 +153,13 @@ iso_top_CTS_TCL := flow/top/cts.tcl
 iso_top_CTS_SCRIPTS := flow/top/cts.tcl flow/top/clock_report.tcl flow/top/scan_order.tcl flow/top/repair.tcl \
   $(iso_top_HOOKS)
 iso_top_CTS_SETTINGS := CLOCK_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_SKEW CLOCK_SINK_SLEW \
-  MEMORY_CLOCK_LEAD MAX_FANOUT SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
+  CLOCK_RULE_LEVELS MEMORY_CLOCK_LEAD MAX_FANOUT SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
 iso_top_CLOCK_LAYER := M5
 iso_top_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 iso_top_CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 iso_top_CLOCK_SKEW := 30
 iso_top_CLOCK_SINK_SLEW := 60
+iso_top_CLOCK_RULE_LEVELS := full
 iso_top_MEMORY_CLOCK_LEAD := 60
 
 # Delay cells that hold repair may take, each as much as two to four
@@ -172,12 +173,22 @@ $(eval $(call layout_stage,iso_top,cts,CTS,place))
 # shift mode included
 iso_top_GLOBAL_ROUTE_TCL := flow/top/global_route.tcl
 iso_top_GLOBAL_ROUTE_SCRIPTS := flow/top/global_route.tcl flow/top/clock_report.tcl flow/top/modes.tcl \
-  flow/top/repair.tcl $(iso_top_HOOKS)
+  flow/top/repair.tcl flow/top/long_nets.tcl $(iso_top_HOOKS)
 iso_top_GLOBAL_ROUTE_SETTINGS := CLOCK_LAYER ROUTING_LAYERS LAYER_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN \
-  SHIFT_SDC_FILE SHIFT_HOLD_MARGIN HOLD_CELLS MAX_FANOUT SLEW_MARGIN
+  SHIFT_SDC_FILE SHIFT_HOLD_MARGIN HOLD_CELLS MAX_FANOUT SLEW_MARGIN \
+  LONG_NET_RULE LONG_NET_SPACING LONG_NET_WIDTH LONG_NET_LAYERS LONG_NET_SPAN LONG_NET_DRIVE
 iso_top_SHIFT_SDC_FILE := $(iso_top_SDC_PARTS)
 iso_top_SHIFT_HOLD_MARGIN := 5
 iso_top_LAYER_ADJUSTMENT := 0.2
+
+# Long data nets of the spine, the candidate and threshold buses, the read
+# data and the least pT values, sized in the plan's section on long nets
+iso_top_LONG_NET_RULE := long_net
+iso_top_LONG_NET_SPACING := *2
+iso_top_LONG_NET_WIDTH := *1
+iso_top_LONG_NET_LAYERS := M4-M7
+iso_top_LONG_NET_SPAN := 30
+iso_top_LONG_NET_DRIVE := 4
 $(eval $(call layout_stage,iso_top,global_route,GLOBAL_ROUTE,cts))
 
 # Detailed route, with repair on the extracted wires. Setup repair aims at
@@ -191,6 +202,66 @@ iso_top_ROUTE_SETUP_MARGIN := 55
 iso_top_ROUTE_HOLD_MARGIN := 12
 $(eval $(call layout_stage,iso_top,route,ROUTE,global_route))
 
+# Repair hold under the crosstalk bound on the routed wires. The routed top
+# is extracted with its coupling, and each mode at each corner is timed in a
+# scene of its own, with coupling twice on late paths and none on early
+# paths and the port budgets counted from the references' nominal arrival
+# at that corner. Setup and then hold are repaired in all four scenes at
+# once, so that no padding takes setup slack from another, and the changed
+# nets are routed again. A second round starts from the first round's
+# routed wires, whose new nets the first could only estimate.
+iso_top_CROSSTALK_DIR := $(iso_top_DIR)/crosstalk
+iso_top_CROSSTALK_SCRIPTS := flow/top/crosstalk_settle.tcl flow/top/crosstalk_repair.tcl flow/top/crosstalk_route.tcl \
+  scripts/crosstalk_extract.tcl flow/top/repair.tcl flow/top/clock_report.tcl $(iso_top_HOOKS) $(ECO_HOOKS)
+iso_top_CROSSTALK_SETTINGS := CROSSTALK_ROUNDS CROSSTALK_SETUP_MARGIN CROSSTALK_HOLD_MARGIN ROUTING_LAYERS \
+  HOLD_CELLS
+iso_top_CROSSTALK_ROUNDS := 2
+iso_top_CROSSTALK_SETUP_MARGIN := 5
+iso_top_CROSSTALK_HOLD_MARGIN := 8
+
+$(iso_top_DIR)/crosstalk.stamp: $(iso_top_DIR)/route.odb FORCE
+	$(call write_stamp,$< $(iso_top_SDC) $(iso_top_SDC_PARTS) $(iso_top_CROSSTALK_SCRIPTS),PNR_VERSION $(KIT_SETTINGS) \
+	  $(addprefix iso_top_,$(iso_top_CROSSTALK_SETTINGS)))
+
+$(iso_top_DIR)/crosstalk.odb: $(iso_top_DIR)/crosstalk.stamp
+	@echo "== iso_top: crosstalk repair"
+	@rm -rf $(iso_top_CROSSTALK_DIR)
+	@mkdir -p $(iso_top_CROSSTALK_DIR)
+	start=route; \
+	for round in $$(seq 1 $(iso_top_CROSSTALK_ROUNDS)); do \
+	  work=$(iso_top_CROSSTALK_DIR)/round_$$round; mkdir -p $$work; \
+	  out=$$( [ $$round = $(iso_top_CROSSTALK_ROUNDS) ] && echo crosstalk || echo crosstalk_$$round ); \
+	  env LIBERTY='$(iso_top_LIBERTY_SLOW)' CELL_LEFS='$(iso_top_CELL_LEFS)' DEF_FILE=$(iso_top_DIR)/$$start.def \
+	    SPEF_FILE=$$work/start.spef \
+	    $(SPEF_RUN) -log $$work/extract.log scripts/crosstalk_extract.tcl > /dev/null \
+	    || { tail -20 $$work/extract.log; exit 1; }; \
+	  for mode in func shift; do \
+	    for corner in ss ff; do \
+	      env BOUND_SDC=constraints/iso_top_$$mode.sdc BOUND_START_DEF=$(iso_top_DIR)/$$start.def \
+	        BOUND_LIBERTY="$$( [ $$corner = ss ] && echo '$(iso_top_LIBERTY_SLOW)' || echo '$(iso_top_LIBERTY_FAST)' )" \
+	        CELL_LEFS='$(iso_top_CELL_LEFS)' BOUND_SPEF=$$work/start.spef BOUND_SETTLED=$$work/settled_$${mode}_$$corner.tcl \
+	        $(SPEF_RUN) -log $$work/settle_$${mode}_$$corner.log flow/top/crosstalk_settle.tcl > /dev/null \
+	        || { tail -20 $$work/settle_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	  done; \
+	  env LEVEL=iso_top STAGE_DIR=$(iso_top_DIR) BOUND_DIR=$$work BOUND_SPEF=$$work/start.spef \
+	    BOUND_START_DB=$(iso_top_DIR)/$$start.odb BOUND_OUT_DB=$$work/repaired.odb BOUND_CHANGES=$$work/changes.txt \
+	    SETUP_MARGIN=$(iso_top_CROSSTALK_SETUP_MARGIN) HOLD_MARGIN=$(iso_top_CROSSTALK_HOLD_MARGIN) \
+	    HOLD_CELLS='$(iso_top_HOLD_CELLS)' \
+	    $(PNR_RUN) -log $$work/repair.log flow/top/crosstalk_repair.tcl > /dev/null \
+	    || { tail -20 $$work/repair.log; exit 1; }; \
+	  grep "^crosstalk repair:" $$work/repair.log | sed "s/^/round $$round: /"; \
+	  env LEVEL=iso_top SDC_FILE=$(iso_top_SDC) STAGE_DIR=$(iso_top_DIR) BOUND_START_DB=$$work/repaired.odb \
+	    BOUND_CHANGES=$$work/changes.txt BOUND_OUT_STAGE=$$out ROUTING_LAYERS='$(iso_top_ROUTING_LAYERS)' \
+	    $(PNR_RUN) -log $$work/route.log flow/top/crosstalk_route.tcl > /dev/null \
+	    || { tail -20 $$work/route.log; exit 1; }; \
+	  grep "^crosstalk route:" $$work/route.log | sed "s/^/round $$round: /"; \
+	  start=$$out; \
+	done
+
+.PHONY: iso_top-crosstalk
+iso_top-crosstalk: $(iso_top_DIR)/crosstalk.odb
+
 # Filler and decap cells in every gap of the rows, the widest first, which
 # keeps the count of fill instances down. Each flavour's implant needs fill
 # of its own flavour beside it.
@@ -199,7 +270,7 @@ iso_top_FILL_SCRIPTS := flow/top/fill.tcl $(iso_top_HOOKS)
 iso_top_FILL_SETTINGS := FILL_CELLS
 iso_top_FILL_CELLS := $(foreach vt,$(iso_top_REPAIR_VT),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 \
   DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(subst S,SL,$(vt))))
-$(eval $(call layout_stage,iso_top,fill,FILL,route))
+$(eval $(call layout_stage,iso_top,fill,FILL,crosstalk))
 
 # Final database, checked and timed on extracted wires
 iso_top_FINAL_TCL := flow/top/final.tcl

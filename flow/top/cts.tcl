@@ -27,11 +27,13 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $sram_pins] memory clock pins taken off the tree"
 
 # Build the trees with bounded skew. The tiles are sinks with their own
-# insertion delay, which the registers are balanced against. No net gets a
-# non-default rule: here the default would also rule the nets into the
-# tiles, whose clock pins are single M5 tracks.
+# insertion delay, which the registers are balanced against. Every net
+# above the leaves takes the tree builder's rule of twice the spacing,
+# which halves its coupling to the neighbours. The leaves, the nets into
+# the tiles among them, keep the default rule, since the tiles' clock pins
+# are single M5 tracks.
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
-  -max_skew $::env(CLOCK_SKEW) -max_sink_slew $::env(CLOCK_SINK_SLEW) -apply_ndr none
+  -max_skew $::env(CLOCK_SKEW) -max_sink_slew $::env(CLOCK_SINK_SLEW) -apply_ndr $::env(CLOCK_RULE_LEVELS)
 report_cts -out_file [file join $::env(STAGE_DIR) reports cts.tree.rpt]
 
 # Buffer the register port's clock if the tree builder left it without a
@@ -41,6 +43,18 @@ if {[llength [$register_clock getITerms]] > 1} {
   insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -net [$register_clock getName] \
     -buffer_name reg_clk_root -net_name reg_clk_tree
   puts "cts: reg_clk buffered at its port"
+}
+
+# Give the register port's clock from its port to the buffer the rule of
+# the compute clock's root
+set root_rule [[[$block findBTerm clk] getNet] getNonDefaultRule]
+if {$root_rule eq "NULL"} {
+  error "cts: the compute clock's root net carries no rule"
+}
+set register_root [[$block findBTerm reg_clk] getNet]
+if {[$register_root getNonDefaultRule] eq "NULL"} {
+  assign_ndr -ndr [$root_rule getName] -net [$register_root getName]
+  puts "cts: reg_clk root net given rule [$root_rule getName]"
 }
 
 # Time the built tree, with the port budgets counted from the registers'
@@ -149,11 +163,14 @@ set_wire_rc -clock -layer $::env(CLOCK_LAYER)
 estimate_parasitics -placement
 report_clock_tree cts_built
 
-# Repair slew and load, then setup at SS and hold at SS and FF
+# Repair slew and load, then setup at SS and hold at SS and FF with
+# coupling in the timing
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design_top $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_hold $::env(HOLD_MARGIN)
+with_coupling {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_hold $::env(HOLD_MARGIN)
+}
 detailed_placement
 check_placement
 

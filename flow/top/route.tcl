@@ -13,10 +13,13 @@ set report_folder [file join $::env(STAGE_DIR) reports]
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc [file join $report_folder route.drc.rpt]
 
-# Repair setup and hold on the extracted wires, routing again what changes
+# Repair setup and hold on the extracted wires with coupling in the timing,
+# routing again what changes
 set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
 with_hold_cells {
-  repair_routed_missed $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN) $::env(ROUTING_LAYERS) $rules
+  with_coupling {
+    repair_routed_missed $::env(ROUTE_SETUP_MARGIN) $::env(ROUTE_HOLD_MARGIN) $::env(ROUTING_LAYERS) $rules
+  }
 }
 
 # Check antennas on the routed wires
