@@ -4,7 +4,31 @@ CHECKS_DIR := $(BUILD)/checks
 CHECKS_THREADS := 4
 
 .PHONY: checks
-checks: scan-flush xcheck measure flat-timing region-latency floorplan-checks
+checks: scan-flush xcheck measure flat-timing region-latency floorplan-checks clock-rule
+
+# Clock wire above the leaves on a non-default rule of at least twice the
+# spacing, at each level, from the final DEF
+.PHONY: clock-rule clock-rule-selftest
+clock-rule:
+	$(PYTHON) scripts/check_clock_rule.py $(iso_tile_DIR)/final.def --level iso_tile --tech-lef $(TECH_LEF)
+	$(PYTHON) scripts/check_clock_rule.py $(iso_top_DIR)/final.def --level iso_top --tech-lef $(TECH_LEF)
+
+# The check must fail on the tile with the rule taken off one net above the
+# leaves, and on a rule of the default spacing
+clock-rule-selftest:
+	@mkdir -p $(CHECKS_DIR)/clock_rule
+	awk '/^NETS/ { nets = 1 } nets && !done && /- clknet_0_clk .*NONDEFAULTRULE/ { sub(/ \+ NONDEFAULTRULE [^ ]+/, ""); done = 1 } { print }' \
+	  $(iso_tile_DIR)/final.def > $(CHECKS_DIR)/clock_rule/unruled.def
+	! cmp -s $(iso_tile_DIR)/final.def $(CHECKS_DIR)/clock_rule/unruled.def
+	sed -E '/^NONDEFAULTRULES/,/^END NONDEFAULTRULES/ s/SPACING ([0-9]+)/SPACING 1/' \
+	  $(iso_tile_DIR)/final.def > $(CHECKS_DIR)/clock_rule/narrow.def
+	@for case in unruled narrow; do \
+	  if $(PYTHON) scripts/check_clock_rule.py $(CHECKS_DIR)/clock_rule/$$case.def --level iso_tile \
+	      --tech-lef $(TECH_LEF) > $(CHECKS_DIR)/clock_rule/$$case.log 2>&1; then \
+	    echo "clock rule self-test: FAIL (the check passed the $$case DEF)"; exit 1; fi; \
+	  echo "clock rule self-test: $$case DEF failed as it must: $$(grep -m1 'FAIL\|carries no rule\|under' $(CHECKS_DIR)/clock_rule/$$case.log)"; \
+	done
+	@echo "clock rule self-test: PASS (the check failed both bad inputs)"
 
 # Floorplan and scan targets of each placed level
 .PHONY: floorplan-checks
