@@ -218,3 +218,51 @@ Bench runs are named by their plusargs in ``design.json``.
        change too.
      - The frozen bench on the frozen RTL (sign-off of ``iso_top``) and the
        patched bench on the patched RTL (sign-off of ``iso_top_pt_min``).
+   * - 24
+     - A register stage on the candidate path to the feeders, the worst path
+       under the bound in release 1.1 (-336.5 ps).
+     - serious
+     - The shadow is then written at edge 4, where beat 0 already reads it, and
+       the locked bench expects the drain at the candidate edge plus 3 and the
+       results at edges 26 and 33. The schedule stays. Cures are wiring, drive,
+       placement and logic moved between the existing registers, and release
+       1.3 changes no RTL beyond the least pT.
+     - The locked bench on the RTL of release 1.3 (sign-off's ``bench`` in CI).
+   * - 25
+     - The least pT change folded into the RTL with the ECO's CI steps still in
+       place, and without the ECO's configuration.
+     - serious
+     - ``patch --forward`` exits 1 on the patched tree, and the crossings into
+       the least pT registers and their clock gates' enables go unlisted. One
+       first commit folds the patches, takes out the ECO's stage, CI steps and
+       configuration, and moves the crossing entries into the top's.
+     - ``make ci`` and the top's ``crossings`` check on that commit
+       (``runs/crosstalk_layout.rst``).
+   * - 26
+     - A router test of the top's abstract that can't fail: with the reserved
+       M7 tracks blocked a router takes M8 over the block or goes round it,
+       and the top has no south pins.
+     - moderate
+     - The test routes M2 to M7 only, gives the crossing nets no way round the
+       block, requires each of them on a reserved track inside the outline, and
+       routes to the edges that have pins.
+     - ``make abstract-route`` and its self-test ``make
+       abstract-route-selftest``, which fails on an abstract with all of M7
+       blocked and on one with its open strips shifted by one track
+       (``runs/abstract_route.rst``).
+   * - 27
+     - The tile kept from release 1.2 once the settled port reference clears its
+       19 failing ports.
+     - moderate
+     - Its tree then keeps no rule on its lower levels. The clock rule applies
+       at both levels, so the tile is laid out again.
+     - ``make clock-rule``: 100% of the clock nets above the leaves on the rule
+       at each level, measured from each DEF.
+   * - 28
+     - A read data bit routed on M7 beside a reserved group, next to a chip
+       route for about 85 um, which the top's own DEF does not show.
+     - moderate
+     - The top and the flat top are extracted with a model chip wire of the
+       least width on every reserved track, coupled like any other neighbour,
+       and the integration notes state the spacing that the block assumes.
+     - ``make crosstalk`` with the model wires in place (``runs/crosstalk.rst``).

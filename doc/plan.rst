@@ -480,15 +480,26 @@ Repair under the bound
 Setup and hold repair after the clock tree, at global route and on the routed
 wires time the coupling with the layout tool's own crosstalk terms (see
 ``tools/README.rst``). A last stage on the routed top, ``make
-iso_top-crosstalk``, then repairs hold on the bound itself. It extracts the
-routed top with its coupling, writes each mode's port budgets at each corner
-from the reference's nominal arrival in a session of that corner, and repairs
-hold in one session that times both modes at both corners, each in a scene of
-its own with coupling doubled on late paths and removed on early paths. One
-session keeps the setup slack of every scene, so hold padding at FF never
-takes the slack of SS. Hold is padded to 5 ps in the layout tool's timing,
-which reads a few ps more pessimistically than the bound's own. Only the nets
-of the cells that it adds or resizes are routed again.
+iso_top-crosstalk``, then repairs on the bound itself. It extracts the routed
+top with its coupling and writes each mode's port budgets at each corner from
+the reference's nominal arrival, in an OpenROAD session of that corner, so
+that the reference registers are those of the bound and of sign-off. It then
+repairs setup and hold in one session that times both modes at both corners,
+each in a scene of its own with coupling doubled on late paths and removed
+on early paths. One session keeps the setup slack of every scene, so hold
+padding at FF never takes the slack of SS. Setup is repaired to 5 ps and hold
+to 8 ps in the layout tool's reading, which is a few ps more pessimistic than
+the bound's own. Only the nets of the cells that it adds or resizes are
+routed again, and a second round repeats the repair on the routed result,
+whose new nets the first round could only estimate.
+
+The input ports of the candidate bus bind. Their registers sit at the west
+end, about 430 um from the clock port on the east edge, behind ten
+buffers of the tree, and their clock arrives some 70 ps after the reference
+register's at FF under the bound. Hold at FF then asks for padding that
+costs about two and a half times as much setup at SS, where the 445 ps input
+budget leaves 20 to 30 ps. A few of these paths miss the bound by up to
+10 ps (``runs/crosstalk_layout.rst``).
 
 Scan
 ----
