@@ -13,6 +13,21 @@ crosstalk`` with the settled port reference and the model chip wires
 "released method". Nominal slack is the bound's own nominal scene, which
 equals sign-off's.
 
+The fold
+--------
+
+The first commit of the release (4648c3e) applied the four patches of
+release 1.2's ECO to the tree as the build had applied them to its copy, and
+took the ECO out. ``signoff lock`` passed on it, since the bench now equals
+the locked bench. ``make ci`` in a clean clone with an empty HOME gave 15
+passed and 1 failed: the top's mutant run stopped at its first bench with
+``prlimit: failed to execute ... Text file busy``, the sign-off's own runner
+starting a script that was still open. The same step alone passed on the
+same clone (321 s, the same two survivors as in 1.2). The top built from
+that commit with release 1.2's flow passed the sign-off's ``crossings``
+check, with the least pT registers and their clock gates' enables listed
+among the register port's crossings.
+
 Baseline
 --------
 
