@@ -1,13 +1,19 @@
 # Crosstalk bound of the routed levels
 
 # Levels to time. Another top, such as an ECO's, can be given by its folder
-# and DEF name, and its results then go to a folder of their own.
+# and DEF name, and its results then go to a folder of their own. Another
+# tile is given by its folder, whose views/ the top reads unless
+# CROSSTALK_TILE_VIEWS names another.
 CROSSTALK_TILE ?= $(BUILD)/iso_tile
 CROSSTALK_TILE_DEF ?= final.def
+CROSSTALK_TILE_VIEWS ?= $(CROSSTALK_TILE)/views
 CROSSTALK_TOP ?= $(BUILD)/iso_top
 CROSSTALK_TOP_DEF ?= final.def
 CROSSTALK_TOP_NETLIST ?= $(CROSSTALK_TOP_DEF:.def=.v)
 CROSSTALK_DIR ?= $(CHECKS_DIR)/crosstalk$(if $(filter-out $(BUILD)/iso_top,$(CROSSTALK_TOP)),/$(subst /,_,$(patsubst $(BUILD)/%,%,$(CROSSTALK_TOP))))
+
+# The top's cells and macros with the abstract of the tile that is timed
+CROSSTALK_TOP_LEFS = $(filter-out $(TILE_LEF),$(iso_top_CELL_LEFS)) $(CROSSTALK_TILE_VIEWS)/iso_tile.lef
 
 # Two sessions side by side with two threads each, and the extraction alone
 # with four
@@ -17,9 +23,9 @@ CROSSTALK_OPENROAD = openroad -threads 4 -no_splash -exit
 CROSSTALK_ENDPOINTS := 500
 
 crosstalk_run = $(PYTHON) scripts/crosstalk.py --tile-dir $(CROSSTALK_TILE) --tile-def $(CROSSTALK_TILE_DEF) \
-  --tile-netlist $(CROSSTALK_TILE_DEF:.def=.v) --tile-views $(TILE_VIEW_DIR) \
+  --tile-netlist $(CROSSTALK_TILE_DEF:.def=.v) --tile-views $(CROSSTALK_TILE_VIEWS) \
   --top-dir $(CROSSTALK_TOP) --top-def $(CROSSTALK_TOP_DEF) --top-netlist $(CROSSTALK_TOP_NETLIST) \
-  --tile-lefs '$(CELL_LEFS)' --top-lefs '$(iso_top_CELL_LEFS)' --tech-lef $(TECH_LEF) \
+  --tile-lefs '$(CELL_LEFS)' --top-lefs '$(CROSSTALK_TOP_LEFS)' --tech-lef $(TECH_LEF) \
   --liberty-slow '$(CHECKS_LIBERTY_SLOW)' --liberty-fast '$(CHECKS_LIBERTY_FAST)' --sram-lib $(SRAM_LIB) \
   --platform $(PLATFORM_DIR) --openroad '$(CROSSTALK_OPENROAD)' --sta '$(CROSSTALK_STA)' \
   --endpoints $(CROSSTALK_ENDPOINTS) --jobs $(CROSSTALK_JOBS)
