@@ -13,6 +13,11 @@ foreach file $::env(CELL_LEFS) {
 read_def $::env(DEF_FILE)
 puts "crosstalk: read $::env(DEF_FILE)"
 
+# Add the model chip wires on the reserved M7 tracks
+if {[info exists ::env(MODEL_WIRE_PREFIX)] && $::env(MODEL_WIRE_PREFIX) ne ""} {
+  source [file join [file dirname [info script]] crosstalk_model_wires.tcl]
+}
+
 # Extract with the kit's rules and via resistances, as the hand-off does.
 # The coupling capacitors are written out between the nets' nodes.
 source [file join $::env(PLATFORM_DIR) setRC.tcl]
