@@ -30,7 +30,9 @@ crosstalk_run = $(PYTHON) scripts/crosstalk.py --tile-dir $(CROSSTALK_TILE) --ti
   --platform $(PLATFORM_DIR) --openroad '$(CROSSTALK_OPENROAD)' --sta '$(CROSSTALK_STA)' \
   --endpoints $(CROSSTALK_ENDPOINTS) --jobs $(CROSSTALK_JOBS)
 
-# Tile, top and flat top under the bound, against their nominal timing
+# Tile, top and flat top under the bound, against their nominal timing. The
+# top's extraction has a model chip wire on every reserved M7 track unless
+# CROSSTALK_ARGS holds --model-wires off.
 .PHONY: crosstalk crosstalk-merged
 crosstalk:
 	$(crosstalk_run) --work $(CROSSTALK_DIR) $(CROSSTALK_ARGS)
@@ -44,10 +46,12 @@ crosstalk-merged:
 # good layout must pass, and each bad input must fail. The bad inputs are the
 # good extraction with its coupling capacitors deleted, a session that reads the
 # doubled coupling on early paths too, constraints whose setup uncertainty
-# leaves the bound negative while the nominal still meets, and a session
-# summary cut in half.
+# leaves the bound negative while the nominal still meets, a session
+# summary cut in half, a session that adds the reference's arrival to the
+# output delays instead of taking it off, and the top's extraction without
+# model wires given as one with them.
 CROSSTALK_SELFTEST_DIR := $(CHECKS_DIR)/crosstalk_selftest
-CROSSTALK_SELFTESTS := no_coupling single_factor tight_uncertainty cut_summary
+CROSSTALK_SELFTESTS := no_coupling single_factor tight_uncertainty cut_summary output_sign no_model_wires
 crosstalk_tile_func_ss = $(crosstalk_run) --levels iso_tile --modes func --corners ss
 
 crosstalk_selftest_no_coupling = $(crosstalk_tile_func_ss) --spef iso_tile=$(CROSSTALK_SELFTEST_DIR)/no_coupling.spef \
@@ -58,6 +62,10 @@ crosstalk_selftest_tight_uncertainty = $(crosstalk_tile_func_ss) \
   --tile-sdc $(CROSSTALK_SELFTEST_DIR)/tight_uncertainty.sdc constraints/iso_tile_shift.sdc \
   --work $(CROSSTALK_SELFTEST_DIR)/tight_uncertainty
 crosstalk_selftest_cut_summary = $(crosstalk_tile_func_ss) --parse-only --work $(CROSSTALK_SELFTEST_DIR)/cut_summary
+crosstalk_selftest_output_sign = $(crosstalk_tile_func_ss) --session-script $(CROSSTALK_SELFTEST_DIR)/output_sign.tcl \
+  --work $(CROSSTALK_SELFTEST_DIR)/output_sign
+crosstalk_selftest_no_model_wires = $(crosstalk_run) --levels iso_top --modes func --corners ss \
+  --spef iso_top=$(CROSSTALK_SELFTEST_DIR)/plain_top/iso_top.spef --work $(CROSSTALK_SELFTEST_DIR)/no_model_wires
 
 define crosstalk_selftest_case
 log=$(CROSSTALK_SELFTEST_DIR)/$(1).log; \
@@ -82,6 +90,12 @@ crosstalk-selftest:
 	sed 's/-spef_min early -spef_max late/-spef_min late -spef_max late/' scripts/crosstalk.tcl \
 	  > $(CROSSTALK_SELFTEST_DIR)/single_factor.tcl; \
 	grep -q -- "-spef_min late -spef_max late" $(CROSSTALK_SELFTEST_DIR)/single_factor.tcl; \
+	sed 's/set sign \[expr {$$direction eq "input" ? 1 : -1}\]/set sign 1/' scripts/crosstalk.tcl \
+	  > $(CROSSTALK_SELFTEST_DIR)/output_sign.tcl; \
+	grep -q "^  set sign 1$$" $(CROSSTALK_SELFTEST_DIR)/output_sign.tcl; \
+	echo "crosstalk selftest: extracting the top without model wires"; \
+	$(crosstalk_run) --levels iso_top --model-wires off --extract-only --work $(CROSSTALK_SELFTEST_DIR)/plain_top \
+	  > $(CROSSTALK_SELFTEST_DIR)/plain_top.log 2>&1; \
 	{ echo "source $(abspath constraints/iso_tile_func.sdc)"; echo "set_clock_uncertainty -setup 60 [get_clocks clk]"; } \
 	  > $(CROSSTALK_SELFTEST_DIR)/tight_uncertainty.sdc; \
 	mkdir -p $(CROSSTALK_SELFTEST_DIR)/cut_summary; \

@@ -35,6 +35,15 @@ INFINITE = 1e20
 # Two wires on one layer at most this far apart (um) count as a parallel run
 PARALLEL_REACH = 0.2
 
+# The settled port budgets must give the written constraints' slack (ps) on
+# the nominal parasitics
+REFERENCE_TOLERANCE = 0.1
+
+# Nets that the extraction adds on the reserved M7 tracks, and the levels
+# whose extraction gets them
+MODEL_WIRE_PREFIX = "model_chip_wire_"
+MODEL_WIRE_LEVELS = ("iso_top", "merged")
+
 
 class CrosstalkError(Exception):
     pass
@@ -75,6 +84,49 @@ def run_tool(command, env, log, what, timeout):
 
 # SPEF
 
+def drop_empty_connections(path):
+    """Remove the *CONN line of nets without pins, which OpenROAD writes
+    with no entry and OpenSTA cannot parse. The section is optional."""
+    dropped = 0
+    fixed = path.with_suffix(".fixed")
+    with open(path, errors="replace") as spef, open(fixed, "w") as out:
+        pending = False
+        for line in spef:
+            if pending:
+                pending = False
+                if line.startswith("*CAP") or line.startswith("*RES") or line.startswith("*END"):
+                    dropped += 1
+                else:
+                    out.write("*CONN\n")
+            if line.rstrip("\n") == "*CONN":
+                pending = True
+                continue
+            out.write(line)
+        if pending:
+            out.write("*CONN\n")
+    fixed.replace(path)
+    return dropped
+
+
+def model_wire_coupling(nets):
+    """Model wires of an extraction, and the coupling of the block's nets
+    to them: capacitors, fF, and fF by net"""
+    wires = sorted((name for name in nets if name.startswith(MODEL_WIRE_PREFIX)),
+                   key=lambda name: int(name[len(MODEL_WIRE_PREFIX):]))
+    if [name[len(MODEL_WIRE_PREFIX):] for name in wires] != [str(index) for index in range(len(wires))]:
+        raise CrosstalkError(f"the model wires are not numbered 0 to {len(wires) - 1}")
+    by_net = {}
+    capacitors = 0
+    for name, net in nets.items():
+        if name.startswith(MODEL_WIRE_PREFIX):
+            continue
+        coupled = {other: value for other, value in net["neighbours"].items() if other.startswith(MODEL_WIRE_PREFIX)}
+        if coupled:
+            by_net[name] = sum(coupled.values())
+            capacitors += net["model_capacitors"]
+    return {"wires": len(wires), "capacitors": capacitors, "total_ff": sum(by_net.values()), "by_net": by_net}
+
+
 def spef_coupling(path):
     """Ground and coupling capacitance of every net (fF), with each net's
     largest neighbours, and the count of two-node capacitors"""
@@ -93,7 +145,7 @@ def spef_coupling(path):
             if line.startswith("*D_NET"):
                 key = line.split()[1]
                 net = {"name": names.get(key, key).replace("\\", ""), "key": key, "ground": 0.0, "coupling": 0.0,
-                       "nodes": {}, "ports": False, "pins": [], "own": set()}
+                       "nodes": {}, "ports": False, "pins": [], "own": set(), "drivers": [], "model_capacitors": 0}
                 nets[net["name"]] = net
                 net_keys[key] = net["name"]
                 section = None
@@ -117,9 +169,14 @@ def spef_coupling(path):
                 pin_nets[fields[1]] = net["name"]
                 if fields[0] == "*P":
                     net["ports"] = True
+                    if len(fields) > 2 and fields[2] == "I":
+                        net["drivers"].append(names.get(fields[1], fields[1]))
                 else:
                     instance = fields[1].rsplit(":", 1)[0]
                     net["pins"].append(names.get(instance, instance))
+                    if len(fields) > 2 and fields[2] == "O":
+                        owner = names.get(instance, instance).replace("\\", "")
+                        net["drivers"].append(f"{owner}/{fields[1].rsplit(':', 1)[1]}")
             elif section == "cap":
                 if len(fields) == 3:
                     net["ground"] += float(fields[2]) * 1e3
@@ -134,6 +191,8 @@ def spef_coupling(path):
                     own = first.rsplit(":", 1)[0] == net["key"] or first in net["own"]
                     other = second if own else first
                     net["nodes"][other] = net["nodes"].get(other, 0.0) + value
+                    if names.get(other.rsplit(":", 1)[0], "").startswith(MODEL_WIRE_PREFIX):
+                        net["model_capacitors"] += 1
     if not nets:
         raise CrosstalkError(f"{path} holds no nets")
 
@@ -154,7 +213,7 @@ def probe_nets(nets, count, skip_instance=None, prefix=""):
     simple = re.compile(r"^[A-Za-z0-9_.]+$")
     chosen = []
     for name, net in sorted(nets.items(), key=lambda item: -item[1]["coupling"]):
-        if not name.startswith(prefix) or not simple.match(name[len(prefix):]):
+        if not name.startswith(prefix) or not simple.match(name[len(prefix):]) or name.startswith(MODEL_WIRE_PREFIX):
             continue
         if net["ports"] or net["coupling"] <= 0 or net["ground"] <= 0:
             continue
@@ -224,6 +283,39 @@ def def_routes(path, wanted):
                     routes[current] = segments(" ".join(statement))
                     current = None
     return routes
+
+
+def def_cells(path, wanted):
+    """Cell of each wanted component"""
+    cells = {}
+    if not wanted:
+        return cells
+    in_components = False
+    with open(path, errors="replace") as design:
+        for line in design:
+            stripped = line.strip()
+            if stripped.startswith("COMPONENTS "):
+                in_components = True
+                continue
+            if stripped.startswith("END COMPONENTS"):
+                break
+            if in_components and stripped.startswith("- "):
+                words = stripped.split()
+                name = words[1].replace("\\", "")
+                if name in wanted:
+                    cells[name] = words[2]
+    return cells
+
+
+def track_positions(route, layer="M7", pitch=0.064, first=0.016, group=48):
+    """Length (um) of a net's vertical wires on a layer by track number
+    within its group of tracks"""
+    found = {}
+    for wire_layer, x1, y1, x2, y2 in route:
+        if wire_layer == layer and x1 == x2 and y1 != y2:
+            track = round((x1 - first) / pitch) % group
+            found[track] = found.get(track, 0.0) + abs(y2 - y1)
+    return {track: round(length, 1) for track, length in sorted(found.items())}
 
 
 def layer_lengths(route):
@@ -475,7 +567,7 @@ def read_summary(path, level, mode, corner):
     if not path.exists():
         raise CrosstalkError(f"no summary {path}")
     result = {"slack": {}, "paths": {check: [] for check in CHECKS}, "probes": {}, "annotation": {},
-              "clock": {}, "traced": {}}
+              "clock": {}, "traced": {}, "budgets": [], "reference": [], "model_wires": None}
     ended = False
     current = None
     for number_of_line, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
@@ -524,6 +616,24 @@ def read_summary(path, level, mode, corner):
         elif kind == "clock" and len(fields) == 7 and fields[1] in CHECKS:
             result["clock"][fields[1]] = {"rank": int(fields[2]), "through": fields[3], "to": fields[4], "net": fields[5],
                                           "coupling_ff": number(fields[6], f"{where} coupling")}
+        elif kind == "model_wires" and len(fields) == 3:
+            result["model_wires"] = (int(fields[1]), int(fields[2]))
+        elif kind == "budget" and len(fields) == 8 and fields[1] in ("input", "output") and fields[2] in ("max", "min"):
+            result["budgets"].append({"direction": fields[1], "side": fields[2], "clock": fields[3],
+                                      "reference": fields[4],
+                                      "arrival_ps": number(fields[5], f"{where} reference arrival"),
+                                      "written_ps": number(fields[6], f"{where} written delay"),
+                                      "settled_ps": number(fields[7], f"{where} settled delay")})
+        elif kind == "reference" and len(fields) == 4 and fields[1] in CHECKS and fields[3] == "none":
+            raise CrosstalkError(f"{where}: no {fields[1]} port path in the {fields[2]} scene to compare")
+        elif kind == "reference" and len(fields) == 7 and fields[1] in CHECKS and fields[2] in ("written", "nominal"):
+            if fields[6] == "none":
+                raise CrosstalkError(f"{where}: the {fields[1]} path from {fields[3]} to {fields[4]} has no "
+                                     f"slack in the other scene")
+            result["reference"].append({
+                "check": fields[1], "scene": fields[2], "from": fields[3], "to": fields[4],
+                "slack_ps": number(fields[5], f"{where} port path slack"),
+                "other_ps": number(fields[6], f"{where} port path slack")})
         elif kind == "end" and len(fields) == 1:
             ended = True
         else:
@@ -544,6 +654,9 @@ def read_summary(path, level, mode, corner):
                                      f"of its {path_figures['stages']} nets")
         if check not in result["clock"]:
             raise CrosstalkError(f"{path}: no {check} clock example line")
+        for scene in ("written", "nominal"):
+            if not any(compared["check"] == check and compared["scene"] == scene for compared in result["reference"]):
+                raise CrosstalkError(f"{path}: no {check} port path of the {scene} scene")
     if "factors" not in result or "tiles" not in result:
         raise CrosstalkError(f"{path}: no session or factors line")
     return result
@@ -628,6 +741,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=1, help="sessions run side by side")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--work", default="build/checks/crosstalk")
+    parser.add_argument("--model-wires", choices=["on", "off"], default="on",
+                        help="extract the top with a model chip wire on every reserved M7 track")
+    parser.add_argument("--extract-only", action="store_true", help="stop after the extraction")
     parser.add_argument("--parse-only", action="store_true", help="read the summaries in --work without running")
     parser.add_argument("--report-only", action="store_true", help="exit 0 when the bound fails but every session ran")
     args = parser.parse_args()
@@ -662,6 +778,15 @@ def main():
             if not Path(path).exists():
                 raise CrosstalkError(f"missing input {path}")
 
+        # Run copies of the scripts. The tools read a script as they go, so
+        # an edit during a run would cut the sessions still running.
+        scripts = work / "scripts"
+        scripts.mkdir(exist_ok=True)
+        session_script = scripts / "crosstalk.tcl"
+        shutil.copyfile(args.session_script, session_script)
+        for name in ("crosstalk_extract.tcl", "crosstalk_model_wires.tcl"):
+            shutil.copyfile(ROOT / "scripts" / name, scripts / name)
+
         # Join both levels' layouts for the merged level
         if "merged" in levels and not args.parse_only:
             say("merging the tile's layout into each tile place of the top")
@@ -684,17 +809,25 @@ def main():
                 shutil.copyfile(given[level], spef)
             elif not args.parse_only:
                 spef.unlink(missing_ok=True)
+                with_wires = args.model_wires == "on" and level in MODEL_WIRE_LEVELS
                 env = {"LIBERTY": args.liberty_slow, "TECH_LEF": args.tech_lef, "CELL_LEFS": files[level]["lefs"],
-                       "DEF_FILE": str(files[level]["def"]), "SPEF_FILE": str(spef), "PLATFORM_DIR": args.platform}
-                times[f"{level} extraction"] = run_tool(shlex.split(args.openroad) + ["scripts/crosstalk_extract.tcl"],
+                       "DEF_FILE": str(files[level]["def"]), "SPEF_FILE": str(spef), "PLATFORM_DIR": args.platform,
+                       "MODEL_WIRE_PREFIX": MODEL_WIRE_PREFIX if with_wires else ""}
+                times[f"{level} extraction"] = run_tool(shlex.split(args.openroad) + [str(scripts / "crosstalk_extract.tcl")],
                                                         env, work / f"{level}.extract.log", f"{level} extraction",
                                                         args.timeout)
             if not spef.exists() or spef.stat().st_size == 0:
                 raise CrosstalkError(f"no extraction of {level} in {spef}")
+            if not args.parse_only:
+                dropped = drop_empty_connections(spef)
+                if dropped:
+                    say(f"{level}: dropped the empty *CONN line of {dropped} nets without pins")
 
         # Coupling of every net, and the probe nets of each level
         nets = {}
         probes = {}
+        model = {}
+        model_probes = {level: [] for level in LEVELS}
         tile_pin = re.compile(r"^u_tile_\d+_\d+$")
         for level in extracted:
             nets[level], couplers = spef_coupling(files[level]["spef"])
@@ -708,11 +841,38 @@ def main():
                                                      for name in probe_nets(nets[level], 1, prefix=f"{tile}/")]
             if not probes[level]:
                 raise CrosstalkError(f"no probe net with coupling in {files[level]['spef']}")
+
+            # Coupling to the model wires, and the net with the most of it
+            # as one more probe
+            model[level] = model_wire_coupling(nets[level])
+            if level in MODEL_WIRE_LEVELS and args.model_wires == "on":
+                found = model[level]
+                say(f"{level}: {found['wires']} model wires, {found['capacitors']} coupling capacitors to the "
+                    f"block's nets, {found['total_ff']:.1f} fF")
+                if not found["wires"] or not found["capacitors"]:
+                    raise CrosstalkError(f"{files[level]['spef']} holds {found['wires']} model wires and "
+                                         f"{found['capacitors']} coupling capacitors between them and the block's "
+                                         "nets, though model wires were asked for")
+                coupled = sorted(found["by_net"].items(), key=lambda item: -item[1])
+                probe = probe_nets({name: nets[level][name] for name, _ in coupled[:50]}, 1,
+                                   tile_pin if level == "iso_top" else None)
+                if not probe:
+                    raise CrosstalkError("no probe net among the nets coupled most to the model wires")
+                model_probes[level] = [name for name in probe if name not in probes[level]]
+                probes[level] += model_probes[level]
+            elif model[level]["wires"]:
+                raise CrosstalkError(f"{files[level]['spef']} holds {model[level]['wires']} model wires, "
+                                     "though none were asked for")
         if "flat" in levels:
             nets["flat"] = dict(nets["iso_top"])
             for tile in TILES:
                 nets["flat"].update({f"{tile}/{name}": net for name, net in nets["iso_tile"].items()})
-            probes["flat"] = probes["iso_top"][:2] + [f"{tile}/{probes['iso_tile'][0]}" for tile in TILES]
+            probes["flat"] = probes["iso_top"][:2] + model_probes["iso_top"] \
+                + [f"{tile}/{probes['iso_tile'][0]}" for tile in TILES]
+            model["flat"] = model["iso_top"]
+        if args.extract_only:
+            say("stopped after the extraction")
+            return 0
 
         # One session for each level, mode and corner
         def session(level, mode, corner):
@@ -736,8 +896,9 @@ def main():
                    "EARLY_FACTOR": f"{EARLY_FACTOR:g}", "LATE_FACTOR": f"{LATE_FACTOR:g}", "TREE_BUILT": "1",
                    "SDC_FILE": sdc[MODES.index(mode)], "LEVEL": level, "MODE": mode, "CORNER": corner,
                    "PROBE_NETS": " ".join(probes[level]), "ENDPOINTS": str(args.endpoints),
+                   "MODEL_WIRES": f"{MODEL_WIRE_PREFIX} {model[level]['wires']}" if model[level]["wires"] else "",
                    "SUMMARY_FILE": str(summary), "REPORT_PREFIX": str(work / stem)}
-            seconds = run_tool(shlex.split(args.sta) + [args.session_script], env, work / f"{stem}.log",
+            seconds = run_tool(shlex.split(args.sta) + [str(session_script)], env, work / f"{stem}.log",
                                f"{level} {mode} at {corner}", args.timeout)
             return stem, seconds
 
@@ -767,6 +928,32 @@ def main():
             if len(result["annotation"]) != 3:
                 raise CrosstalkError(f"{stem}: annotation of {len(result['annotation'])} of the 3 sets")
             factors[stem] = check_probes(result, nets[level], stem)
+
+            # The settled port budgets against the written ones, on the
+            # nominal parasitics
+            if not result["budgets"]:
+                raise CrosstalkError(f"{stem}: no port budget counts from a reference pin, so none was settled")
+            for compared in result["reference"]:
+                if abs(compared["slack_ps"] - compared["other_ps"]) > REFERENCE_TOLERANCE:
+                    scene = "settled" if compared["scene"] == "nominal" else "written"
+                    other = "written" if compared["scene"] == "nominal" else "settled"
+                    raise CrosstalkError(
+                        f"{stem}: the settled port budgets move the nominal {compared['check']} slack of a port "
+                        f"path that is worst in its group under the {scene} constraints, from "
+                        f"{compared['from']} to {compared['to']}, from {compared['slack_ps']:.3f} ps to "
+                        f"{compared['other_ps']:.3f} ps under the {other} ones")
+
+            # Model wires are quiet neighbours without pins, on no path
+            expected = model[level]["wires"]
+            found = result["model_wires"] or (0, 0)
+            if found[0] != expected or found[1]:
+                raise CrosstalkError(f"{stem}: {found[0]} model wire nets with {found[1]} pins in the session, "
+                                     f"{expected} wires in the extraction")
+            for check in CHECKS:
+                for traced in result["paths"][check]:
+                    if any(net["net"].startswith(MODEL_WIRE_PREFIX) for net in traced["nets"]) \
+                            or traced["endpoint"].startswith(MODEL_WIRE_PREFIX):
+                        raise CrosstalkError(f"{stem}: the {check} path to {traced['endpoint']} runs on a model wire")
             for check in CHECKS:
                 example = result["clock"][check]
                 if example:
@@ -832,6 +1019,7 @@ def main():
                                       "nominal_stage_ps": net["nominal_ps"], "bound_stage_ps": net["bound_ps"],
                                       "path_nominal_ps": round(path["nominal_ps"], 1),
                                       "path_bound_ps": round(path["bound_ps"], 1), "endpoint": path["endpoint"],
+                                      "startpoint": path["startpoint"],
                                       "where": f"{mode} {corner} {check}"})
 
     # Coupling of each listed net, its routes and its run beside its largest
@@ -841,7 +1029,19 @@ def main():
             return "iso_tile", name.split("/", 1)[1]
         return ("iso_tile" if level == "iso_tile" else "iso_top"), name
 
+    def driver_owner(level, net_name, driver):
+        """Level and instance of a net's driver. The flat level reads the
+        tile's own extraction, whose names are the tile's."""
+        instance = driver.rsplit("/", 1)[0]
+        if level == "flat" and net_name.split("/", 1)[0] in TILES:
+            return "iso_tile", instance
+        return owner(level, instance)
+
     wanted = {"iso_tile": set(), "iso_top": set()}
+    model_levels = [level for level in extracted if level in MODEL_WIRE_LEVELS and model[level]["wires"]]
+    for level in model_levels:
+        wanted["iso_top"].update(name for name, _ in sorted(model[level]["by_net"].items(),
+                                                            key=lambda item: -item[1])[:20])
     for level in levels:
         for entry in listed[level].values():
             entry["sessions"] = sorted(entry["sessions"])
@@ -854,6 +1054,15 @@ def main():
             wanted[owner(level, entry["net"])[0]].add(owner(level, entry["net"])[1])
     try:
         routes = {level: def_routes(files[level]["def"], sorted(names)) for level, names in wanted.items() if names}
+        drivers = {"iso_tile": set(), "iso_top": set()}
+        for level in levels:
+            for entry in listed[level].values():
+                net = nets[level].get(entry["net"])
+                for driver in (net or {}).get("drivers", [])[:1]:
+                    if "/" in driver:
+                        level_name, local = driver_owner(level, entry["net"], driver)
+                        drivers[level_name].add(local)
+        cells = {level: def_cells(files[level]["def"], names) for level, names in drivers.items() if names}
     except OSError as error:
         say(f"error: {error}")
         print("CROSSTALK FAIL")
@@ -865,6 +1074,13 @@ def main():
             level_name, local = owner(level, entry["net"])
             route = routes.get(level_name, {}).get(local, [])
             entry["layers_um"] = layer_lengths(route)
+            net = nets[level].get(entry["net"]) or {}
+            driver = (net.get("drivers") or ["-"])[0]
+            cell = "port"
+            if "/" in driver:
+                level_name_of_driver, instance = driver_owner(level, entry["net"], driver)
+                cell = cells.get(level_name_of_driver, {}).get(instance, "-")
+            entry["driver"] = {"pin": driver, "cell": cell}
             for neighbour in (entry["coupling"] or {}).get("neighbours", []):
                 neighbour_level, neighbour_local = owner(level, neighbour["net"])
                 other = routes.get(neighbour_level, {}).get(neighbour_local, [])
@@ -885,6 +1101,45 @@ def main():
             lines.append(f"  {entry['net']:<48}{entry['worst_change_ps']:>8.1f} ps of {entry['path_nominal_ps']:>7.1f}"
                          f"  {entry['where']:<16} coupling {coupling.get('coupling_ff', 0):.2f} fF "
                          f"({100 * coupling.get('coupling_share', 0):.0f}%), next to {neighbour}")
+
+    # Port budgets and the comparison of settled and written constraints
+    lines.append("")
+    lines.append("Port budgets at the reference register's nominal arrival, and the worst port path of each "
+                 "path group under the written and the settled constraints, on the nominal parasitics")
+    budgets = {}
+    for level, mode, corner in sessions:
+        result = results[(level, mode, corner)]
+        stem = f"{level}_{mode}_{corner}"
+        budgets[stem] = {"budgets": result["budgets"], "port_paths": result["reference"]}
+        largest = max(abs(figures["slack_ps"] - figures["other_ps"]) for figures in result["reference"])
+        references = sorted({budget["reference"] for budget in result["budgets"]})
+        lines.append(f"  {stem:<22}{len(result['budgets'])} delays settled from {len(references)} reference "
+                     f"register{'s' if len(references) != 1 else ''}, "
+                     f"{len(result['reference'])} port paths compared, {largest:.3f} ps apart at most")
+
+    # Model wires and the block's nets that couple most to them
+    model_report = {}
+    for level in model_levels:
+        found = model[level]
+        coupled = sorted(found["by_net"].items(), key=lambda item: -item[1])
+        top_nets = []
+        for name, value in coupled[:20]:
+            route = routes.get("iso_top", {}).get(name, []) if level == "iso_top" else []
+            net = nets[level][name]
+            top_nets.append({"net": name, "model_coupling_ff": round(value, 3),
+                             "coupling_ff": round(net["coupling"], 3), "ground_ff": round(net["ground"], 3),
+                             "layers_um": layer_lengths(route), "m7_tracks_um": track_positions(route)})
+        model_report[level] = {"wires": found["wires"], "capacitors": found["capacitors"],
+                               "coupled_nets": len(found["by_net"]), "total_ff": round(found["total_ff"], 2),
+                               "nets": top_nets}
+        lines.append("")
+        lines.append(f"Model wires of {level}: {found['wires']} on the reserved M7 tracks, {found['capacitors']} "
+                     f"coupling capacitors to {len(found['by_net'])} of the block's nets, {found['total_ff']:.1f} fF")
+        for entry in top_nets[:10]:
+            tracks = ", ".join(f"{track} ({length} um)" for track, length in entry["m7_tracks_um"].items())
+            lines.append(f"  {entry['net']:<30}{entry['model_coupling_ff']:>7.2f} fF of {entry['coupling_ff']:>6.2f} fF "
+                         f"coupled, M7 tracks {tracks or '-'}")
+
     table = "\n".join(lines)
     print()
     print(table)
@@ -895,6 +1150,7 @@ def main():
     report = {"factors": {"early": EARLY_FACTOR, "late": LATE_FACTOR}, "endpoints": args.endpoints,
               "slack_share": SLACK_SHARE, "spef": {level: str(path) for level, path in given.items()},
               "applied_factors": factors, "slack": rows, "nets": report_nets, "clock_examples": examples,
+              "model_wires": model_report, "port_budgets": budgets,
               "seconds": {key: round(value) for key, value in times.items()},
               "total_seconds": round(time.time() - started)}
     (work / "crosstalk.json").write_text(json.dumps(report, indent=1) + "\n")

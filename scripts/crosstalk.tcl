@@ -23,6 +23,18 @@ if {$::env(TILE_SPEF) ne ""} {
 }
 progress "linked $::env(DESIGN) with [llength $tiles] tiles inside, $::env(MODE) at $::env(CORNER)"
 
+# Name the model chip wires of the extraction as nets without pins, so
+# that their coupling is read and nothing times them. OpenSTA crashes on a
+# coupling capacitor to a net that the netlist lacks.
+set model_wires {}
+if {$::env(MODEL_WIRES) ne ""} {
+  lassign $::env(MODEL_WIRES) prefix count
+  for {set index 0} {$index < $count} {incr index} {
+    lappend model_wires [make_net "$prefix$index"]
+  }
+  progress "made [llength $model_wires] model wire nets"
+}
+
 # Read the extraction three times: coupling removed, doubled and at its
 # nominal value. Each set is named, since read_spef -min or -max starts a
 # new set with every file and would keep only the last tile read by -path.
@@ -38,22 +50,105 @@ foreach {set factor} $factors {
   progress "read the $set set, coupling times $factor"
 }
 
-# Pair the sets in two scenes of the same mode and cells: the bound takes
-# early paths from the set without coupling and late paths from the
-# doubled one
+# Time two modes of the same cells: the settled constraints, whose port
+# budgets are fixed numbers, and the constraints as written, on the
+# nominal parasitics only. Each mode's constraints are read right after
+# its first scene is defined, since read_sdc -mode goes to the mode of the
+# last scene defined once there is one.
+set_mode written
+set_mode settled
 set libraries [lmap library [get_libs *] {get_name $library}]
-define_scene bound -mode default -liberty $libraries -spef_min early -spef_max late
-define_scene nominal -mode default -liberty $libraries -spef_min nominal -spef_max nominal
-set scenes [dict create bound [sta::find_scene bound] nominal [sta::find_scene nominal]]
 
-# Read the mode's constraints after the parasitics, since the port budgets
-# count from the mean clock arrival of the tree
+# Late arrival of a clock's rising edge at a register's clock pin in the
+# nominal scene for max, early for min
+proc nominal_arrival {pin clock min_max} {
+  with_output_to_variable text [list report_arrival -scene nominal -digits 6 $pin]
+  set head "([get_name $clock] ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no nominal arrival of [get_name $clock] at [get_full_name $pin]: $text"
+  }
+  return [expr {$min_max eq "max" ? $late : $early}]
+}
+
+# Give a port delay against the ideal clock edge in place of a reference
+# pin. An input's launch follows the reference's arrival, so the arrival is
+# added. An output's required time follows it as well, and the output delay
+# is taken off the required time, so the arrival is subtracted.
+set reference_budgets {}
+proc settled_port_delay {command direction args} {
+  set reference ""
+  set clock ""
+  set sides {}
+  set words {}
+  set values {}
+  for {set index 0} {$index < [llength $args]} {incr index} {
+    set word [lindex $args $index]
+    switch -- $word {
+      -reference_pin { set reference [lindex $args [incr index]] }
+      -clock { set clock [lindex $args [incr index]]; lappend words -clock $clock }
+      -max - -min { lappend sides [string range $word 1 end] }
+      -rise - -fall - -add_delay - -source_latency_included - -network_latency_included - -clock_fall {
+        lappend words $word
+      }
+      default { lappend values $word }
+    }
+  }
+  if {$reference eq ""} {
+    return [$command {*}$args]
+  }
+  if {[llength $values] != 2 || $clock eq "" || "-clock_fall" in $words} {
+    error "$direction delay with a reference pin: no rising clock, delay and ports in '$args'"
+  }
+  lassign $values delay ports
+  if {$sides eq ""} {
+    set sides {max min}
+  }
+  set sign [expr {$direction eq "input" ? 1 : -1}]
+  foreach side $sides {
+    set arrival [nominal_arrival $reference [get_clocks $clock] $side]
+    set value [expr {$delay + $sign * $arrival}]
+    lappend ::reference_budgets [list $direction $side [get_name [get_clocks $clock]] \
+                                   [get_full_name $reference] $arrival $delay $value]
+    $command {*}$words -$side $value $ports
+  }
+}
+
+# Read the settled constraints first. Only the nominal scene has clocks
+# then, so the reference pin is the register nearest the mean nominal
+# arrival, as in sign-off. In the other order, the written constraints'
+# reference pins would refuse the settled delays on the same ports.
+define_scene nominal -mode settled -liberty $libraries -spef_min nominal -spef_max nominal
 set ::clock_tree_built $::env(TREE_BUILT)
-read_sdc $::env(SDC_FILE)
+rename set_input_delay written_set_input_delay
+rename set_output_delay written_set_output_delay
+proc set_input_delay {args} { settled_port_delay written_set_input_delay input {*}$args }
+proc set_output_delay {args} { settled_port_delay written_set_output_delay output {*}$args }
+read_sdc -mode settled $::env(SDC_FILE)
+rename set_input_delay {}
+rename set_output_delay {}
+rename written_set_input_delay set_input_delay
+rename written_set_output_delay set_output_delay
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-progress "read $::env(SDC_FILE)"
+progress "read $::env(SDC_FILE) with [llength $reference_budgets] port delays settled at the nominal arrival"
+
+# Read the constraints as written
+define_scene written -mode written -liberty $libraries -spef_min nominal -spef_max nominal
+read_sdc -mode written $::env(SDC_FILE)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+progress "read $::env(SDC_FILE) as written"
+
+# Pair the sets in the bound: early paths take the set without coupling
+# and late paths the doubled one
+define_scene bound -mode settled -liberty $libraries -spef_min early -spef_max late
+if {[sta::cmd_mode_name] ne "settled"} {
+  error "the session's commands go to mode [sta::cmd_mode_name], not to the settled one"
+}
+set scenes [dict create bound [sta::find_scene bound] nominal [sta::find_scene nominal]]
 
 set out [open $::env(SUMMARY_FILE) w]
 puts $out "session $::env(LEVEL) $::env(MODE) $::env(CORNER) [llength $tiles]"
@@ -98,6 +193,53 @@ foreach name $::env(PROBE_NETS) {
     foreach min_max {min max} {
       puts $out "probe $name $scene $min_max [$net wire_capacitance $object $min_max]"
     }
+  }
+}
+
+# Show that the model wires have no pins, so that no path starts, passes or
+# ends on one
+if {[llength $model_wires]} {
+  set pins 0
+  foreach net $model_wires {
+    incr pins [llength [get_pins -quiet -of_objects $net]]
+  }
+  puts $out "model_wires [llength $model_wires] $pins"
+}
+
+# Port budgets that were settled: direction, side, clock, reference pin,
+# its nominal arrival, the written delay and the settled one
+foreach budget $reference_budgets {
+  puts $out "budget [join $budget]"
+}
+
+# Compare the settled constraints with the written ones on the nominal
+# parasitics. Under either set, take the worst path of each path group from
+# an input and to an output, and time the same path under the other set. A
+# search frees the path ends of the one before, so their figures are copied
+# out at once.
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+foreach check {max min} kind {setup hold} {
+  foreach {scene other} {written nominal nominal written} {
+    set found {}
+    foreach ends [list [list -from $inputs] [list -to $outputs]] {
+      foreach end [find_timing_paths -path_delay $check -scenes $scene {*}$ends -group_path_count 1 \
+                     -endpoint_path_count 1 -sort_by_slack] {
+        lappend found [list [expr {[$end slack] * 1e12}] [[[$end path] start_path] pin] [$end pin]]
+      }
+    }
+    if {$found eq ""} {
+      puts $out "reference $kind $scene none"
+      continue
+    }
+    foreach path $found {
+      lassign $path slack start_pin end_pin
+      set same [lindex [find_timing_paths -path_delay $check -scenes $other -from $start_pin -to $end_pin \
+                          -sort_by_slack] 0]
+      set other_slack [expr {$same eq "" ? "none" : [$same slack] * 1e12}]
+      puts $out "reference $kind $scene [get_full_name $start_pin] [get_full_name $end_pin] $slack $other_slack"
+    }
+    progress "$kind, [llength $found] port paths of the $scene scene timed in the $other scene"
   }
 }
 
@@ -146,9 +288,7 @@ proc path_points {text} {
 
 # Stage delays of a path in both scenes, one entry per net: the arc into
 # the net's driver and the wire to the next pin. Each arc is taken on the
-# side, late or early, whose delay matches the report once derated. The
-# check alone would not tell, since a port's budget counts from its
-# reference register on the same side as the data.
+# side, late or early, whose delay matches the report once derated.
 proc net_stages {points scenes} {
   set stages [dict create]
   set previous ""
