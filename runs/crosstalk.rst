@@ -12,6 +12,12 @@ crosstalk-merged`` those of the merged layout and ``make
 crosstalk-selftest`` those of the self-test. Each run writes a JSON file and
 a text table, in ``build/checks/crosstalk/`` and its folder ``merged/``.
 
+The bound has since been settled: the port budgets count from the reference
+register's nominal arrival, and the top is extracted with model chip wires
+on the reserved M7 tracks. The last section, Settled bound, gives the
+method and the figures of releases 1.2 and 1.0 under it. The sections
+before it are kept as the record of the released bound.
+
 How the bound is timed
 ----------------------
 
@@ -569,3 +575,286 @@ sessions 66 to 83 s (tile), 129 to 140 s (top) and 488 to 725 s (flat top),
 and a flat session held up to 7.6 GB. ``make crosstalk-merged`` took
 24 min 18 s, of which 145 s were the extraction and 553 to 699 s each
 session.
+
+Settled bound
+-------------
+
+Two things change in the bound from here on. The port budgets count from
+the reference register at its nominal clock arrival in both scenes, and the
+top's extraction has a model chip wire on every reserved M7 track. The rest
+is as above: the same extraction with coupling kept, one session per mode
+and corner with the coupling doubled on late paths and removed on early
+ones, the common path pessimism removal, the traced paths and the
+self-test. ``make crosstalk`` runs the settled bound, and
+``CROSSTALK_ARGS="--model-wires off"`` leaves the model wires out.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port budget counts from the reference register that
+``at_mean_arrival`` picks, the register nearest the mean clock arrival. The
+released bound read that register's arrival in the bound scene, early with
+the coupling removed on hold checks and late with it doubled on setup
+checks, and so moved the neighbouring block's launch and capture with this
+block's own coupling. That is not physical. The chip balances its clock tree
+to the block's nominal insertion delay, and the neighbour's registers do not
+see this block's wires. The reference therefore stays at its nominal
+arrival in both scenes, while the block's own input and output wires, and
+the clock path to the register behind each port, keep the bound.
+
+The session reads the mode's constraints twice. The settled copy is read
+while only the nominal scene has clocks, so that ``at_mean_arrival`` picks
+the register on the nominal parasitics alone, as sign-off does. Each
+``set_input_delay`` and ``set_output_delay`` with a reference pin is then
+given as a fixed number against the ideal clock edge: the pin's nominal
+arrival (late for ``-max``, early for ``-min``) is added to an input delay
+and taken off an output delay, since an output's required time rises with
+its reference's arrival. This covers ``clk`` and ``reg_clk``. The written
+copy is timed on the nominal parasitics in a mode of its own. For each
+check, the worst path of every path group from an input and to an output
+under either copy is timed under the other, and the driver fails when two
+slacks differ by more than 0.1 ps. In every session of the runs below they
+differ by 0.001 ps at most.
+
+=====  ====  ======  =======  ============================================  =========  ========
+Level  Mode  Corner  Clock    Reference register                            Early, ps  Late, ps
+=====  ====  ======  =======  ============================================  =========  ========
+tile   func  SS      clk      ``complete_set[7][4]``                        154.2      183.6
+tile   func  FF      clk      ``g_row[3].g_column[3].u_pair.distance[12]``  90.4       107.2
+top    func  SS      clk      ``u_threshold_sender.snapshot[187]``          417.0      474.9
+top    func  SS      reg_clk  ``u_reg_bridge.reg_rdata[22]``                118.6      135.3
+top    func  FF      clk      ``u_cand_buffer.ready_q``                     247.4      280.5
+top    func  FF      reg_clk  ``u_reg_bridge.reg_rdata[4]``                 64.4       73.6
+=====  ====  ======  =======  ============================================  =========  ========
+
+In func mode at SS, for example, the particle inputs' ``-max 360`` becomes
+``-max 834.9`` and ``part_ready``'s ``-min 0`` becomes ``-min -417.0``.
+The nominal scene now picks its reference register as sign-off does, while
+the released bound picked it over both scenes. This moves the nominal port
+figures of a few sessions by up to 1 ps (the tile's hold in shift mode at
+FF is 7.9 ps, against 6.9 ps released).
+
+Model chip wires
+~~~~~~~~~~~~~~~~
+
+The chip routes its own nets on the reserved M7 tracks, tracks 0 to 15 of
+every group of 48 from the die's west edge, which the top's DEF leaves
+empty. For the top, and so for the flat top, which reads the top's
+extraction, and the merged layout, ``scripts/crosstalk_model_wires.tcl``
+adds a net on each of the 2,352 reserved tracks before the extraction: one
+wire of M7's least width, 0.032 um, over the die's full height of 184.68 um.
+The nets are signal nets without pins. OpenROAD extracts them with a
+warning that they start from no pin, and writes an empty ``*CONN`` section
+for each, which OpenSTA cannot parse, so the driver drops those lines. The
+session makes a net of each name before it reads the extraction, since
+OpenSTA crashes on a coupling capacitor to a net that the netlist lacks.
+The model wires then couple like any other neighbour, doubled on late paths
+and removed on early ones, and have no pin, so no path starts, passes or
+ends on them. The driver fails when model wires are asked for and the
+extraction holds none, or no coupling between them and the block's nets.
+
+The 1.2 top's extraction holds 2,317 coupling capacitors between the
+model wires and 1,493 of the top's nets, 483.1 fF in all. The nets that
+couple most are the top's own long M7 wires on tracks 17 and 46 of a group,
+3.6 to 3.9 fF each over 79 um (``_13445_``, ``_14223_``, ``_14253_`` on
+track 46, ``_14195_``, ``_13665_`` on track 17). Tracks 16 and 47 carry no
+wire, since the router keeps the wide-shape spacing of 0.072 um to the
+blockage of the reserved tracks, so the nearest wire of the block lies two
+pitches from a model wire.
+
+OpenROAD's extraction couples only wires beside each other on a layer. A
+wire that crosses a model wire on M6 sees it as ground, as it sees the
+top's own M7 wires. With the model wires, the top's nets gain 1.59 pF of
+ground capacitance (43.81 to 45.40 pF) and lose 1.35 pF of coupling to each
+other. On ``net25284`` of the worst setup path, ground goes from 3.22 to
+3.60 fF and coupling from 6.94 to 6.68 fF. That path gains 14.4 ps under
+the bound (-337.9 to -323.5 ps). A trial extraction with
+``-coupling_threshold 0.001`` kept 633.6 fF of coupling to the model wires
+on 4,500 nets, so the 0.1 fF threshold is not what hides the crossings.
+
+Release 1.2
+~~~~~~~~~~~
+
+``make crosstalk CROSSTALK_TOP=build/eco/pt_min/iso_top`` timed the 1.2
+tile and the ECO's top, copied from the release run of 1.2, under the
+settled bound. Released is the same layout under the released bound
+(section Release 1.2 above and the release run of 1.2).
+
+Worst slack in ps. Failing, At ports and Between are as in Results
+above. Released gives the released bound's worst slack, failing endpoints
+and those at ports.
+
+=====  =====  ======  =====  =======  =======  =======  ========  =======  ========  =======  ========
+Level  Mode   Corner  Check  Nominal  Bound    Failing  At ports  Between  Released  Failing  At ports
+=====  =====  ======  =====  =======  =======  =======  ========  =======  ========  =======  ========
+tile   func   SS      setup  44.7     4.1      0        0         4.1      4.1       0        0
+tile   func   SS      hold   30.7     17.0     0        0         21.2     5.4       0        0
+tile   func   FF      setup  296.6    267.3    0        0         377.1    262.4     0        0
+tile   func   FF      hold   7.0      -1.6     5        5         1.8      -6.5      19       19
+tile   shift  SS      setup  2,228.1  2,178.1  0        0         4,113.1  2,167.8   0        0
+tile   shift  SS      hold   30.7     16.7     0        0         24.0     7.1       0        0
+tile   shift  FF      setup  2,349.8  2,323.1  0        0         4,486.1  2,317.5   0        0
+tile   shift  FF      hold   7.9      -0.7     4        4         3.5      -6.4      19       19
+top    func   SS      setup  58.2     -323.5   255      9         -323.5   -337.9    525      260
+top    func   SS      hold   35.6     -82.9    1,054    303       -82.9    -147.2    1,557    693
+top    func   FF      setup  224.2    139.2    0        0         286.4    93.8      0        0
+top    func   FF      hold   11.2     -56.7    2,340    553       -56.7    -95.6     2,546    702
+top    shift  SS      setup  344.7    -7.7     1        0         -7.7     -19.2     1        0
+top    shift  SS      hold   35.6     -58.6    560      319       -58.6    -132.3    995      701
+top    shift  FF      setup  623.4    530.2    0        0         869.1    527.2     0        0
+top    shift  FF      hold   12.2     -49.8    1,473    588       -49.8    -93.9     1,608    710
+flat   func   SS      setup  44.7     -323.5   254      8         -323.5   -337.9    359      94
+flat   func   SS      hold   30.7     -82.9    1,296    335       -82.9    -130.2    1,741    693
+flat   func   FF      setup  229.1    134.3    0        0         286.4    102.6     0        0
+flat   func   FF      hold   10.2     -56.7    2,526    667       -56.7    -96.1     2,625    702
+flat   shift  SS      setup  344.7    -7.7     1        0         -7.7     -19.2     1        0
+flat   shift  SS      hold   30.7     -58.6    794      343       -58.6    -130.9    1,179    701
+flat   shift  FF      setup  623.4    530.2    0        0         869.1    527.2     0        0
+flat   shift  FF      hold   10.2     -49.8    1,636    679       -49.8    -96.4     1,687    710
+=====  =====  ======  =====  =======  =======  =======  ========  =======  ========  =======  ========
+
+Under the settled bound the tile keeps 4 and 5 failing hold endpoints at
+FF, all at input ports, by at most 1.6 ps. The top's worst setup is the same
+chain as before, ``u_cand_buffer.load_data[50]`` to the feeder of column 3,
+and its worst hold at SS is now a path between registers (-82.9 ps), not a
+port path (-147.2 ps). The port paths that still fail, 303 to 588 of the
+top's failing hold endpoints, fail on the block's own wires and the clock
+path to the register behind the port.
+
+What each change did
+~~~~~~~~~~~~~~~~~~~~
+
+The change in failing endpoints, from the released bound to the settled
+budgets without model wires (``CROSSTALK_ARGS="--levels iso_top flat
+--model-wires off"``) and then to the model wires. Sessions where nothing
+fails in any of them are left out.
+
+=====  =====  ======  =====  ========  =======  ===========  =======
+Level  Mode   Corner  Check  Released  Budgets  Model wires  Settled
+=====  =====  ======  =====  ========  =======  ===========  =======
+tile   func   FF      hold   19        -14      -            5
+tile   shift  FF      hold   19        -15      -            4
+top    func   SS      setup  525       -244     -26          255
+top    func   SS      hold   1,557     -372     -131         1,054
+top    func   FF      hold   2,546     -160     -46          2,340
+top    shift  SS      setup  1         +0       +0           1
+top    shift  SS      hold   995       -374     -61          560
+top    shift  FF      hold   1,608     -162     +27          1,473
+flat   func   SS      setup  359       -86      -19          254
+flat   func   SS      hold   1,741     -362     -83          1,296
+flat   func   FF      hold   2,625     -77      -22          2,526
+flat   shift  SS      setup  1         +0       +0           1
+flat   shift  SS      hold   1,179     -360     -25          794
+flat   shift  FF      hold   1,687     -93      +42          1,636
+=====  =====  ======  =====  ========  =======  ===========  =======
+
+The budgets remove most of the failing hold endpoints at ports. The model
+wires remove more failing endpoints than they add. They add coupling only
+to the top's M7 wires beside the reserved tracks, while the M6 wires under
+them lose some coupling to their neighbours (section Model chip wires).
+Nominal slack moves by at most 4.2 ps with the model wires (setup in shift
+mode at SS, 348.9 to 344.7 ps).
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0's routed top kept the layout tool's crosstalk repair, so its
+layout shows what those cures buy: 59,597 placed cells against 42,722 in
+the 1.2 top, 10,781 of them hold cells against 2,013. ``make crosstalk
+CROSSTALK_TILE=build/rel10/iso_tile CROSSTALK_TOP=build/rel10/iso_top``
+timed it under the settled bound, on copies of release 1.0's ``iso_tile``
+and ``iso_top`` in ``build/rel10/``. The 1.0 tile is the 1.2 tile (the same
+DEF, netlist and views), so its figures are those above. The 1.2 columns
+repeat the settled figures of the 1.2 top.
+
+=====  =====  ======  =====  =======  =======  =======  ========  =======  ===========  =========  ===========
+Level  Mode   Corner  Check  Nominal  Bound    Failing  At ports  Between  1.2 nominal  1.2 bound  1.2 failing
+=====  =====  ======  =====  =======  =======  =======  ========  =======  ===========  =========  ===========
+top    func   SS      setup  44.5     -168.8   329      17        -168.8   58.2         -323.5     255
+top    func   SS      hold   38.6     -38.2    252      71        -36.2    35.6         -82.9      1,054
+top    func   FF      setup  229.7    155.5    0        0         290.7    224.2        139.2      0
+top    func   FF      hold   13.3     -35.3    2,616    506       -29.0    11.2         -56.7      2,340
+top    shift  SS      setup  298.8    188.6    0        0         817.7    344.7        -7.7       1
+top    shift  SS      hold   38.6     -39.6    101      94        -10.3    35.6         -58.6      560
+top    shift  FF      setup  571.6    518.9    0        0         1,289.2  623.4        530.2      0
+top    shift  FF      hold   12.6     -36.5    740      552       -22.5    12.2         -49.8      1,473
+flat   func   SS      setup  44.5     -168.8   348      21        -168.8   44.7         -323.5     254
+flat   func   SS      hold   30.7     -47.9    371      185       -36.2    30.7         -82.9      1,296
+flat   func   FF      setup  232.1    157.9    0        0         290.7    229.1        134.3      0
+flat   func   FF      hold   10.2     -37.9    2,821    603       -29.0    10.2         -56.7      2,526
+flat   shift  SS      setup  298.8    188.6    0        0         817.7    344.7        -7.7       1
+flat   shift  SS      hold   30.7     -47.1    194      182       -14.0    30.7         -58.6      794
+flat   shift  FF      setup  571.6    518.9    0        0         1,289.2  623.4        530.2      0
+flat   shift  FF      hold   10.2     -38.9    954      658       -28.2    10.2         -49.8      1,636
+=====  =====  ======  =====  =======  =======  =======  ========  =======  ===========  =========  ===========
+
+The 1.0 top loses 213 ps of setup at SS under the bound against the 1.2
+top's 382 ps, and its worst hold lies at -38.2 ps at SS and -35.3 ps at FF
+against -82.9 and -56.7 ps. No net of the 1.0 top slows a traced path by
+more than 25 ps, against 133 ps in the 1.2 top. Its worst setup path is
+the same candidate path to the feeder of column 3 (``cand_data[13]``,
+-168.8 ps). Its 193 listed candidate nets are all driven by BUFx2,
+BUFx3 or BUFx4 buffers, where 76 of the 1.2 top's 86 are driven by
+inverters from INVx1 to INVx8, 49 of them INVx1 or INVx2.
+The repair does not lower the count of failing hold endpoints at FF, only
+their depth: 2,616 in func mode against 2,340, 2,110 of them between
+registers against 1,787, at -35.3 ps against -56.7 ps. Its clock branches
+run on M6 as in 1.2 (133 of the 142 listed branch nets).
+The 1.0 top's model wires hold 1,668 coupling capacitors to 1,268 nets,
+356.2 fF. The most coupled are M7 wires on track 46, among them the
+clock net ``clknet_leaf_1_clk`` with 3.1 fF.
+
+What stays unchecked
+~~~~~~~~~~~~~~~~~~~~
+
+- Glitch noise and timing windows, as above.
+- The model wires are quiet signal wires of the least width. Wider chip
+  wires, clocks and buses that switch together on the reserved tracks, and
+  chip wires on M8 and above, are not modelled.
+- Coupling across layers is extracted as ground, for the model wires as for
+  the block's own wires, so a wire that crosses an aggressor is not bounded.
+- The tile alone and the flat top's tiles are extracted without model
+  wires. The merged layout has them.
+- The neighbour's wires up to the ports are outside the bound.
+- TT is not timed.
+
+Self-test
+~~~~~~~~~
+
+``make crosstalk-selftest CROSSTALK_TOP=build/eco/pt_min/iso_top`` adds two
+bad inputs to the four above: the session with the reference's arrival
+added to the output delays instead of taken off them, and the top's
+extraction without model wires given with ``--spef`` while the model wires
+are asked for. Both are made by the target itself, the second by an
+extraction of the top with ``--model-wires off --extract-only``. It passed
+(4 min 59 s)::
+
+   CROSSTALK PASS: no failing endpoint under the bound in 1 sessions of iso_tile
+   crosstalk selftest no_coupling: failed as it must: crosstalk: error: build/checks/crosstalk_selftest/no_coupling/iso_tile.spef has no two-node *CAP entry, so it holds no coupling
+   crosstalk selftest single_factor: failed as it must: crosstalk: error: iso_tile_func_ss: early paths of the bound scene read the coupling of _09056_ times 2.00, not 0 (27.0176 fF against 4.6304 fF ground and 11.1936 fF coupling)
+   crosstalk selftest tight_uncertainty: failed as it must: crosstalk: error: iso_tile has 225 failing endpoints under the bound
+   crosstalk selftest cut_summary: failed as it must: crosstalk: error: build/checks/crosstalk_selftest/cut_summary/iso_tile_func_ss.summary has no end line, so the session or its report was cut short
+   crosstalk selftest output_sign: failed as it must: crosstalk: error: iso_tile_func_ss: the settled port budgets move the nominal setup slack of a port path that is worst in its group under the written constraints, from g_row[4].g_column[2].u_pair.delta_phi[2]$_DFF_P_/QN to scan_out[1], from 175.336 ps to -191.865 ps under the settled ones
+   crosstalk selftest no_model_wires: failed as it must: crosstalk: error: build/checks/crosstalk_selftest/no_model_wires/iso_top.spef holds 0 model wires and 0 coupling capacitors between them and the block's nets, though model wires were asked for
+   crosstalk selftest: good input passed, 6 of 6 bad inputs failed as they must
+
+The good tile meets the settled bound in func mode at SS with setup
++4.1 ps and hold +17.0 ps, and under the tight uncertainty the nominal
+still meets (+11.7 ps) while the bound fails (-28.9 ps).
+
+Run times
+~~~~~~~~~
+
+The sessions now time three scenes, the bound, the settled nominal and
+the written constraints, in about the time that the two of the released
+bound took. ``make crosstalk`` of the 1.2 layouts took 23 min 45 s with two
+sessions at a time of two threads each: the extractions 11 s (tile) and
+26 s (top with its model wires), the sessions 49 to 61 s (tile), 125 to
+131 s (top) and 464 to 544 s (flat top). The run without model wires took
+21 min 0 s, and the run of the 1.0 layouts 22 min 10 s (top 114 to 119 s,
+flat top 437 to 510 s). ``make crosstalk-merged
+CROSSTALK_TOP=build/eco/pt_min/iso_top CROSSTALK_ARGS="--modes func
+--corners ss"`` took 11 min 4 s: 80 s for the merged layout's extraction,
+with 2,316 coupling capacitors (466.2 fF) to the model wires, and 543 s for
+the session, which gives setup -321.5 ps and hold -76.9 ps under the bound
+against -323.5 and -82.9 ps for the flat top.
