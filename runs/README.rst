@@ -71,9 +71,26 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
                            1.2, start
 `release`_                 release     \+59.1  0.0      \+11.0  0      0         8.8  42,722      6,991
                            1.2, top
+`crosstalk_layout`_        bound, top  -323.5  --       -56.7   --     --        8.8  42,722      --
+                           1.2 settled
+`crosstalk_layout`_        final, tile \+35.9  0.0      \+8.9   0      0         0    18,302      2,819
+                           att. 1
+`crosstalk_layout`_        final, top  \+98.0  0.0      \+14.6  9      0         13.9 41,429      --
+                           att. 1
+`crosstalk_layout`_        bound, top  \+42.1  --       -18.3   --     --        13.9 41,429      --
+                           att. 1
+`crosstalk_layout`_        bound, top  \+1.4   --       \+0.6   --     --        13.5 42,081      --
+                           att. 2
+`crosstalk_layout`_        final, top  \+65.4  0.0      \+12.5  144    0         11.4 43,907      --
+                           att. 3
+`crosstalk_layout`_        bound, top  -6.0    --       -9.8    --     --        11.4 43,907      --
+                           att. 3
+`crosstalk_layout`_        bound, flat -2.3    --       -11.4   --     --        --   --          --
+                           att. 3
 =========================  ==========  ======  =======  ======  =====  ========  ===  ==========  ============
 
 .. _iso_tile_count: iso_tile_count.rst
+.. _crosstalk_layout: crosstalk_layout.rst
 .. _iso_tile_place: iso_tile_place.rst
 .. _iso_tile_route: iso_tile_route.rst
 .. _iso_tile_signoff: iso_tile_signoff.rst

@@ -409,3 +409,29 @@ self-test does not use it. A net inside one level whose network leaves out
 a load is caught only if the timer lists its driver as partly annotated,
 which it did in none of these runs. OpenSTA itself does not run in the
 check.
+
+Clock rule
+----------
+
+``make clock-rule`` (``scripts/check_clock_rule.py``) reads each level's final
+DEF and sorts its clock nets into leaves, which reach a register, memory or
+tile clock pin, and nets above them, whose loads are all buffers, inverters
+and clock gates. It fails unless every net above the leaves carries a rule
+whose spacing is at least twice the layer's on every layer, and it gives the
+share of that wire which runs on the rule rather than in the tapers at the
+pins. On the release configuration's layouts (``runs/crosstalk_layout.rst``,
+attempt 3)::
+
+   check_clock_rule: iso_tile: 51 of 51 nets above the leaves carry the rule (100.0%)
+   check_clock_rule: iso_tile: wire above the leaves 1361.1 um, 1340.9 um on the rule (98.5%), 20.2 um in tapers at pins, 0.0 um without a rule
+   check_clock_rule: iso_top: 425 of 425 nets above the leaves carry the rule (100.0%)
+   check_clock_rule: iso_top: wire above the leaves 20506.7 um, 20432.5 um on the rule (99.6%), 74.1 um in tapers at pins, 0.0 um without a rule
+
+On release 1.2's layouts it fails: the tile has 9 of 51 nets on the rule
+(23.1% of the wire) and the top none of 398. ``make clock-rule-selftest``
+shows it failing on the tile with the rule taken off ``clknet_0_clk`` and on
+a rule of the default spacing::
+
+   clock rule self-test: unruled DEF failed as it must:   clknet_0_clk carries no rule (27.2 um)
+   clock rule self-test: narrow DEF failed as it must:   _03154_: rule CTS_NDR_0 spaces M1, M2, M3, M4, M5, M6, M7 under 2.0 times
+   clock rule self-test: PASS (the check failed both bad inputs)

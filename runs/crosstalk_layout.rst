@@ -11,7 +11,10 @@ and what each gained. Every figure of the bound comes from ``make
 crosstalk`` with the settled port reference and the model chip wires
 (``runs/crosstalk.rst``, section on the settled method), unless a line says
 "released method". Nominal slack is the bound's own nominal scene, which
-equals sign-off's.
+equals sign-off's. The layouts were built from the working tree at the
+commits that the run table names, and the bound's figures of the three
+attempts came from the working tree of its scripts, which commit d6a1f6c
+holds with the same method.
 
 The fold
 --------
@@ -43,6 +46,15 @@ shift   SS      setup   344.7    -7.7     1        0
 shift   SS      hold    35.6     -58.6    560      319
 shift   FF      hold    12.2     -49.8    1,473    588
 ======  ======  ======  =======  =======  =======  ========
+
+Release 1.0's top was laid out with the layout tool's own crosstalk cures
+on, at 59,597 placed cells and 10,781 hold cells (1.2: 42,722 and 2,088).
+Under the same bound it read setup at SS -168.8 ps with 329 failing
+endpoints, and hold at FF -35.3 ps with 2,616, at SS -38.2 ps, and in shift
+mode at FF -36.5 ps (``runs/crosstalk.rst``). The cures took the worst
+failures to half of 1.2's and no net moved a path by more than 25 ps
+(133 ps in 1.2), but the count of failing hold endpoints at FF did not fall,
+and they cost 40% more cells. So they are a start, not the cure.
 
 Settling the port reference took about half of the failing port endpoints
 away. What is left is the same chain of INVx1 and INVx2 repeaters from
