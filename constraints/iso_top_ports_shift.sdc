@@ -8,9 +8,11 @@ set_propagated_clock [all_clocks]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Hold the scan enable high, so that the chains are timed through the scan
-# inputs of the flops
-set_case_analysis 1 [get_ports scan_en]
+# Leave the scan enable free. OpenSTA passes no clock through a clock gate
+# whose scan enable is held at 1, so with the enable held, flat timing loses
+# every chain that starts or ends at a gated flop, while the views keep
+# them. With the enable free both time the chains through the scan inputs
+# of the flops.
 
 # On-chip variation, as in the functional mode's port budgets
 set_timing_derate -early -cell_delay 0.95
