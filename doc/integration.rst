@@ -3,14 +3,12 @@ Integration notes
 
 Waitara-ISO is delivered to the correlator chip as one hardened block,
 ``iso_top``, which contains eight copies of the hardened comparator tile
-``iso_tile`` and eight ``fakeram7_64x256`` macros. Releases 1.0, 1.1 and
-1.2 are described in the release notes (``release_notes.rst``). Release 1.2
-adds a least pT per particle class, made as an ECO on the routed top of 1.1
-(``iso_top_pt_min`` in the sign-off), so the top's views of 1.2 come from the
-ECO's layout. The tile is that of 1.1. ``make handoff`` writes the views of
-both levels to ``build/handoff/``. The figures below come from the release
-run of release 1.1, commit ccc01ac (``runs/release.rst``), unless a section
-says otherwise.
+``iso_tile`` and eight ``fakeram7_64x256`` macros. Releases 1.0 to 1.3 are
+described in the release notes (``release_notes.rst``). Release 1.3 has the
+least pT of release 1.2 in its RTL and lays both levels out again against
+crosstalk. ``make handoff`` writes the views of both levels to
+``build/handoff/``. The figures below come from the release run of release
+1.3 (``runs/release.rst``) unless a section says otherwise.
 
 Views
 -----
@@ -36,8 +34,9 @@ Views
      - ``iso_top.v`` (tiles and macros as instances, no filler cells)
      - ``iso_tile.v``
    * - Constraints
-     - ``iso_top_func.sdc``, ``iso_top_shift.sdc``
-     - ``iso_tile_func.sdc``, ``iso_tile_shift.sdc``
+     - ``iso_top_MODE_CORNER.sdc`` for ``func`` and ``shift`` at ``ss``,
+       ``tt`` and ``ff``
+     - ``iso_tile_MODE_CORNER.sdc``, the same six
 
 Each Liberty view is written at its own corner (SS at 0.63 V and 100 C, TT,
 FF) in a session of its own, from the functional constraints without port
@@ -91,9 +90,67 @@ the build folders, of which ``make handoff`` puts copies in
 The Liberty views hold the engine's 5% derates in their setup and hold
 constraints but not in their clock-to-output arcs. Apply your own
 cell-delay derate to the views as to any cell, and no derate on checks.
-The written constraints name the SS library for the port drivers, so read
-them in a session that defines the corners their header lists, with the
-SS cells loaded.
+The written constraints belong to one corner each, as the views do.
+
+Every timing view of the engine belongs to one corner, and you read the
+views of a corner together, in a session that holds that corner's cells
+alone. The constraints are written once for each mode and corner, so
+that each port budget counts from the register that the sign-off of the
+engine takes at that corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Liberty
+     - Constraints, functional mode
+     - Constraints, scan shift
+   * - SS (0.63 V, 100 C)
+     - ``iso_top_ss.lib``, ``iso_tile_ss.lib``
+     - ``iso_top_func_ss.sdc``, ``iso_tile_func_ss.sdc``
+     - ``iso_top_shift_ss.sdc``, ``iso_tile_shift_ss.sdc``
+   * - TT
+     - ``iso_top_tt.lib``, ``iso_tile_tt.lib``
+     - ``iso_top_func_tt.sdc``, ``iso_tile_func_tt.sdc``
+     - ``iso_top_shift_tt.sdc``, ``iso_tile_shift_tt.sdc``
+   * - FF
+     - ``iso_top_ff.lib``, ``iso_tile_ff.lib``
+     - ``iso_top_func_ff.sdc``, ``iso_tile_func_ff.sdc``
+     - ``iso_top_shift_ff.sdc``, ``iso_tile_shift_ff.sdc``
+
+The netlist (``iso_top.v``, ``iso_tile.v``) and the SPEF (``iso_top.spef``,
+``iso_tile.spef``) are the same at every corner. The SPEF is OpenROAD's
+extraction of the routed layout with the platform's rules and via
+resistances, and every Liberty view of both levels is timed on it, as the
+engine's sign-off is.
+
+To time the engine from its netlist at a corner, you read that corner's
+cell Liberty (and the SRAM's and the tile's views at the top), the
+netlist, the SPEF and the matching constraints. Do not read one corner's
+constraints at another corner. The port budgets of each file count from
+the register nearest the mean clock arrival at its own corner, and another
+corner's register can be clocked several ps away (release 1.2 had one file
+for all corners, whose register at FF was clocked 7.5 ps early and read
+the top's setup slack 6.8 ps high). The driving cells in the constraints
+name the cell without a library, so each file reads with the cells of its
+own corner.
+
+In the scan shift files the port budgets count from a register that is
+clocked when the scan enable is high. OpenSTA with the kit's Liberty
+passes no clock through a clock gate whose scan enable is held at 1, so
+these files name a register outside the gates. The engine's sign-off
+times the gated registers too and counts from another register, and the
+worst shift slack agrees with it within 1.7 ps.
+
+The Liberty views model every port. The reset inputs ``rst_n`` and
+``reg_rst_n`` carry the recovery check of their synchronizers as a setup
+arc at the port, and no hold arc, since the release of each reset is timed
+in its own domain and its assertion is asynchronous. ``reg_rst_n`` has an
+arc to ``clk`` and one to ``reg_clk``. The scan ports carry setup and hold
+at the first scan flop of each chain and clock to output from the last,
+which you time in shift mode. The clock pins carry the insertion delay
+from the pin to the earliest and the latest register or SRAM clock pin,
+without derates.
 
 Outline and pins
 ----------------
@@ -279,20 +336,73 @@ clock gates' test enables.
 Crosstalk
 ---------
 
-The sign-off times the block without crosstalk, and the top's wires have no
-crosstalk repair. ``make crosstalk`` bounds what coupling can do: each level
-is extracted with its coupling capacitance, and late paths read the coupling
-doubled while early paths read it removed, in one session per mode and
-corner (``runs/crosstalk.rst``). Under that bound the top of release 1.2
-loses up to 397 ps of setup at SS (-337.9 ps against +59.1 ps) and 107 ps of
-hold at FF (-95.6 ps against +11.0 ps). The failing nets are long repeater
-chains beside each other, the new logic's nets and the clock trunks on M6,
-and 699 of the 2,546 failing hold endpoints at FF are the port budgets'.
-The tile fails hold at FF by 6.5 ps on 19 input ports. The bound ignores
+The sign-off times the block without crosstalk. ``make crosstalk`` bounds
+what coupling can do: each level is extracted by OpenROAD with its coupling
+capacitance, and late paths read the coupling doubled while early paths read
+it removed, in one on-chip-variation session per mode and corner, with
+common path pessimism removal (``runs/crosstalk.rst``). The tile, the top
+and the flat top are timed so, in both modes at SS and FF. The bound ignores
 timing windows, so it overstates the effect, and glitch noise is not
-analysed. Where your flow analyses crosstalk, time the block flat with the
-netlists and SPEF of ``make handoff``, whose SPEF keeps the coupling
-capacitors, and leave margin on paths into and out of the top.
+analysed.
+
+Every port budget of ``iso_top`` and ``iso_tile`` counts from a reference
+register, the block's register nearest the mean clock arrival of ``clk`` or
+``reg_clk``. The crosstalk bound holds that register at its nominal arrival
+in each mode and corner, so your launch and capture times at the ports are
+those of sign-off, with or without the bound. The bound still doubles or
+removes the coupling on the block's own wires between the ports and its
+registers, and on the clock path to each register behind a port, so those
+delays are bounded on the block's side.
+
+This matches a chip whose clock tree is balanced to the block's nominal
+insertion delay, the figures under Clocks and resets. Your registers on
+the other side of a port do not see this block's wires, so the block's
+coupling cannot move them. The wires on your side of the port are yours to
+bound: leave margin for their coupling in your own flow, since the block's
+bound does not cover them.
+
+The top's bound also places a signal wire of the least M7 width (0.032 um)
+on every reserved track, tracks 0 to 15 of every group of 48 from the
+block's west edge, over the block's full height, and doubles their coupling
+on late paths like that of any other neighbour. Route your nets on those
+tracks as ordinary signal wires of that width. Wider wires, clocks or long
+buses that switch together on the reserved tracks, and your wires on M8 and
+above, are not covered by the bound.
+
+Your routes on the reserved tracks should therefore be of the least M7
+width. The engine's own M7 wires nearest a reserved group run on tracks 17
+and 46 of each group of 48, and tracks 16 and 47 stay empty, so one free
+track lies between your wire on track 15 (or on track 0 of the next group)
+and the engine's. The bound assumes exactly that spacing.
+
+Every clock net of both levels above the leaves is routed on a rule of
+twice the layer's spacing at the default width, which the tree builder
+gives it. ``make clock-rule`` measures the share from each level's DEF: every
+such net carries the rule at both levels, and the rest of that wire is the
+tapers at pins. The long data nets of the top that run along the spine or
+cross a tile row (candidate paths, threshold bus, read data, least pT
+values) run on M4 to M7 at twice the spacing, from drivers of at least x4
+(the plan, section on crosstalk).
+
+Release 1.3 meets the bound at the tile. At the top and flat, a few input
+port paths of the candidate bus and output paths of the result port miss
+it by up to 10 ps (``signoff/pending``, ``runs/crosstalk_layout.rst``).
+Where your flow analyses crosstalk, time the block flat with the netlists
+and SPEF of ``make handoff``, whose SPEF keeps the coupling capacitors, and
+leave margin on the paths into ``cand_data`` and out of ``res_*``.
+
+A router has read the top's abstract (``make abstract-route``,
+``runs/abstract_route.rst``). OpenROAD's router, on M2 to M7 only, routed
+nets to the north, west and east pins and 294 nets across the engine on
+tracks 0 and 15 of every group. On release 1.3's abstract it left 333 DRC
+markers and 6 crossing nets off their track: the abstract's M7 obstruction
+is one strip of about 2 um a group, and a router keeps wide-shape spacing
+from it, so the reserved tracks at the edges of each group are not clean.
+Until the abstract blocks its M7 straps at their own widths and the rest at
+the wire's, route on tracks 1 to 14 of each group, or give your router the
+obstruction at the wire's width on M7 (``DESIGNRULEWIDTH 0.032``) and keep
+wide-shape spacing to the straps yourself. Read at the wire's width, the
+same abstract routed with no marker and every crossing net on its track.
 
 Estimates
 ---------

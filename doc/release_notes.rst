@@ -1,6 +1,91 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of Waitara-ISO is commit ee6f42f (tag ``v1.3``). It has the least pT of
+release 1.2 in its RTL and lays out both levels again against crosstalk.
+The function is release 1.2's, ``ID`` 0x4953_4F02 included. One ``make release`` run from a clean checkout of
+that commit gave SIGNOFF PASS at the tile and the top under the sign-off's
+release bars, and every check of the views and own check passed but the
+crosstalk bound, which fails on a few port paths (``runs/release.rst``). The
+router test of the top's abstract, run beside the release, fails as well.
+Both stand in ``signoff/pending``, so the release is not signed off in
+full.
+
+What changed
+~~~~~~~~~~~~
+
+- The least pT in the RTL. The four patches of release 1.2's ECO are now part
+  of ``rtl/``, ``model/``, ``tb/``, ``tests/`` and ``design.json``, and the
+  ECO's patches, stage, own checks, endpoint comparison and sign-off
+  configuration are gone. The top's configuration lists the least pT
+  registers and their clock gates' enables among the register port's
+  crossings. The bench is the locked bench of this release.
+- Clock trees. Every clock net above the leaves, at the tile and at the top,
+  is routed on a rule of twice the layer's spacing, which the tree builder
+  gives it. ``make clock-rule`` measures the share from each DEF.
+- Long data nets of the top. The candidate paths, the threshold bus, the read
+  data and the least pT values run on M4 to M7 at twice the spacing, and
+  every long net of these and of the spine's buses has a driver of at least
+  x4. The plan derives the sizes.
+- Repair. The repairs time the coupling with the layout tool's crosstalk
+  terms, and a stage on the routed top (``make iso_top-crosstalk``) repairs
+  on the bound itself.
+- The crosstalk bound counts each port budget from its reference register's
+  nominal arrival, and the top's extraction has a model chip wire on every
+  reserved M7 track (``runs/crosstalk.rst``).
+- Views. The hand-off constraints are written for each mode at each corner,
+  so that their reference registers are sign-off's. The tile's Liberty rests
+  on OpenROAD's extraction, as the top's does. The Liberty check covers the
+  scan, reset and clock ports.
+- Checks. Flat timing reads the top's parasitics first and fails on a loaded
+  net without parasitics. ``make abstract-route`` routes across the top's
+  abstract with OpenROAD's router.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's from its release run and 1.3's from the release run of 1.3.
+``runs/crosstalk_layout.rst`` has the budgets in full.
+
+==================================  ==============  ==============
+Top                                 1.2             1.3
+==================================  ==============  ==============
+Setup slack, func, SS               \+59.1 ps       \+61.9 ps
+Setup slack, shift, SS              \+348.9 ps      \+550.9 ps
+Hold slack, FF                      \+11.0 ps       \+12.6 ps
+Crosstalk bound, setup at SS        -323.5 ps       -6.0 ps
+Crosstalk bound, hold at FF         -56.7 ps        -9.8 ps
+Failing endpoints under the bound   5,683      17
+Clock nets above the leaves ruled   0 of 398        425 of 425
+Placed cells                        42,722          44,776
+Hold cells                          2,088           5,269
+SLVT share                          8.8%            11.2%
+Power on the workload               137.6 mW        115.5 mW
+==================================  ==============  ==============
+
+The bound's figures for 1.2 are those of the settled method with the model
+chip wires, which times 1.2's layout as it times 1.3's.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The crosstalk bound at the top and flat, on a few port paths: hold at FF
+  into ``u_cand_buffer.held_data[13]`` by up to 9.8 ps, setup at SS from
+  ``cand_data[3]`` by 6.0 ps, and hold at FF out of ``res_index_*`` by up to
+  1.1 ps. Three layouts missed it (``runs/crosstalk_layout.rst``), so it is
+  listed in ``signoff/pending`` and the release goes out with the best.
+- OpenROAD's router on the top's abstract left 333 DRC markers and 6
+  crossing nets off their track, since the abstract's M7 obstruction strips
+  carry wide-shape spacing (``runs/abstract_route.rst``). The integration
+  notes say how to route until the abstract is redrawn.
+- Release 1.2's checkout still rebuilds its layouts byte for byte, but its
+  sign-off can't be rerun, since the locked bench is now 1.3's.
+- What the earlier releases left open and unchecked stays so, as the README
+  lists it.
+
 Release 1.2
 -----------
 

@@ -71,22 +71,27 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
                            1.2, start
 `release`_                 release     \+59.1  0.0      \+11.0  0      0         8.8  42,722      6,991
                            1.2, top
-`crosstalk_layout`_        bound, top  -323.5  --       -56.7   --     --        8.8  42,722      --
-                           1.2 settled
-`crosstalk_layout`_        final, tile \+35.9  0.0      \+8.9   0      0         0    18,302      2,819
+`crosstalk_layout`_        top bound   -323.5  --       -56.7   --     --        8.8  42,722      --
+                           1.2,
+                           settled
+`crosstalk_layout`_        tile final  \+35.9  0.0      \+8.9   0      0         0    18,302      2,819
                            att. 1
-`crosstalk_layout`_        final, top  \+98.0  0.0      \+14.6  9      0         13.9 41,429      --
+`crosstalk_layout`_        top final   \+98.0  0.0      \+14.6  9      0         14   41,429      --
                            att. 1
-`crosstalk_layout`_        bound, top  \+42.1  --       -18.3   --     --        13.9 41,429      --
+`crosstalk_layout`_        top bound   \+42.1  --       -18.3   --     --        14   41,429      --
                            att. 1
-`crosstalk_layout`_        bound, top  \+1.4   --       \+0.6   --     --        13.5 42,081      --
+`crosstalk_layout`_        top bound   \+1.4   --       \+0.6   --     --        14   42,081      --
                            att. 2
-`crosstalk_layout`_        final, top  \+65.4  0.0      \+12.5  144    0         11.4 43,907      --
+`crosstalk_layout`_        top final   \+65.4  0.0      \+12.5  144    0         11   43,907      --
                            att. 3
-`crosstalk_layout`_        bound, top  -6.0    --       -9.8    --     --        11.4 43,907      --
+`crosstalk_layout`_        top bound   -6.0    --       -9.8    --     --        11   43,907      --
                            att. 3
-`crosstalk_layout`_        bound, flat -2.3    --       -11.4   --     --        --   --          --
+`crosstalk_layout`_        flat bound  -2.3    --       -11.4   --     --        --   --          --
                            att. 3
+`release`_                 release     \+42.5  0.0      \+9.1   0      0         0    18,302      2,801
+                           1.3, tile
+`release`_                 release     \+61.9  0.0      \+12.6  0      0         11   44,776      7,200
+                           1.3, top
 =========================  ==========  ======  =======  ======  =====  ========  ===  ==========  ============
 
 .. _iso_tile_count: iso_tile_count.rst
@@ -111,53 +116,62 @@ the top, by the sign-off's coverage check.
 
 Each run was made with the files of the commit below.
 
-=====================  ========  =============================================
-Run                    Commit    Files
-=====================  ========  =============================================
-``iso_tile_count``     2aff6bb   tile RTL and flow through placement
-``iso_tile_place``     2aff6bb
-``iso_tile_route``     6d92c69   tile flow through GDS and views
-``iso_tile_signoff``   6d92c69   layout; the passing run's bench from b2a0246
-``iso_top_count``      af9110a   top flow through placement
-``iso_top_place``      af9110a
-``iso_top_route``      115a1a0   the rows up to the previous sign-off were
-                                 made on the same flow with the RTL before
-                                 7ff2805; the rebuilt row on 115a1a0
-``iso_top_signoff``    115a1a0   the passing fourth whole run; the second,
-                                 on the layout before 7ff2805, is the
-                                 first sign-off row
-``iso_tile_eco``       46c1856   ECO stage on the signed-off tile; not used
-                                 by the signed-off layouts
-``release``            7110cf3   ``make release`` from a clean checkout; the
-                                 layouts equal those of 6d92c69 and 115a1a0;
-                                 repeated on 2cfc03e with the stricter own
-                                 checks and the top's new views, and on
-                                 bfeb2ed with the floorplan checks, with the
-                                 same GDS and figures
-``iso_top_route``,     fe48fde   the top with the new supply grid; the grid
-``iso_top_signoff``              run used the working tree before the
-(new grid)                       figures were recorded, and its GDS equals
-                                 that of fe48fde byte for byte
-``release`` 1.0        4ffec86   ``make release`` from a clean checkout, GDS
-                                 equal to the grid run's
-``iso_handoff_views``  8e0c183   the checks of the hand-off views from the
-                                 working tree, on the views of release 1.0;
-                                 again on 702796f, on the 1.1 layout
-``iso_top_budget``     aa43e3b   the 1.1 layout; the candidates before it
-                                 from the working tree, as the record says
-``release`` 1.1        ccc01ac   ``make release`` from a clean checkout, top's
-                                 GDS equal to the working tree's build of the
-                                 same commit, tile's to release 1.0's
-``iso_top_pt_min_eco`` cfd1f59   the ECO on the rebuilt 1.1 top; the
-                                 earlier forms of the ECO from the working
-                                 tree, as the record says
-``crosstalk``          dff5f74   the bound of the 1.1 levels and of the
-                                 ECO's top; the trials from the working tree
-                                 of 872c0db
-``release`` 1.2        dff5f74   ``make release`` from a clean checkout, the
-                                 tile's and the start's GDS equal to release
-                                 1.1's, the ECO's DEF to the working tree's
-=====================  ========  =============================================
+=======================  ========  =============================================
+Run                      Commit    Files
+=======================  ========  =============================================
+``iso_tile_count``       2aff6bb   tile RTL and flow through placement
+``iso_tile_place``       2aff6bb
+``iso_tile_route``       6d92c69   tile flow through GDS and views
+``iso_tile_signoff``     6d92c69   layout; the passing run's bench from b2a0246
+``iso_top_count``        af9110a   top flow through placement
+``iso_top_place``        af9110a
+``iso_top_route``        115a1a0   the rows up to the previous sign-off were
+                                   made on the same flow with the RTL before
+                                   7ff2805; the rebuilt row on 115a1a0
+``iso_top_signoff``      115a1a0   the passing fourth whole run; the second,
+                                   on the layout before 7ff2805, is the
+                                   first sign-off row
+``iso_tile_eco``         46c1856   ECO stage on the signed-off tile; not used
+                                   by the signed-off layouts
+``release``              7110cf3   ``make release`` from a clean checkout; the
+                                   layouts equal those of 6d92c69 and 115a1a0;
+                                   repeated on 2cfc03e with the stricter own
+                                   checks and the top's new views, and on
+                                   bfeb2ed with the floorplan checks, with the
+                                   same GDS and figures
+``iso_top_route``,       fe48fde   the top with the new supply grid; the grid
+``iso_top_signoff``                run used the working tree before the
+(new grid)                         figures were recorded, and its GDS equals
+                                   that of fe48fde byte for byte
+``release`` 1.0          4ffec86   ``make release`` from a clean checkout, GDS
+                                   equal to the grid run's
+``iso_handoff_views``    8e0c183   the checks of the hand-off views from the
+                                   working tree, on the views of release 1.0;
+                                   again on 702796f, on the 1.1 layout
+``iso_top_budget``       aa43e3b   the 1.1 layout; the candidates before it
+                                   from the working tree, as the record says
+``release`` 1.1          ccc01ac   ``make release`` from a clean checkout, top's
+                                   GDS equal to the working tree's build of the
+                                   same commit, tile's to release 1.0's
+``iso_top_pt_min_eco``   cfd1f59   the ECO on the rebuilt 1.1 top; the
+                                   earlier forms of the ECO from the working
+                                   tree, as the record says
+``crosstalk``            dff5f74   the bound of the 1.1 levels and of the
+                                   ECO's top; the trials from the working tree
+                                   of 872c0db
+``release`` 1.2          dff5f74   ``make release`` from a clean checkout, the
+                                   tile's and the start's GDS equal to release
+                                   1.1's, the ECO's DEF to the working tree's
+``crosstalk_layout``     4455d84   the layouts of the three attempts from the
+                                   working tree, as the record says, and the
+                                   bound of release 1.0's top
+``abstract_route``       ee6f42f   the router test from the working tree on the
+                                   abstract of the layout record's build
+``release`` 1.3          ee6f42f   ``make release`` from a clean checkout, both
+                                   GDS equal to the layout record's build; a
+                                   first run on 90aba96 stopped after its
+                                   views failed
+=======================  ========  =============================================
 
 The synthesis slack is the synthesis tool's own estimate of the layout.
 The top's rows rest on the tile's abstract and timing views and on the

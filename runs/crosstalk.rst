@@ -473,15 +473,15 @@ of twice the layer's spacing on M2 to M7 (``create_ndr``, ``assign_ndr``),
 routed them again and timed the top under the bound. None went into release
 1.2.
 
-=====================================================  =======  =======  =======  =======
-Trial                                                  Setup,   Setup,   Hold,    Hold,
-                                                       SS nom.  SS bound FF nom.  FF bound
-=====================================================  =======  =======  =======  =======
-None (release 1.2)                                     59.1     -337.9   11.0     -95.6
-A: the 432 data nets of 1.1's failing paths            54.8     -160.3   8.8      -91.4
-B: A with 157 clock nets and the ECO's own 329 nets    12.1     -120.6   -6.9     -68.1
-C: B, then repair on the routed wires (55 / 12 ps)     67.7     -114.7   10.1     -68.3
-=====================================================  =======  =======  =======  =======
+=====================================================  =======  ========  =======  ========
+Trial                                                  Setup,   Setup,    Hold,    Hold,
+                                                       SS nom.  SS bound  FF nom.  FF bound
+=====================================================  =======  ========  =======  ========
+None (release 1.2)                                     59.1     -337.9    11.0     -95.6
+A: the 432 data nets of 1.1's failing paths            54.8     -160.3    8.8      -91.4
+B: A with 157 clock nets and the ECO's own 329 nets    12.1     -120.6    -6.9     -68.1
+C: B, then repair on the routed wires (55 / 12 ps)     67.7     -114.7    10.1     -68.3
+=====================================================  =======  ========  =======  ========
 
 Spacing the data nets takes two thirds of the setup loss away, and spacing
 the clock nets a third of the hold loss, but the rest stays. The nets that
@@ -858,3 +858,12 @@ CROSSTALK_TOP=build/eco/pt_min/iso_top CROSSTALK_ARGS="--modes func
 with 2,316 coupling capacitors (466.2 fF) to the model wires, and 543 s for
 the session, which gives setup -321.5 ps and hold -76.9 ps under the bound
 against -323.5 and -82.9 ps for the flat top.
+
+Release 1.3
+-----------
+
+Release 1.3 lays both levels out again against the settled bound. Its
+layouts, the three attempts and the release run's figures are in
+``runs/crosstalk_layout.rst`` and ``runs/release.rst``: the tile meets the
+bound, and the top and the flat top fail it on 17 and 38 endpoints at or
+into ports, by up to 9.8 ps and 11.4 ps.

@@ -258,7 +258,7 @@ Top                                 1.2             1.3
 ==================================  ==============  ==============
 Placed cells                        42,722          44,776
 Hold cells                          2,088           5,269
-SLVT share of cells                 8.8%            11.4%
+SLVT share of cells                 8.8%            11.2%
 Cell area                           6,991 um2       7,200 um2
 Power on the workload               137.6 mW        115.5 mW
 Power of the cells alone            20.2 mW         20.6 mW

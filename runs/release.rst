@@ -1,6 +1,108 @@
 Release runs from a clean checkout
 ==================================
 
+Release 1.3
+-----------
+
+Run: ``make -j2 release`` in a fresh clone of the release commit, with
+``build`` a link to an empty folder, each line of its output stamped with
+the time. It builds both levels, signs them off under the release bars,
+reads the hand-off views back and runs the own checks, the clock rule check
+and the crosstalk bound.
+
+The release run is that of commit ee6f42f (tag ``v1.3``). It took 66
+minutes (3,975 s).
+
+Result: SIGNOFF PASS at both levels under the release bars::
+
+    SIGNOFF PASS iso_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS iso_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The checks of the views and the own checks::
+
+    VIEW TIMING PASS: iso_tile, every slack within 5 ps of sign-off (largest 2.5 ps)
+    VIEW TIMING PASS: iso_top, every slack within 5 ps of sign-off (largest 0.0 ps)
+    VIEW ABSTRACT PASS: placed legally, every pin on its own GDS net, every GDS pin in the LEF, the reserved M7 tracks open and every other M7 shape blocked
+    VIEW LIBERTY PASS: ss, tt, ff, every port group, scan chain, reset and clock insertion within 3 ps of flat timing (largest 2.6 ps)
+    XCHECK PASS
+    MEASURE PASS: iso_tile from final, SLVT 0.0%, utilization 62.1%
+    MEASURE PASS: iso_top from final, SLVT 11.2%, utilization 70.3%
+    FLAT TIMING PASS: tile from final, top from final, every loaded net with parasitics
+    check_clock_rule: PASS iso_tile
+    check_clock_rule: PASS iso_top
+    SCAN FLUSH PASS: iso_tile, 4 chains, from final
+    SCAN FLUSH PASS: iso_top, 9 chains, top from final, tile from final
+    check_floorplan: build/iso_tile/place.def: PASS
+    check_top_floorplan: build/iso_top/place.def: PASS
+    m7 check: PASS, none of 36378 M7 shapes lies on a reserved track
+    REGION LATENCY PASS: 24 regions, 33 cycles
+    CROSSTALK FAIL
+    iso_tile: exit status 0
+    iso_top: exit status 0
+    views: exit status 0
+    checks: exit status 0
+    crosstalk: exit status 2, open: listed in signoff/pending
+
+The crosstalk bound stood in ``signoff/pending`` at the release commit, so
+the run reports it as open, and under the release bars ``make release``
+ended with exit status 2. The release is therefore not signed off in full.
+The bound's table (``build/checks/crosstalk/crosstalk.txt``), the tile, top
+and flat rows of ``runs/crosstalk_layout.rst``, came out the same as on the
+layout record's build. The tile meets it. The top fails it on 17 port
+endpoints and the flat top on 38:
+
+======  ======  ======  ======  =======  =======  =======  ========
+Level   Mode    Corner  Check   Nominal  Bound    Failing  At ports
+======  ======  ======  ======  =======  =======  =======  ========
+top     func    SS      setup   60.3     -6.0     4        4
+top     func    FF      hold    12.7     -9.8     6        6
+top     shift   FF      hold    12.7     -9.7     7        7
+flat    func    SS      setup   42.5     -2.3     1        1
+flat    func    FF      hold    9.1      -11.4    19       6
+flat    shift   FF      hold    11.6     -11.3    18       5
+======  ======  ======  ======  =======  =======  =======  ========
+
+The GDS files are byte for byte those of the first run and of the layout
+record's build (tile ``iso_tile.gds`` ef1c482b6c3518dc..., top
+``iso_top.gds`` 76694646145d947a...). A clean checkout of ``v1.2``, built to
+GDS on the same day (``make iso_tile-gds iso_tile-views``, then ``make
+iso_top-gds iso_top_pt_min-gds``, 193 s), gave its three GDS files byte for
+byte: the tile fb1f9c147cc75f45..., the start ed60e6d7892befdd... and the
+ECO's top 269e81ab067277eb.... Its sign-off was not rerun, since the locked
+bench is now 1.3's.
+
+==============================  ==============  ==============  ==========
+Figure                          Tile            Top             Limit
+==============================  ==============  ==============  ==========
+Setup slack, func, SS           \+42.5 ps       \+61.9 ps       0
+Setup slack, shift, SS          \+2,164.2 ps    \+550.9 ps      0
+Hold slack, worst corner        \+9.1 ps (FF)   \+12.6 ps (FF)  0
+Clock skew                      14.0 ps         49.1 ps
+Port skew                       5.0 ps          24.2 ps         44.6 ps
+Placed cells                    18,302          44,776
+Power on the workload           5.2 mW          115.5 mW
+Static IR drop                  0.19%           1.39%           1%, 2%
+==============================  ==============  ==============  ==========
+
+
+A first run, on commit 90aba96, was stopped after its views failed. It had
+given SIGNOFF PASS at both levels and passed every own check that it reached,
+with layouts byte for byte those of the second run::
+
+    SIGNOFF PASS iso_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS iso_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    VIEW LIBERTY FAIL: 6 problems
+    view_liberty: error: ss scan1 in setup: a path on one side only
+
+The Liberty check found no flat path from ``scan_in[1]``, whose chain now
+starts at a flop behind a clock gate. Its shift budgets held the scan enable
+at 1, and OpenSTA passes no clock through a clock gate whose scan enable is
+held at 1, while the view, written by the layout tool, kept the arc. Commit
+ee6f42f leaves the scan enable free in the check's budgets. On the first
+run's views the check then passed, every chain within 2.6 ps. The first run
+was stopped during its crosstalk bound, and the second started from a clean
+clone of ee6f42f.
+
 Release 1.2
 -----------
 
