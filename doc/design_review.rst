@@ -205,7 +205,8 @@ Bench runs are named by their plusargs in ``design.json``.
        endpoint, and new paths have their own bars of +44.5 ps of setup at SS
        and +10 ps of hold at SS and FF.
      - ``make endpoint-compare`` against the rebuilt start, and its self-test
-       ``make endpoint-compare-selftest`` (``runs/iso_top_pt_min_eco.rst``).
+       ``make endpoint-compare-selftest`` (``runs/iso_top_pt_min_eco.rst``), in
+       release 1.2. The comparison left with the ECO in release 1.3.
    * - 23
      - ``ID`` reads 0x4953_4F02 in release 1.2, which breaks the rule that every
        output equals release 1.1's with every least pT at 0, and the 1.1 bench's
