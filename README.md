@@ -115,7 +115,7 @@ These items stand open or were not checked in full:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls (540 s in a clean clone of commit 4455d84 with an empty HOME: 16 passed, 0 failed): the model's tests, unit benches, sign-off of function with coverage and mutants for the tile and the top, the tile and the top through placement with their gates and floorplan checks, equivalence of the placed tile with the RTL, and early sign-off of both placed levels. It ends with a line `N passed, N failed`. |
+| `make ci` | The test command, which `.ci/run` calls (546 s in a clean clone of commit c396eec with an empty HOME: 16 passed, 0 failed): the model's tests, unit benches, sign-off of function with coverage and mutants for the tile and the top, the tile and the top through placement with their gates and floorplan checks, equivalence of the placed tile with the RTL, and early sign-off of both placed levels. It ends with a line `N passed, N failed`. |
 | `make synth`, `make floorplan`, `make place` | The flow's first stages for every level. |
 | `make iso_tile-final iso_tile-gds iso_tile-views` | The tile through routing, its GDS, and its LEF and Liberty for the top. |
 | `make iso_top-final iso_top-gds` | The top through routing, and its GDS with the tiles'. |
