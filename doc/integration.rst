@@ -392,17 +392,17 @@ and SPEF of ``make handoff``, whose SPEF keeps the coupling capacitors, and
 leave margin on the paths into ``cand_data`` and out of ``res_*``.
 
 A router has read the top's abstract (``make abstract-route``,
-``runs/abstract_route.rst``). OpenROAD's router, on M2 to M7 only, routed
+``runs/abstract_route.rst``). OpenROAD's router, on M2 to M7 only, routes
 nets to the north, west and east pins and 294 nets across the engine on
-tracks 0 and 15 of every group. On release 1.3's abstract it left 333 DRC
-markers and 6 crossing nets off their track: the abstract's M7 obstruction
-is one strip of about 2 um a group, and a router keeps wide-shape spacing
-from it, so the reserved tracks at the edges of each group are not clean.
-Until the abstract blocks its M7 straps at their own widths and the rest at
-the wire's, route on tracks 1 to 14 of each group, or give your router the
-obstruction at the wire's width on M7 (``DESIGNRULEWIDTH 0.032``) and keep
-wide-shape spacing to the straps yourself. Read at the wire's width, the
-same abstract routed with no marker and every crossing net on its track.
+tracks 0 and 15 of every group, with no way round it. Every net routes and
+every crossing net keeps its track, but each has an M7 spacing marker: the
+abstract draws the engine's M7 as strips 2.016 um wide up to the edges of
+tracks 16 and 47, and since the kit's LEF sets ``USEMINSPACING OBS OFF``,
+your router keeps the 0.072 um spacing of wide metal from them. The engine's
+own M7 stays 0.096 um from your wires on tracks 0 and 15, which is legal.
+Until the abstract carries it, give its M7 obstruction ``DESIGNRULEWIDTH
+0.032``, with which the same test routes with no marker, or route on tracks
+1 to 14 of each group, which pass as the abstract stands.
 
 Estimates
 ---------

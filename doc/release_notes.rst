@@ -77,10 +77,11 @@ What stays open
   ``cand_data[3]`` by 6.0 ps, and hold at FF out of ``res_index_*`` by up to
   1.1 ps. Three layouts missed it (``runs/crosstalk_layout.rst``), so it is
   listed in ``signoff/pending`` and the release goes out with the best.
-- OpenROAD's router on the top's abstract left 333 DRC markers and 6
-  crossing nets off their track, since the abstract's M7 obstruction strips
-  carry wide-shape spacing (``runs/abstract_route.rst``). The integration
-  notes say how to route until the abstract is redrawn.
+- OpenROAD's router keeps wide-metal spacing from the abstract's M7 strips,
+  so crossing nets on tracks 0 and 15 of each group get a spacing marker
+  (``runs/abstract_route.rst``). ``DESIGNRULEWIDTH 0.032`` on the
+  obstruction cures it, and the integration notes say how to route until
+  the abstract carries it.
 - Release 1.2's checkout still rebuilds its layouts byte for byte, but its
   sign-off can't be rerun, since the locked bench is now 1.3's.
 - What the earlier releases left open and unchecked stays so, as the README

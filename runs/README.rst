@@ -165,8 +165,9 @@ Run                      Commit    Files
 ``crosstalk_layout``     4455d84   the layouts of the three attempts from the
                                    working tree, as the record says, and the
                                    bound of release 1.0's top
-``abstract_route``       ee6f42f   the router test from the working tree on the
-                                   abstract of the layout record's build
+``abstract_route``       b7042f2   the router test on release 1.2's abstract
+                                   and its self-test; an earlier version on
+                                   the abstract of the layout record's build
 ``release`` 1.3          ee6f42f   ``make release`` from a clean checkout, both
                                    GDS equal to the layout record's build; a
                                    first run on 90aba96 stopped after its

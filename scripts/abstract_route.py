@@ -133,7 +133,7 @@ def pin_edge(shapes, size):
 def spread(items, count):
     if len(items) <= count:
         return list(items)
-    return [items[round(index * (len(items) - 1) / (count - 1))] for index in range(count)]
+    return [items[round(index * (len(items) - 1) / max(count - 1, 1))] for index in range(count)]
 
 
 class Chip:
@@ -372,11 +372,11 @@ def def_vias(text, tech):
         name, shapes, params = tokens[1], [], {}
         i = 2
         while i < len(tokens):
-            if tokens[i] == "RECT":
-                layer = tokens[i + 1]
-                x1, y1, x2, y2 = (int(tokens[i + k]) for k in (3, 4, 7, 8))
+            if tokens[i:i + 2] == ["+", "RECT"]:
+                layer = tokens[i + 2]
+                x1, y1, x2, y2 = (int(tokens[i + k]) for k in (4, 5, 8, 9))
                 shapes.append((layer, x1, y1, x2, y2))
-                i += 10
+                i += 11
             elif tokens[i] == "+":
                 j = i + 2
                 while j < len(tokens) and tokens[j] != "+":
@@ -640,7 +640,7 @@ def check_routes(chip, routed, problems):
 
 
 def route(args, lef, work):
-    """Route the chip around one abstract and give its verdict and problems"""
+    """Route the chip around one abstract and list what is wrong with the result"""
     work.mkdir(parents=True, exist_ok=True)
     for path in [lef, args.tech_lef, args.cell_lef]:
         if not Path(path).is_file() or Path(path).stat().st_size == 0:

@@ -51,7 +51,7 @@ top's changed.
 | Channels between tiles | at most 12 um | | 8.10 um | | the same |
 | Routing layers | tile M1 to M5, top M1 to M7 | M1 to M5 | M1 to M7 | | the same |
 | Reserved M7 tracks | no signal shape | | none of 36,378 M7 shapes | | `make iso_top-m7-check` |
-| A router crosses the top on the reserved tracks | no DRC marker or short, every crossing net on a reserved track | | open: 333 DRC markers and 6 of 294 crossing nets off their track on the delivered abstract; none with its M7 obstruction read at wire width | not tried | `make abstract-route` |
+| A router crosses the top on the reserved tracks | no DRC marker or short, every crossing net on a reserved track | | open: an M7 spacing marker beside each crossing net on tracks 0 and 15 (293 on 1.2's abstract); none with the obstruction at wire width, nor on tracks 1 to 14 | not tried | `make abstract-route` |
 | DRC, LVS | no error beyond a stock block's | pass on the sign-off's windows | pass on the sign-off's windows | | sign-off drc, lvs |
 | Cells (placed, no taps or fill) | tile about 25,000, top about 20,000 | 18,302 | 44,776 | 42,722 | sign-off placement |
 | Power on the workload (estimate) | | 5.2 mW | 115.5 mW | 137.6 mW | sign-off power |
@@ -78,12 +78,13 @@ tile fills 62.1% of its core (2,801 um2 of cells).
 
 These items stand open or were not checked in full:
 
-- OpenROAD's router on the top's abstract cannot use the reserved tracks at
-  the edges of each group cleanly, since the abstract's M7 obstruction
-  strips carry wide-shape spacing (`signoff/pending`,
-  `runs/abstract_route.rst`). The integration notes say how to route until
-  the abstract is redrawn. The router test's two bad-input cases had not
-  finished when this release landed.
+- OpenROAD's router keeps wide-metal spacing from the abstract's M7
+  strips, so the reserved tracks at the edges of each group (0 and 15) get
+  a spacing marker, though the engine's own metal is far enough away
+  (`signoff/pending`, `runs/abstract_route.rst`). The integration notes say
+  how to route until the abstract carries `DESIGNRULEWIDTH`. The final
+  check ran on 1.2's abstract; on 1.3's, which has the same strips, only an
+  earlier version of it ran.
 - The crosstalk bound fails at the top and flat on a few port paths
   (`signoff/pending`, `runs/crosstalk_layout.rst`): hold at FF into
   `u_cand_buffer.held_data[13]` by 9.8 ps, setup at SS from `cand_data[3]`
