@@ -207,3 +207,19 @@ Left out
 - The supply connection to the engine's M7 straps.
 - Other routers than OpenROAD's, and the engine's layout itself, which
   ``make view-abstract`` compares with the abstract.
+
+After release 1.3: the obstruction read at wire width
+=====================================================
+
+scripts/abstract_m7.py now writes ``LAYER M7 DESIGNRULEWIDTH 0.032 ;`` on the
+abstract's M7 obstruction, so a router keeps from the strips the spacing of
+a 0.032 um wire, the same spacing that the engine's own M7 keeps from the
+reserved tracks, and not the wide-metal spacing of a 2.016 um strip. The
+strips themselves are unchanged: 147 strips over tracks 16 to 47 of each
+group, and none of the 98 M7 pin shapes on a reserved track (the script's
+own check, on the layout rebuilt from tag v1.3 on a new machine, whose
+GDS files equal release 1.3's: tile ef1c482b…, top 76694646…).
+
+What has not run yet: make abstract-route and its self-test on an abstract
+written by this version, and the views' abstract check on it. Until they
+have, the abstract-route row stays in signoff/pending.

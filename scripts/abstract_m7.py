@@ -91,6 +91,15 @@ def main():
             section = None
         if words[:1] == ["LAYER"]:
             layer = words[1]
+            # The strips are blocks of many tracks, but a router that reads
+            # them at drawn width keeps wide-metal spacing from them. Read
+            # at the wire's width, they ask the spacing that the engine's own
+            # M7 keeps from the reserved tracks.
+            if section and section[0] == "obs" and layer == LAYER:
+                if "DESIGNRULEWIDTH" in words or "SPACING" in words:
+                    sys.exit(f"abstract m7: the {LAYER} obstruction already has a rule: {line.strip()}")
+                indent = line[:len(line) - len(line.lstrip())]
+                line = f"{indent}LAYER {LAYER} DESIGNRULEWIDTH {width:g} ;\n"
         if words[:1] == ["RECT"] and layer == LAYER and section:
             x1, y1, x2, y2 = (float(v) for v in words[1:5])
             if section[0] == "pin":
@@ -119,7 +128,7 @@ def main():
     with open(args.out, "w") as out:
         out.writelines(output)
     print(f"abstract m7: PASS, {len(strips)} {LAYER} obstruction strips over the engine's tracks, "
-          f"none of {pin_shapes} {LAYER} pin shapes on a reserved track")
+          f"read at DESIGNRULEWIDTH {width:g} um, none of {pin_shapes} {LAYER} pin shapes on a reserved track")
     return 0
 
 
