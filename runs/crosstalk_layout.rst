@@ -275,7 +275,14 @@ Hold slack, FF                      \+11.0 ps       \+12.6 ps
 The top grew by 4.8% in cells, under the 10% that would need a cause. The
 hold cells are most of it: 3,181 more. The flow's own repairs, which time
 the coupling, left 4,480 at routing, and the crosstalk stage added 789. Power fell by 22 mW, all of it in the
-memories' share, which the sign-off reads from the memories' pins' activity.
+macros' share. (Correction after release 1.3: this record first put the
+drop in the memories. The sign-off counts each hardened tile at the power
+of the tile's own run, and the tile's own run gave 8.03 mW in release 1.2
+and 5.22 mW in 1.3, runs/signoff.csv: eight tiles times 2.81 mW is
+22.5 mW, which with the cells' 0.4 mW rise gives the 22.1 mW fall. The
+memories' share is not the cause. Why the tile's own run fell by a third,
+with the tile's RTL unchanged, has not yet been found, nor whether the
+tile's own workload is the right activity for the tiles inside the top.)
 The cells' own power rose by 1.8%. The clock skew fell from 119.9 ps, which
 the 1.2 ECO's gated registers had set, to 49.1 ps.
 
