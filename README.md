@@ -17,8 +17,11 @@ clean checkout gave SIGNOFF PASS under the sign-off's release bars at
 `iso_tile` and `iso_top`, and every own check and check of the views passed
 but the crosstalk bound, which fails on a few port paths of the top and the
 flat top (`runs/release.rst`). The router test of the top's abstract, run
-beside the release, also fails. Both stand in `signoff/pending`, so the
-release is not signed off in full.
+beside the release, also failed. Both stood in `signoff/pending`, so the
+release is not signed off in full. Since release 1.3 the abstract's M7
+obstruction carries the wire's width as its rule width, and the router test
+passed on the abstract of the 1.3 layout written that way
+(`runs/abstract_route.rst`); the crosstalk bound is still open.
 Release 1.2 (commit dff5f74, tag `v1.2`) was SIGNOFF PASS at every level with
 three own checks open. Releases 1.1 (ccc01ac, `v1.1`) and 1.0 (4ffec86,
 `v1.0`) are signed off. The release notes (`doc/release_notes.rst`) say what
@@ -51,7 +54,7 @@ top's changed.
 | Channels between tiles | at most 12 um | | 8.10 um | | the same |
 | Routing layers | tile M1 to M5, top M1 to M7 | M1 to M5 | M1 to M7 | | the same |
 | Reserved M7 tracks | no signal shape | | none of 36,378 M7 shapes | | `make iso_top-m7-check` |
-| A router crosses the top on the reserved tracks | no DRC marker or short, every crossing net on a reserved track | | open: an M7 spacing marker beside each crossing net on tracks 0 and 15 (293 on 1.2's abstract); none with the obstruction at wire width, nor on tracks 1 to 14 | not tried | `make abstract-route` |
+| A router crosses the top on the reserved tracks | no DRC marker or short, every crossing net on a reserved track | | open in 1.3: an M7 spacing marker beside each crossing net on tracks 0 and 15 (293 on 1.2's abstract). After 1.3, with the obstruction at wire width: passed on the 1.3 layout's abstract, 330 nets, no marker, 294 crossing nets on their own tracks; self-test not rerun | not tried | `make abstract-route` |
 | DRC, LVS | no error beyond a stock block's | pass on the sign-off's windows | pass on the sign-off's windows | | sign-off drc, lvs |
 | Cells (placed, no taps or fill) | tile about 25,000, top about 20,000 | 18,302 | 44,776 | 42,722 | sign-off placement |
 | Power on the workload (estimate) | | 5.2 mW | 115.5 mW | 137.6 mW | sign-off power |
