@@ -41,6 +41,10 @@ export TIE_LOW  = TIELOx1_ASAP7_75t_R L
 export TAP_CELL = TAPCELL_ASAP7_75t_R
 export PLACE_SITE = asap7sc7p5t
 export PORT_BUFFER = BUFx2_ASAP7_75t_R
+
+# Name prefix of every spare cell and tie net, which the scan and floorplan
+# checks exempt from the chains
+SPARE_PREFIX := spare_
 KIT_SETTINGS := TECH_LEF CELL_LEFS LIBERTY_SLOW LIBERTY_FAST DONT_USE TIE_HIGH TIE_LOW TAP_CELL PLACE_SITE PORT_BUFFER
 
 # Stamp of a stage: a hash of its input files (1) and settings (2). The
@@ -90,8 +94,8 @@ $(1)-synth: $$($(1)_DIR)/synth/$(1).v
 $(1)-floorplan: $$($(1)_DIR)/floorplan.odb
 $(1)-place: $$($(1)_DIR)/place.odb $(1)-check
 
-$(1)-check: $$($(1)_DIR)/place.odb
-	$$(PYTHON) scripts/check_floorplan.py $$($(1)_DIR)/place.def --lef $$(CELL_LEFS) $$($(1)_CHECK_ARGS)
+$(1)-check: $$($(1)_DIR)/spares.odb
+	$$(PYTHON) scripts/check_floorplan.py $$($(1)_DIR)/spares.def --lef $$(CELL_LEFS) $$($(1)_CHECK_ARGS)
 
 $(1)-picture: $$($(1)_DIR)/place.png
 $$($(1)_DIR)/place.png: $$($(1)_DIR)/place.odb flow/common/picture.tcl

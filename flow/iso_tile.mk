@@ -10,9 +10,12 @@ iso_tile_SDC_PARTS := constraints/iso_tile_common.sdc constraints/iso_tile_shift
 iso_tile_FLOORPLAN_TCL := flow/tile/floorplan.tcl
 iso_tile_FLOORPLAN_SCRIPTS := flow/tile/floorplan.tcl flow/tile/power_grid.tcl flow/tile/pins.tcl \
   flow/common/open.tcl flow/common/scan.tcl $(PNR_HOOKS)
-iso_tile_FLOORPLAN_SETTINGS := UTILIZATION REPAIR_GROWTH ASPECT_RATIO CORE_MARGINS PIN_LAYER UNSCANNED
+# The die is that of release 1.3, derived in the plan's section on the tile
+# outline: the placed cells at 58% utilization in a 2:1 die. The top's rows
+# and column pitch follow from it.
+iso_tile_FLOORPLAN_SETTINGS := DIE_SIZE CORE_MARGINS PIN_LAYER UNSCANNED
+iso_tile_DIE_SIZE := 97.74 48.87
 iso_tile_UTILIZATION := 58
-iso_tile_REPAIR_GROWTH := 2.4
 iso_tile_ASPECT_RATIO := 2
 iso_tile_CORE_MARGINS := 1.35 0.54 0.54 0.54
 iso_tile_PIN_LAYER := M5
@@ -34,6 +37,21 @@ iso_tile_CHECK_ARGS = --utilization $(iso_tile_UTILIZATION) --aspect $(iso_tile_
 
 $(eval $(call level_stages,iso_tile))
 
+# Spare cells, four clusters on a 2 x 2 grid, each within 40 um of every
+# register around it. The mix is derived in the plan's section on spare
+# cells.
+iso_tile_SPARES_TCL := flow/common/spares.tcl
+iso_tile_SPARES_SCRIPTS := flow/common/spares.tcl flow/common/open.tcl $(PNR_HOOKS)
+iso_tile_SPARES_SETTINGS := SPARE_PREFIX SPARE_CELLS SPARE_GRID SPARE_REACH SPARE_TIE_FANOUT SPARE_MAX_CLUSTERS
+iso_tile_SPARE_PREFIX := $(SPARE_PREFIX)
+iso_tile_SPARE_CELLS := SDFHx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R INVx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R \
+  NOR2x1_ASAP7_75t_R AO21x1_ASAP7_75t_R OA21x2_ASAP7_75t_R
+iso_tile_SPARE_GRID := 2 2
+iso_tile_SPARE_REACH := 40
+iso_tile_SPARE_TIE_FANOUT := 16
+iso_tile_SPARE_MAX_CLUSTERS := 6
+$(eval $(call layout_stage,iso_tile,spares,SPARES,place))
+
 # Clock tree, on M5 wire values, then setup repair at SS and hold repair at
 # SS and FF against the tree's port budgets
 iso_tile_CTS_TCL := flow/tile/cts.tcl
@@ -49,7 +67,7 @@ iso_tile_CLOCK_SINK_SLEW := 60
 iso_tile_CLOCK_RULE_LEVELS := full
 iso_tile_SETUP_MARGIN := 10
 iso_tile_HOLD_MARGIN := 8
-$(eval $(call layout_stage,iso_tile,cts,CTS,place))
+$(eval $(call layout_stage,iso_tile,cts,CTS,spares))
 
 # Global route on M2 to M5, with repair on the routed wires
 iso_tile_GLOBAL_ROUTE_TCL := flow/tile/global_route.tcl

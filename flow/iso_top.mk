@@ -132,9 +132,26 @@ iso_top-synth: $(iso_top_DIR)/synth/iso_top.v
 iso_top-floorplan: $(iso_top_DIR)/floorplan.odb
 iso_top-place: $(iso_top_DIR)/place.odb iso_top-check
 
+# Spare cells, every function register of the top within 30 um of a
+# cluster. The grid's squares are about 30 um, and clusters are added where
+# it leaves a register out of reach. The mix is derived in the plan's section
+# on spare cells.
+iso_top_SPARES_TCL := flow/common/spares.tcl
+iso_top_SPARES_SCRIPTS := flow/common/spares.tcl $(iso_top_HOOKS)
+iso_top_SPARES_SETTINGS := SPARE_PREFIX SPARE_CELLS SPARE_GRID SPARE_REACH SPARE_TIE_FANOUT SPARE_MAX_CLUSTERS
+iso_top_SPARE_PREFIX := $(SPARE_PREFIX)
+iso_top_SPARE_CELLS := SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R TIELOx1_ASAP7_75t_R \
+  INVx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AO21x1_ASAP7_75t_L \
+  OA21x2_ASAP7_75t_L AO22x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L
+iso_top_SPARE_GRID := 15 6
+iso_top_SPARE_REACH := 30
+iso_top_SPARE_TIE_FANOUT := 16
+iso_top_SPARE_MAX_CLUSTERS := 160
+$(eval $(call layout_stage,iso_top,spares,SPARES,place))
+
 # Floorplan targets of the placed top
-iso_top-check: $(iso_top_DIR)/place.odb
-	$(PYTHON) scripts/check_top_floorplan.py $(iso_top_DIR)/place.def --lef $(iso_top_CELL_LEFS) \
+iso_top-check: $(iso_top_DIR)/spares.odb
+	$(PYTHON) scripts/check_top_floorplan.py $(iso_top_DIR)/spares.def --lef $(iso_top_CELL_LEFS) \
 	  --channel $(iso_top_TILE_CHANNEL) --routing-layers $(iso_top_ROUTING_LAYERS)
 
 iso_top-picture: $(iso_top_DIR)/place.png
@@ -167,7 +184,7 @@ iso_top_MEMORY_CLOCK_LEAD := 60
 iso_top_SETUP_MARGIN := 10
 iso_top_HOLD_MARGIN := 10
 iso_top_HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-$(eval $(call layout_stage,iso_top,cts,CTS,place))
+$(eval $(call layout_stage,iso_top,cts,CTS,spares))
 
 # Global route on M2 to M7, then repair on the routed wires, hold in the
 # shift mode included

@@ -45,7 +45,8 @@ proc chain_next {net} {
   return ""
 }
 
-# Remove buffers and inverters that drive nothing, and the nets behind them
+# Remove buffers and inverters that drive nothing, and the nets behind them.
+# The spare cells are under a don't-touch and stay.
 proc remove_dead_buffers {} {
   set block [ord::get_db_block]
   set removed 0
@@ -53,7 +54,7 @@ proc remove_dead_buffers {} {
   while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set output [[$inst findITerm Y] getNet]
