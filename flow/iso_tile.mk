@@ -150,11 +150,22 @@ $(iso_tile_VIEW_DIR)/liberty.stamp: $(iso_tile_DIR)/final.odb $(iso_tile_VIEW_SP
 	$(call write_stamp,$< $(iso_tile_VIEW_SPEF) $(iso_tile_VIEW_SDC) $(iso_tile_SDC_PARTS) flow/tile/views.tcl,PNR_VERSION $(KIT_SETTINGS))
 
 $(iso_tile_VIEW_DIR)/iso_tile_%.lib: $(iso_tile_VIEW_DIR)/liberty.stamp
-	env LEVEL=iso_tile STAGE_DIR=$(iso_tile_DIR) START_STAGE=final VIEW_CORNER=$* \
+	env LEVEL=iso_tile STAGE_DIR=$(iso_tile_DIR) START_STAGE=final VIEW_CORNER=$* VIEW_BOUND=0 \
 	  VIEW_SDC=$(iso_tile_VIEW_SDC) VIEW_FILE=$@ VIEW_SPEF=$(iso_tile_VIEW_SPEF) VIEW_LIBERTY='$(call view_liberty,$*)' \
 	  $(PNR_RUN) -log $(iso_tile_VIEW_DIR)/view_$*.log flow/tile/views.tcl > /dev/null \
 	  || { tail -20 $(iso_tile_VIEW_DIR)/view_$*.log; exit 1; }
 	@grep -h "slowest" $(iso_tile_DIR)/reports/view_$*.clock.rpt
+
+# Views under the crosstalk bound at SS and FF, which the top's repair under
+# the bound reads in place of the nominal ones
+iso_tile_BOUND_VIEWS := $(foreach corner,ss ff,$(iso_tile_VIEW_DIR)/iso_tile_bound_$(corner).lib)
+
+$(iso_tile_VIEW_DIR)/iso_tile_bound_%.lib: $(iso_tile_VIEW_DIR)/liberty.stamp
+	env LEVEL=iso_tile STAGE_DIR=$(iso_tile_DIR) START_STAGE=final VIEW_CORNER=$* VIEW_BOUND=1 \
+	  VIEW_SDC=$(iso_tile_VIEW_SDC) VIEW_FILE=$@ VIEW_SPEF=$(iso_tile_VIEW_SPEF) VIEW_LIBERTY='$(call view_liberty,$*)' \
+	  $(PNR_RUN) -log $(iso_tile_VIEW_DIR)/view_bound_$*.log flow/tile/views.tcl > /dev/null \
+	  || { tail -20 $(iso_tile_VIEW_DIR)/view_bound_$*.log; exit 1; }
+	@grep -h "slowest" $(iso_tile_DIR)/reports/view_bound_$*.clock.rpt
 
 # Picture of the routed tile
 $(iso_tile_DIR)/route.png: $(iso_tile_DIR)/final.odb flow/tile/route_picture.tcl
@@ -163,7 +174,7 @@ $(iso_tile_DIR)/route.png: $(iso_tile_DIR)/final.odb flow/tile/route_picture.tcl
 
 .PHONY: iso_tile-gds iso_tile-views iso_tile-route_picture
 iso_tile-gds: $(iso_tile_GDS)
-iso_tile-views: $(iso_tile_VIEWS)
+iso_tile-views: $(iso_tile_VIEWS) $(iso_tile_BOUND_VIEWS)
 iso_tile-route_picture: $(iso_tile_DIR)/route.png
 
 # Cell count at three particle columns, from a copy of the package

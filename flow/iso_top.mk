@@ -5,7 +5,7 @@ LEVELS += iso_top
 iso_top_DIR := $(BUILD)/iso_top
 iso_top_SDC := constraints/iso_top_func.sdc
 iso_top_SDC_PARTS := constraints/iso_top_shift.sdc
-iso_top_LAYOUT_SCRIPTS := cts clock_report scan_order repair modes long_nets global_route route crosstalk_settle crosstalk_repair crosstalk_route fill final views route_picture
+iso_top_LAYOUT_SCRIPTS := cts clock_report port_clock scan_order repair modes long_nets global_route route crosstalk_settle crosstalk_repair crosstalk_route fill final views route_picture
 iso_top_HOOKS = $(COMMON_SCRIPTS) $(TOP_HOOKS)
 iso_top_SCRIPTS := $(filter-out $(patsubst %,flow/top/%.tcl,$(iso_top_LAYOUT_SCRIPTS)),$(wildcard flow/top/*.tcl))
 
@@ -26,10 +26,14 @@ ifneq ($(wildcard $(TILE_VIEW_DIR)/iso_tile.lef),)
 TILE_LEF := $(TILE_VIEW_DIR)/iso_tile.lef
 TILE_LIB_SLOW := $(TILE_VIEW_DIR)/iso_tile_ss.lib
 TILE_LIB_FAST := $(TILE_VIEW_DIR)/iso_tile_ff.lib
+TILE_BOUND_LIB_SLOW := $(TILE_VIEW_DIR)/iso_tile_bound_ss.lib
+TILE_BOUND_LIB_FAST := $(TILE_VIEW_DIR)/iso_tile_bound_ff.lib
 else
 TILE_LEF := $(iso_top_DIR)/tile_views/iso_tile.lef
 TILE_LIB_SLOW := $(iso_top_DIR)/tile_views/iso_tile.lib
 TILE_LIB_FAST := $(TILE_LIB_SLOW)
+TILE_BOUND_LIB_SLOW := $(TILE_LIB_SLOW)
+TILE_BOUND_LIB_FAST := $(TILE_LIB_SLOW)
 TILE_FLOORPLAN := $(BUILD)/iso_tile/floorplan.def
 
 $(TILE_LEF) $(TILE_LIB_SLOW) &: $(TILE_FLOORPLAN) flow/top/tile_views.py
@@ -168,9 +172,12 @@ iso_top-early: $(iso_top_DIR)/place.odb
 # port budgets
 iso_top_CTS_TCL := flow/top/cts.tcl
 iso_top_CTS_SCRIPTS := flow/top/cts.tcl flow/top/clock_report.tcl flow/top/scan_order.tcl flow/top/repair.tcl \
-  $(iso_top_HOOKS)
+  flow/top/port_clock.tcl $(iso_top_HOOKS)
 iso_top_CTS_SETTINGS := CLOCK_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_SKEW CLOCK_SINK_SLEW \
-  CLOCK_RULE_LEVELS MEMORY_CLOCK_LEAD MAX_FANOUT SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
+  CLOCK_RULE_LEVELS MEMORY_CLOCK_LEAD MAX_FANOUT SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
+  PORT_CLOCK_REGISTERS PORT_CLOCK_TRUNK_BUFFER PORT_CLOCK_TRUNK_STEP PORT_CLOCK_TRUNK_RULE \
+  PORT_CLOCK_TRUNK_SPACING PORT_CLOCK_TRUNK_WIDTH PORT_CLOCK_DELAY_BUFFER PORT_CLOCK_LEAF_BUFFER \
+  PORT_CLOCK_LEAVES PORT_CLOCK_MAX_DELAYS
 iso_top_CLOCK_LAYER := M5
 iso_top_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 iso_top_CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_L
@@ -178,6 +185,22 @@ iso_top_CLOCK_SKEW := 30
 iso_top_CLOCK_SINK_SLEW := 60
 iso_top_CLOCK_RULE_LEVELS := full
 iso_top_MEMORY_CLOCK_LEAD := 60
+
+# The candidate port's registers at the west end take a branch of their
+# own: a trunk of x12 buffers every 100 um on twice the width and four
+# times the spacing, and the balancing delay in buffers beside them, where
+# the wire is short. On the tree's own path, ten buffers from the east edge,
+# coupling put them 49 ps late under the crosstalk bound.
+iso_top_PORT_CLOCK_REGISTERS := u_cand_buffer.held_data* u_cand_buffer.beat_held*
+iso_top_PORT_CLOCK_TRUNK_BUFFER := BUFx12_ASAP7_75t_L
+iso_top_PORT_CLOCK_TRUNK_STEP := 100
+iso_top_PORT_CLOCK_TRUNK_RULE := port_clock_trunk
+iso_top_PORT_CLOCK_TRUNK_SPACING := *4
+iso_top_PORT_CLOCK_TRUNK_WIDTH := *2
+iso_top_PORT_CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
+iso_top_PORT_CLOCK_LEAF_BUFFER := BUFx12_ASAP7_75t_L
+iso_top_PORT_CLOCK_LEAVES := 2
+iso_top_PORT_CLOCK_MAX_DELAYS := 40
 
 # Delay cells that hold repair may take, each as much as two to four
 # buffers
@@ -236,8 +259,13 @@ iso_top_CROSSTALK_ROUNDS := 2
 iso_top_CROSSTALK_SETUP_MARGIN := 5
 iso_top_CROSSTALK_HOLD_MARGIN := 8
 
+# The repair reads the tile's views under the bound, so that it sees the
+# tile's clock insertion as the bound does, flat
+iso_top_BOUND_LIBERTY_SLOW = $(subst $(TILE_LIB_SLOW),$(TILE_BOUND_LIB_SLOW),$(iso_top_LIBERTY_SLOW))
+iso_top_BOUND_LIBERTY_FAST = $(subst $(TILE_LIB_FAST),$(TILE_BOUND_LIB_FAST),$(iso_top_LIBERTY_FAST))
+
 $(iso_top_DIR)/crosstalk.stamp: $(iso_top_DIR)/route.odb FORCE
-	$(call write_stamp,$< $(iso_top_SDC) $(iso_top_SDC_PARTS) $(iso_top_CROSSTALK_SCRIPTS),PNR_VERSION $(KIT_SETTINGS) \
+	$(call write_stamp,$< $(iso_top_SDC) $(iso_top_SDC_PARTS) $(iso_top_CROSSTALK_SCRIPTS) $(TILE_BOUND_LIB_SLOW) $(TILE_BOUND_LIB_FAST),PNR_VERSION $(KIT_SETTINGS) \
 	  $(addprefix iso_top_,$(iso_top_CROSSTALK_SETTINGS)))
 
 $(iso_top_DIR)/crosstalk.odb: $(iso_top_DIR)/crosstalk.stamp
@@ -262,6 +290,7 @@ $(iso_top_DIR)/crosstalk.odb: $(iso_top_DIR)/crosstalk.stamp
 	    done; \
 	  done; \
 	  env LEVEL=iso_top STAGE_DIR=$(iso_top_DIR) BOUND_DIR=$$work BOUND_SPEF=$$work/start.spef \
+	    LIBERTY_SLOW='$(iso_top_BOUND_LIBERTY_SLOW)' LIBERTY_FAST='$(iso_top_BOUND_LIBERTY_FAST)' \
 	    BOUND_START_DB=$(iso_top_DIR)/$$start.odb BOUND_OUT_DB=$$work/repaired.odb BOUND_CHANGES=$$work/changes.txt \
 	    SETUP_MARGIN=$(iso_top_CROSSTALK_SETUP_MARGIN) HOLD_MARGIN=$(iso_top_CROSSTALK_HOLD_MARGIN) \
 	    HOLD_CELLS='$(iso_top_HOLD_CELLS)' \

@@ -15,8 +15,15 @@ source [file join $::env(PLATFORM_DIR) setRC.tcl]
 
 # Read OpenROAD's extraction, which the top's views, the hand-off SPEF and
 # sign-off use too. The layout tool's own put about 9% more capacitance on
-# the nets.
-read_spef $::env(VIEW_SPEF)
+# the nets. A view under the crosstalk bound takes the coupling twice on
+# late paths and not at all on early paths, so that its input constraints
+# carry the tree's insertion as the bound reads it.
+if {$::env(VIEW_BOUND)} {
+  read_spef -max -keep_capacitive_coupling -coupling_reduction_factor 2 $::env(VIEW_SPEF)
+  read_spef -min -keep_capacitive_coupling -coupling_reduction_factor 0 $::env(VIEW_SPEF)
+} else {
+  read_spef $::env(VIEW_SPEF)
+}
 
 # Write the view
 set corner $::env(VIEW_CORNER)
@@ -24,7 +31,7 @@ write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) 
 
 # Report the tree at this corner: latency, skew and the slowest edge at a
 # register clock pin
-set report [file join $::env(STAGE_DIR) reports view_$corner.clock.rpt]
+set report [file join $::env(STAGE_DIR) reports view_[expr {$::env(VIEW_BOUND) ? "bound_" : ""}]$corner.clock.rpt]
 file delete $report
 tee -file $report -append {report_clock_latency -digits 1}
 tee -file $report -append {report_clock_skew -digits 1}

@@ -6,6 +6,7 @@ source flow/top/clock_report.tcl
 source flow/common/scan.tcl
 source flow/top/scan_order.tcl
 source flow/top/repair.tcl
+source flow/top/port_clock.tcl
 open_stage $::env(START_STAGE)
 set block [ord::get_db_block]
 
@@ -150,6 +151,10 @@ foreach pin $sram_pins {
   puts [format "cts: %s fed from the input of %s, %.1f ps ahead of the input of %s" $macro [$feed getName] \
     [expr {$leaf_arrival - [get_property [get_pins [$feed getName]/A] arrival_max_rise]}] [$nearest getName]]
 }
+global_connect
+
+# Give the candidate port's registers their own branch
+build_port_branch clk
 global_connect
 
 # Order the scan chains by clock net, now that the leaves are known
