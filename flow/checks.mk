@@ -116,3 +116,110 @@ flat-timing-selftest:
 .PHONY: xcheck
 xcheck:
 	scripts/xcheck.sh $(CHECKS_DIR)/xcheck
+
+# The floorplan checks and the scan flush must pass the spares stage's
+# layout and netlist, and fail each with one spare input left open, with
+# the cluster whose loss is felt most taken out, and with a spare flop
+# spliced into a chain
+SPARES_DIR = $(CHECKS_DIR)/spares
+SPARES_TILE_CHECK = $(PYTHON) scripts/check_floorplan.py --lef $(CELL_LEFS) $(iso_tile_CHECK_ARGS) \
+  --spare-reach $(iso_tile_SPARE_REACH) --tie-fanout $(iso_tile_SPARE_TIE_FANOUT)
+SPARES_TOP_CHECK = $(PYTHON) scripts/check_top_floorplan.py --lef $(iso_top_CELL_LEFS) \
+  --channel $(iso_top_TILE_CHANNEL) --routing-layers $(iso_top_ROUTING_LAYERS) \
+  --spare-reach $(iso_top_SPARE_REACH) --tie-fanout $(iso_top_SPARE_TIE_FANOUT)
+SPARES_TILE_FLUSH = $(PYTHON) scripts/scan_flush.py iso_tile --build $(BUILD) --cells $(CELL_MODEL_LIST)
+
+# Take a spare flop's D off its tie net
+SPARES_OPEN_DEF = /^NETS/ { nets = 1 } nets && !done && sub(/ \( spare_[0-9]+_flop D \)/, "") { done = 1 } { print }
+SPARES_OPEN_NETLIST = /^ *SDF[A-Za-z0-9_]+ spare_[0-9]+_flop / { flop = 1 } \
+  flop && !done && sub(/\.D\([^)]*\)/, ".D()") { done = 1 } /;/ { flop = 0 } { print }
+
+# Leave out the components and nets of one cluster
+SPARES_CLUSTER_DEF = /^COMPONENTS|^NETS/ { inside = 1 } /^END / { inside = 0 } \
+  inside && $$1 == "-" && index($$2, ENVIRON["CLUSTER"]) == 1 { skip = 1 } \
+  !skip { print } skip && /;[ ]*$$/ { skip = 0 }
+
+# Splice a spare flop into a chain ahead of the first scan input on it: the
+# flop's SI takes that input's net and its QN drives the input
+SPARES_CHAIN_DEF = BEGIN { flop = ENVIRON["FLOP"] } /^NETS/ { nets = 1 } \
+  /^END NETS/ { print "    - chain_splice ( " flop " QN ) ( " load " SI ) + USE SIGNAL ;" } \
+  nets && (at = index($$0, "( " flop " SI )")) { $$0 = substr($$0, 1, at - 1) substr($$0, at + length(flop) + 7) } \
+  nets && !load && match($$0, /\( [^ ]+ SI \)/) && substr($$0, RSTART + 2, 6) != "spare_" { \
+    load = substr($$0, RSTART + 2, RLENGTH - 7); $$0 = substr($$0, 1, RSTART - 1) "( " flop " SI )" substr($$0, RSTART + RLENGTH) } \
+  { print }
+SPARES_CHAIN_NET = /^ *SDF/ && !/ spare_/ { flop = 1 } \
+  flop && match($$0, /\.SI\([^)]*\)/) { print substr($$0, RSTART + 4, RLENGTH - 5); exit } /;/ { flop = 0 }
+SPARES_CHAIN_NETLIST = BEGIN { net = ENVIRON["CHAIN_NET"] } \
+  function connect(pin, value) { if (match($$0, "\\." pin "\\([^)]*\\)")) $$0 = substr($$0, 1, RSTART - 1) "." pin "(" value ")" substr($$0, RSTART + RLENGTH); return RSTART } \
+  /^ wire / && !declared { print " wire chain_splice;"; declared = 1 } \
+  /^ *SDF/ { spare = !spliced && / spare_[0-9]+_flop /; load = !loaded && !/ spare_/ } \
+  spare && !spliced && sub(/ \(/, " (.QN(chain_splice),") { spliced = 1 } \
+  spare && connect("SI", net) { spare = 0 } \
+  load && connect("SI", "chain_splice") { load = 0; loaded = 1 } \
+  { print }
+
+# Run one case: its name (1), the check (2) and the failure it must report (3)
+define spares_case
+	@if $(2) > $(SPARES_DIR)/$(1).log 2>&1; then \
+	  echo "spares self-test: FAIL (the check passed $(1))"; exit 1; fi
+	@grep -q '$(3)' $(SPARES_DIR)/$(1).log || { \
+	  echo "spares self-test: FAIL ($(1) failed, but not on '$(3)')"; tail -5 $(SPARES_DIR)/$(1).log; exit 1; }
+	@echo "spares self-test: $(1) failed as it must: $$(grep -m1 '$(3)' $(SPARES_DIR)/$(1).log | sed 's/^ *//')"
+endef
+
+.PHONY: spares-selftest spares-selftest-tile spares-selftest-top
+spares-selftest: spares-selftest-tile spares-selftest-top
+	@echo "spares self-test: PASS (the checks failed every bad input)"
+
+spares-selftest-tile: $(CELL_MODEL_LIST)
+	@mkdir -p $(SPARES_DIR)
+	@for file in $(iso_tile_DIR)/spares.def $(iso_tile_DIR)/spares.v; do \
+	  test -f $$file || { echo "spares self-test: FAIL (missing $$file)"; exit 1; }; done
+
+# Check the originals
+	$(SPARES_TILE_CHECK) $(iso_tile_DIR)/spares.def > $(SPARES_DIR)/tile.log 2>&1 \
+	  || { tail -20 $(SPARES_DIR)/tile.log; echo "spares self-test: FAIL (the tile check fails the original)"; exit 1; }
+	$(SPARES_TILE_FLUSH) --netlist $(iso_tile_DIR)/spares.v --work $(SPARES_DIR)/flush > $(SPARES_DIR)/tile_flush.log 2>&1 \
+	  || { tail -20 $(SPARES_DIR)/tile_flush.log; echo "spares self-test: FAIL (the scan flush fails the original)"; exit 1; }
+	@echo "spares self-test: the tile's spares stage passes: $$(grep -m1 'spare reach' $(SPARES_DIR)/tile.log | sed 's/^ *//')"
+
+# Open a spare input
+	awk '$(SPARES_OPEN_DEF)' $(iso_tile_DIR)/spares.def > $(SPARES_DIR)/tile_open.def
+	! cmp -s $(iso_tile_DIR)/spares.def $(SPARES_DIR)/tile_open.def
+	awk '$(SPARES_OPEN_NETLIST)' $(iso_tile_DIR)/spares.v > $(SPARES_DIR)/tile_open.v
+	! cmp -s $(iso_tile_DIR)/spares.v $(SPARES_DIR)/tile_open.v
+	$(call spares_case,tile_open,$(SPARES_TILE_CHECK) $(SPARES_DIR)/tile_open.def,FAIL spare inputs)
+	$(call spares_case,tile_open_flush,$(SPARES_TILE_FLUSH) --netlist $(SPARES_DIR)/tile_open.v --work $(SPARES_DIR)/flush,off the tie nets)
+
+# Take out the cluster whose loss is felt most
+	CLUSTER=spare_$$(sed -n 's/.*spare loss: without cluster \([0-9]*\) .*/\1/p' $(SPARES_DIR)/tile.log)_ \
+	  awk '$(SPARES_CLUSTER_DEF)' $(iso_tile_DIR)/spares.def > $(SPARES_DIR)/tile_cluster.def
+	! cmp -s $(iso_tile_DIR)/spares.def $(SPARES_DIR)/tile_cluster.def
+	$(call spares_case,tile_cluster,$(SPARES_TILE_CHECK) $(SPARES_DIR)/tile_cluster.def,FAIL spare \(reach\|clusters\))
+
+# Splice a spare flop into a chain
+	FLOP=$$(grep -m1 -oE '^ *- spare_[0-9]+_flop ' $(iso_tile_DIR)/spares.def | awk '{ print $$2 }') \
+	  awk '$(SPARES_CHAIN_DEF)' $(iso_tile_DIR)/spares.def > $(SPARES_DIR)/tile_chain.def
+	! cmp -s $(iso_tile_DIR)/spares.def $(SPARES_DIR)/tile_chain.def
+	CHAIN_NET="$$(awk '$(SPARES_CHAIN_NET)' $(iso_tile_DIR)/spares.v)" \
+	  awk '$(SPARES_CHAIN_NETLIST)' $(iso_tile_DIR)/spares.v > $(SPARES_DIR)/tile_chain.v
+	! cmp -s $(iso_tile_DIR)/spares.v $(SPARES_DIR)/tile_chain.v
+	$(call spares_case,tile_chain,$(SPARES_TILE_CHECK) $(SPARES_DIR)/tile_chain.def,FAIL spare flops)
+	$(call spares_case,tile_chain_flush,$(SPARES_TILE_FLUSH) --netlist $(SPARES_DIR)/tile_chain.v --work $(SPARES_DIR)/flush,passes spare flop)
+	@echo "spares self-test: tile PASS (the tile check and scan flush failed every bad input)"
+
+spares-selftest-top:
+	@mkdir -p $(SPARES_DIR)
+	@test -f $(iso_top_DIR)/spares.def || { echo "spares self-test: FAIL (missing $(iso_top_DIR)/spares.def)"; exit 1; }
+
+# Check the original
+	$(SPARES_TOP_CHECK) $(iso_top_DIR)/spares.def > $(SPARES_DIR)/top.log 2>&1 \
+	  || { tail -20 $(SPARES_DIR)/top.log; echo "spares self-test: FAIL (the top check fails the original)"; exit 1; }
+	@echo "spares self-test: the top's spares stage passes: $$(grep -m1 'spare reach' $(SPARES_DIR)/top.log | sed 's/^ *//')"
+
+# Take out the cluster whose loss is felt most
+	CLUSTER=spare_$$(sed -n 's/.*spare loss: without cluster \([0-9]*\) .*/\1/p' $(SPARES_DIR)/top.log)_ \
+	  awk '$(SPARES_CLUSTER_DEF)' $(iso_top_DIR)/spares.def > $(SPARES_DIR)/top_cluster.def
+	! cmp -s $(iso_top_DIR)/spares.def $(SPARES_DIR)/top_cluster.def
+	$(call spares_case,top_cluster,$(SPARES_TOP_CHECK) $(SPARES_DIR)/top_cluster.def,FAIL spare \(reach\|clusters\))
+	@echo "spares self-test: top PASS (the top check failed the bad input)"

@@ -67,7 +67,7 @@ ci-floorplan-check: iso_tile-check
 # The check must fail on a placed tile with one flop left unscanned
 ci-floorplan-check-selftest: iso_tile-place
 	@mkdir -p $(BUILD)/ci
-	sed '0,/ SDFHx1_ASAP7_75t_\([RL]\) /s// DFFHQNx1_ASAP7_75t_\1 /' $(iso_tile_DIR)/place.def > $(BUILD)/ci/place_unscanned.def
+	sed '0,/ SDFHx1_ASAP7_75t_\([RL]\) /s// DFFHQNx1_ASAP7_75t_\1 /' $(iso_tile_DIR)/spares.def > $(BUILD)/ci/place_unscanned.def
 	if $(PYTHON) scripts/check_floorplan.py $(BUILD)/ci/place_unscanned.def --lef $(CELL_LEFS) $(iso_tile_CHECK_ARGS); then \
 	  echo "floorplan check self-test: FAIL (the check passed a broken input)"; exit 1; fi
 	@echo "floorplan check self-test: PASS (the check failed the broken input)"

@@ -33,7 +33,8 @@ iso_tile_PLACE_DENSITY := 0.62
 # Floorplan and scan targets of the placed tile
 iso_tile_CHECK_ARGS = --utilization $(iso_tile_UTILIZATION) --aspect $(iso_tile_ASPECT_RATIO) \
   --pin-edge south --top-layer M5 --routing-layers $(iso_tile_ROUTING_LAYERS) \
-  --unscanned '$(iso_tile_UNSCANNED)' --chains $(iso_tile_SCAN_CHAINS)
+  --unscanned '$(iso_tile_UNSCANNED)' --chains $(iso_tile_SCAN_CHAINS) \
+  --spare-reach $(iso_tile_SPARE_REACH) --tie-fanout $(iso_tile_SPARE_TIE_FANOUT)
 
 $(eval $(call level_stages,iso_tile))
 

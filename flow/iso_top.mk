@@ -156,7 +156,8 @@ $(eval $(call layout_stage,iso_top,spares,SPARES,place))
 # Floorplan targets of the placed top
 iso_top-check: $(iso_top_DIR)/spares.odb
 	$(PYTHON) scripts/check_top_floorplan.py $(iso_top_DIR)/spares.def --lef $(iso_top_CELL_LEFS) \
-	  --channel $(iso_top_TILE_CHANNEL) --routing-layers $(iso_top_ROUTING_LAYERS)
+	  --channel $(iso_top_TILE_CHANNEL) --routing-layers $(iso_top_ROUTING_LAYERS) \
+	  --spare-reach $(iso_top_SPARE_REACH) --tie-fanout $(iso_top_SPARE_TIE_FANOUT)
 
 iso_top-picture: $(iso_top_DIR)/place.png
 $(iso_top_DIR)/place.png: $(iso_top_DIR)/place.odb

@@ -4,6 +4,10 @@
 import argparse
 import re
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import check_floorplan  # noqa: E402
 
 TRACK_PITCH = 64
 TRACK_OFFSET = 16
@@ -15,24 +19,6 @@ PIN_SIDES = [
     (re.compile(r"^(res_|reg_|clk$|rst_n$|scan_)"), "east"),
 ]
 FLOP = re.compile(r"^(DFF|SDF)")
-
-
-def read_lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    macro = words[1]
-                elif macro and words[0] == "SIZE":
-                    sizes[macro] = (float(words[1]), float(words[3]))
-                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
-                    macro = None
-    return sizes
 
 
 def read_def(path):
@@ -49,11 +35,12 @@ def read_def(path):
                           entry, re.S)
         if match:
             name, master, status, x, y, orient = match.groups()
-            components[name] = {"master": master, "status": status, "x": int(x), "y": int(y), "orient": orient}
+            components[name] = {"master": master, "status": status, "x": int(x), "y": int(y), "orient": orient,
+                                "placed": True}
         else:
             words = entry.split()
             if len(words) >= 3 and words[0] == "-":
-                components[words[1]] = {"master": words[2], "status": "UNPLACED"}
+                components[words[1]] = {"master": words[2], "status": "UNPLACED", "placed": False}
     design["components"] = components
 
     pins = {}
@@ -89,6 +76,7 @@ def read_def(path):
             else:
                 shapes.append((layer, min(x0, x1), y0 - half, max(x0, x1), y0 + half))
     design["supply_shapes"] = shapes
+    design["nets"] = check_floorplan.read_nets(text)
     return design
 
 
@@ -110,10 +98,14 @@ def main():
     parser.add_argument("--max-channel", type=float, default=12.0)
     parser.add_argument("--routing-layers", nargs=2, required=True)
     parser.add_argument("--top-layer", default="M7")
+    parser.add_argument("--spare-reach", type=float, help="farthest spare cell from any function register, in um")
+    parser.add_argument("--tie-fanout", type=int, help="most spare inputs on one tie net")
     arguments = parser.parse_args()
+    if (arguments.spare_reach is None) != (arguments.tie_fanout is None):
+        parser.error("--spare-reach and --tie-fanout go together")
 
     print(f"check_top_floorplan: reading {arguments.def_file}", flush=True)
-    sizes = read_lef_sizes(arguments.lef)
+    sizes, classes, pins = check_floorplan.read_lef_sizes(arguments.lef)
     design = read_def(arguments.def_file)
     units = design["units"]
     x0, y0, x1, y1 = design["die"]
@@ -211,8 +203,24 @@ def main():
     # Flops: every plain one is a synchronizer
     plain = [n for n, c in design["components"].items()
              if FLOP.match(c["master"]) and not c["master"].startswith("SDF") and "_sync." not in n]
-    scan = sum(c["master"].startswith("SDF") for c in design["components"].values())
-    check.report("scan flops", scan > 0 and not plain, f"{scan} scan flops, {len(plain)} plain flops outside synchronizers {plain[:3]}")
+    scan = sum(c["master"].startswith("SDF") and not n.startswith(check_floorplan.SPARE_PREFIX)
+               for n, c in design["components"].items())
+    spare_flops = sum(c["master"].startswith("SDF") and n.startswith(check_floorplan.SPARE_PREFIX)
+                      for n, c in design["components"].items())
+    check.report("scan flops", scan > 0 and not plain,
+                 f"{scan} scan flops and {spare_flops} spare scan flops, "
+                 f"{len(plain)} plain flops outside synchronizers {plain[:3]}")
+
+    # Spare cells among the top's own cells, the tiles being macros
+    placed_area = 0.0
+    for name, component in design["components"].items():
+        master = component["master"]
+        if not component["placed"] or not classes.get(master, "").startswith("CORE") \
+                or "WELLTAP" in classes[master] or master.startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
+        placed_area += sizes[master][0] * sizes[master][1]
+    check_floorplan.check_spares(design, (sizes, classes, pins), check, arguments.spare_reach, arguments.tie_fanout,
+                                 check_floorplan.FLOP, placed_area)
 
     verdict = "PASS" if check.failures == 0 else f"FAIL ({check.failures} failed)"
     print(f"check_top_floorplan: {arguments.def_file}: {verdict}")

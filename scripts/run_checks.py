@@ -28,6 +28,7 @@ STEPS = {
         ("floorplan check fails on a bad input", "make ci-floorplan-check-selftest", 300),
         ("top flow through placement, with its floorplan check and gate", "make ci-place-top", 1800),
         ("top placement gate fails on a bad input", "make ci-gate-top-selftest", 600),
+        ("spare cell checks fail on bad inputs", "make spares-selftest", 900),
         ("early sign-off: tile", "make ci-early-tile", 900),
         ("early sign-off: top", "make ci-early-top", 1800),
     ],

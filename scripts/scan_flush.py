@@ -12,12 +12,15 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import netlist  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
-STAGES = ["final", "fill", "route", "global_route", "cts", "place"]
+STAGES = ["final", "fill", "route", "global_route", "cts", "spares", "place"]
 BENCH = "tests/scan/scan_flush_tb.sv"
 MEMORY_MODEL = ["iso_memory_trace_pkg.sv", "fakeram7_64x256.sv"]
 PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV|CKINV)\w*_ASAP7_75t_\w+$")
 INVERTING = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_\w+$")
+TIE = re.compile(r"^TIE(LO|HI)")
+SPARE_PREFIX = "spare_"
+SPARE = re.compile(r"^spare_(\d+)_\w+$")
 
 
 class ScanError(Exception):
@@ -96,6 +99,8 @@ def trace_chains(module, tile_chains):
                     raise ScanError(f"chain {chain} of {module.name} ends at {item}")
                 break
             if kind == "flop":
+                if item.name.startswith(SPARE_PREFIX):
+                    raise ScanError(f"chain {chain} of {module.name} passes spare flop {item.name}")
                 if item.name in flops_on_chains:
                     raise ScanError(f"chain {chain} of {module.name} passes {item.name} twice")
                 flops_on_chains.add(item.name)
@@ -114,11 +119,81 @@ def trace_chains(module, tile_chains):
             if net is None:
                 raise ScanError(f"chain {chain} of {module.name} stops at {item.name}, whose output is open")
         chains.append((length, inversions, tiles))
-    scan_flops = [i.name for i in module.instances if SCAN_FLOP.match(i.cell)]
+    scan_flops = [i.name for i in module.instances if SCAN_FLOP.match(i.cell) and not i.name.startswith(SPARE_PREFIX)]
     missing = [name for name in scan_flops if name not in flops_on_chains]
     if missing:
         raise ScanError(f"{len(missing)} scan flops of {module.name} are on no chain, first {missing[0]}")
     return chains
+
+
+def cell_directions(cells_list, cells):
+    """Direction of each pin of the given cells, from the kit's cell models"""
+    directions = {}
+    for path in cell_files(cells_list):
+        text = Path(path).read_text(errors="replace")
+        for match in re.finditer(r"^\s*module\s+(\w+)\b(.*?)^\s*endmodule", text, re.M | re.S):
+            if match.group(1) not in cells or match.group(1) in directions:
+                continue
+            pins = {}
+            for declaration in re.finditer(r"^\s*(input|output|inout)\s+([^;]*);", match.group(2), re.M):
+                for pin in declaration.group(2).split(","):
+                    pins[pin.strip()] = declaration.group(1)
+            directions[match.group(1)] = pins
+    missing = sorted(set(cells) - set(directions))
+    if missing:
+        raise ScanError(f"no cell model of {', '.join(missing[:3])} in {cells_list}")
+    return directions
+
+
+def check_spares(module, cells_list):
+    """Problems of a module's spare cells: an input off its cluster's tie net, a loaded output"""
+    spares = [instance for instance in module.instances if instance.name.startswith(SPARE_PREFIX)]
+    if not spares:
+        say(f"{module.name}: no spare cells")
+        return []
+    directions = cell_directions(cells_list, {instance.cell for instance in spares})
+    problems = []
+
+    # Tie nets of each cluster
+    cluster_of = {}
+    tie_cluster = {}
+    for instance in spares:
+        match = SPARE.match(instance.name)
+        if not match:
+            problems.append(f"{instance.name} of {module.name} is not named {SPARE_PREFIX}<cluster>_<kind>")
+            continue
+        cluster_of[instance.name] = match.group(1)
+        if TIE.match(instance.cell):
+            for pin, bits in instance.pins.items():
+                if directions[instance.cell].get(pin) == "output":
+                    tie_cluster.update((module.net(bit), match.group(1)) for bit in bits if bit is not None)
+
+    # Inputs on their cluster's tie nets, outputs open
+    ports = {module.net(bit) for port in module.ports for bit in module.port_bits(port)}
+    inputs = 0
+    outputs = 0
+    for instance in spares:
+        if instance.name not in cluster_of:
+            continue
+        for pin, direction in directions[instance.cell].items():
+            bits = instance.pins.get(pin) or [None]
+            if direction == "input":
+                inputs += 1
+                if any(bit is None or tie_cluster.get(module.net(bit)) != cluster_of[instance.name] for bit in bits):
+                    problems.append(f"{instance.name}.{pin} of {module.name} is off the tie nets of its cluster")
+            elif direction == "output" and not TIE.match(instance.cell):
+                outputs += 1
+                for bit in bits:
+                    if bit is None:
+                        continue
+                    net = module.net(bit)
+                    others = [load for load, load_pin, _ in module.loads(net) if (load, load_pin) != (instance, pin)]
+                    if others or net in ports:
+                        problems.append(f"{instance.name}.{pin} of {module.name} drives {net}")
+    flops = sum(bool(SCAN_FLOP.match(instance.cell)) for instance in spares)
+    say(f"{module.name}: {len(spares)} spare cells in {len(set(cluster_of.values()))} clusters, {flops} scan flops, "
+        f"{inputs} inputs, {outputs} outputs, {len(problems)} problems")
+    return problems
 
 
 def memory_model(design_file):
@@ -224,6 +299,7 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     build = Path(args.build)
 
+    problems = []
     try:
         # Find the netlists
         if args.level == "iso_tile" and args.top_dir:
@@ -258,6 +334,7 @@ def main():
         tile_module = netlist.read_netlist(tile_path).get("iso_tile")
         if tile_module is None:
             raise ScanError(f"{tile_path} has no module iso_tile")
+        problems += check_spares(tile_module, args.cells)
         tile_chains = trace_chains(tile_module, {})
         for chain, (length, inversions, _) in enumerate(tile_chains):
             say(f"iso_tile chain {chain}: {length} flops, {inversions} inversions")
@@ -266,6 +343,7 @@ def main():
             top_module = netlist.read_netlist(netlists[1]).get("iso_top")
             if top_module is None:
                 raise ScanError(f"{netlists[1]} has no module iso_top")
+            problems += check_spares(top_module, args.cells)
             chains = trace_chains(top_module, {"iso_tile": tile_chains})
             for chain, (length, inversions, tiles) in enumerate(chains):
                 say(f"iso_top chain {chain}: {length} flops, {inversions} inversions, "
@@ -277,9 +355,9 @@ def main():
             "".join(f"{c} {length} {inversions % 2}\n" for c, (length, inversions, _) in enumerate(chains)))
 
         # Shift a pattern through every chain
-        problems = simulate(args, args.level, netlists, chains, work)
+        problems += simulate(args, args.level, netlists, chains, work)
     except (ScanError, netlist.NetlistError, OSError) as error:
-        problems = [str(error)]
+        problems.append(str(error))
 
     for problem in problems:
         say(f"error: {problem}")
