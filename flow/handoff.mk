@@ -26,6 +26,8 @@ define handoff_views
 	  LIBERTY_FAST='$(call level_setting,$(1),LIBERTY_FAST)' DONT_USE='$(call level_setting,$(1),DONT_USE)' \
 	  $(PNR_RUN) -log $(HANDOFF_DIR)/$(1)/netlist.log flow/handoff.tcl > /dev/null \
 	  || { tail -20 $(HANDOFF_DIR)/$(1)/netlist.log; exit 1; }
+	$(PYTHON) scripts/spare_list.py $(call handoff_source,$(1))/final.def --prefix $(SPARE_PREFIX) \
+	  --output $(HANDOFF_DIR)/$(1)/spares_$(1).txt
 	@# Remove the one file per mode of earlier releases
 	rm -f $(HANDOFF_DIR)/$(1)/$(1)_func.sdc $(HANDOFF_DIR)/$(1)/$(1)_shift.sdc
 	for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
