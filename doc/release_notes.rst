@@ -66,6 +66,9 @@ SLVT share                          8.8%            11.2%
 Power on the workload               137.6 mW        115.5 mW
 ==================================  ==============  ==============
 
+The 1.2 power figure counted its tiles on the unpatched bench's shorter
+workload. On 1.3's workload the 1.2 top reads 115.0 mW (``runs/power.rst``).
+
 The bound's figures for 1.2 are those of the settled method with the model
 chip wires, which times 1.2's layout as it times 1.3's.
 

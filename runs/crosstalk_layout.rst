@@ -280,9 +280,11 @@ drop in the memories. The sign-off counts each hardened tile at the power
 of the tile's own run, and the tile's own run gave 8.03 mW in release 1.2
 and 5.22 mW in 1.3, runs/signoff.csv: eight tiles times 2.81 mW is
 22.5 mW, which with the cells' 0.4 mW rise gives the 22.1 mW fall. The
-memories' share is not the cause. Why the tile's own run fell by a third,
-with the tile's RTL unchanged, has not yet been found, nor whether the
-tile's own workload is the right activity for the tiles inside the top.)
+memories' share is not the cause. The tile's own run fell because release
+1.3's workload is longer and mostly idle for the tiles, while release 1.2's
+tile figure came from the shorter workload of the unpatched bench. On the
+same workload the 1.2 top reads 115.0 mW, so the power is unchanged
+within 0.5 mW. runs/power.rst gives the runs.)
 The cells' own power rose by 1.8%. The clock skew fell from 119.9 ps, which
 the 1.2 ECO's gated registers had set, to 49.1 ps.
 
