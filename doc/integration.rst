@@ -173,7 +173,11 @@ top for the signal wires, the supply straps and the pins on M7.
 
 The top's abstract blocks M1 to M6 whole. On M7 it blocks only the engine's
 own tracks, 16 to 47 of every group of 48, so that the reserved tracks stay
-open to your router.
+open to your router. The M7 obstruction carries ``DESIGNRULEWIDTH 0.032``,
+the width of an M7 wire. Your router then keeps only the spacing of a plain
+M7 wire from the blocked strips, as the engine's own M7 does from the
+reserved tracks, and not the spacing of wide metal that the 2.016 um strips
+would ask for under the kit's ``USEMINSPACING OBS OFF``.
 
 Power
 -----
@@ -333,6 +337,44 @@ each chain in the final netlist and shifts a pattern through it with the
 right polarity. Hold ``scan_en`` at 0 in normal operation. It also holds the
 clock gates' test enables.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a metal-only fix. They sit in clusters,
+each placed in the free sites near the function registers that it serves.
+Every function register of the top lies within 30 um (Manhattan) of a whole
+top cluster, and every register of a tile within 40 um of a whole tile
+cluster, so each of the eight tiles carries its own four clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells of one cluster
+   * - Tile
+     - SDFHx1, INVx2, NAND2x1, NOR2x1, AO21x1, OA21x2 and one TIELOx1, all RVT
+   * - Top
+     - Two SDFHx1 and two TIELOx1 (RVT), INVx2, BUFx4f, NAND2x1, NOR2x1,
+       AO21x1, OA21x2, AO22x1, XNOR2x1, AND2x2 and OR2x2 (LVT)
+
+Every spare instance is named ``spare_<cluster>_<kind>`` (for example
+``spare_12_nand2``, ``spare_12_flop2``, ``spare_12_tie``), and each tie net
+after its tie cell (``spare_12_tie_net``). Each input
+of a spare is tied low by a tie cell of its own cluster, and each output is
+open. The spare flops are scan flops whose clock, data, scan enable and scan
+input are tied, and they are on no chain. ``make handoff`` writes the list of
+spares of each level (``spares_iso_tile.txt`` and ``spares_iso_top.txt`` in the
+hand-off folder) with each instance, its cell, its place in um and its
+cluster.
+
+To use a spare, take its input pins off the tie net and connect them to the
+fix's nets, and connect its output. Leave the tie cell and the pins that the
+fix does not use on the tie net. A spare flop that the fix uses should join
+the clock tree at a nearby leaf and a scan chain at a nearby flop, and its
+scan enable should go to the level's scan enable. The placement of every
+spare is FIRM, so route the change in metal only and leave the base layers
+as they stand.
+
 Crosstalk
 ---------
 
@@ -394,15 +436,8 @@ leave margin on the paths into ``cand_data`` and out of ``res_*``.
 A router has read the top's abstract (``make abstract-route``,
 ``runs/abstract_route.rst``). OpenROAD's router, on M2 to M7 only, routes
 nets to the north, west and east pins and 294 nets across the engine on
-tracks 0 and 15 of every group, with no way round it. Every net routes and
-every crossing net keeps its track, but each has an M7 spacing marker: the
-abstract draws the engine's M7 as strips 2.016 um wide up to the edges of
-tracks 16 and 47, and since the kit's LEF sets ``USEMINSPACING OBS OFF``,
-your router keeps the 0.072 um spacing of wide metal from them. The engine's
-own M7 stays 0.096 um from your wires on tracks 0 and 15, which is legal.
-Until the abstract carries it, give its M7 obstruction ``DESIGNRULEWIDTH
-0.032``, with which the same test routes with no marker, or route on tracks
-1 to 14 of each group, which pass as the abstract stands.
+tracks 0 and 15 of every group, with no way round it. Every net routes with
+no marker, and every crossing net keeps its own reserved track.
 
 Estimates
 ---------

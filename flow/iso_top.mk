@@ -177,8 +177,8 @@ iso_top_CTS_SCRIPTS := flow/top/cts.tcl flow/top/clock_report.tcl flow/top/scan_
 iso_top_CTS_SETTINGS := CLOCK_LAYER CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_SKEW CLOCK_SINK_SLEW \
   CLOCK_RULE_LEVELS MEMORY_CLOCK_LEAD MAX_FANOUT SLEW_MARGIN SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
   PORT_CLOCK_REGISTERS PORT_CLOCK_TRUNK_BUFFER PORT_CLOCK_TRUNK_STEP PORT_CLOCK_TRUNK_RULE \
-  PORT_CLOCK_TRUNK_SPACING PORT_CLOCK_TRUNK_WIDTH PORT_CLOCK_DELAY_BUFFER PORT_CLOCK_LEAF_BUFFER \
-  PORT_CLOCK_LEAVES PORT_CLOCK_MAX_DELAYS
+  PORT_CLOCK_TRUNK_SPACING PORT_CLOCK_TRUNK_WIDTH PORT_CLOCK_DELAY_BUFFER PORT_CLOCK_DRIVE_BUFFER \
+  PORT_CLOCK_LEAF_BUFFER PORT_CLOCK_LEAF_SIZE PORT_CLOCK_GROUP_GAP PORT_CLOCK_MAX_DELAYS
 iso_top_CLOCK_LAYER := M5
 iso_top_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 iso_top_CLOCK_ROOT_BUFFER := BUFx12_ASAP7_75t_L
@@ -187,20 +187,24 @@ iso_top_CLOCK_SINK_SLEW := 60
 iso_top_CLOCK_RULE_LEVELS := full
 iso_top_MEMORY_CLOCK_LEAD := 60
 
-# The candidate port's registers at the west end take a branch of their
-# own: a trunk of x12 buffers every 100 um on twice the width and four
-# times the spacing, and the balancing delay in buffers beside them, where
-# the wire is short. On the tree's own path, ten buffers from the east edge,
-# coupling put them 49 ps late under the crosstalk bound.
-iso_top_PORT_CLOCK_REGISTERS := u_cand_buffer.held_data* u_cand_buffer.beat_held*
+# A branch of its own for the candidate port's registers, from the clock
+# port on a widely spaced trunk, with the balancing delay in buffers beside
+# the registers, is left off: both layouts tried with it missed the
+# crosstalk bound by more than the tree's own path does, since the trunk's
+# 95 um segments are slow wire with half their capacitance coupled
+# (runs/crosstalk_layout.rst, release 1.4). An empty list leaves the tree
+# as built.
+iso_top_PORT_CLOCK_REGISTERS :=
 iso_top_PORT_CLOCK_TRUNK_BUFFER := BUFx12_ASAP7_75t_L
 iso_top_PORT_CLOCK_TRUNK_STEP := 100
 iso_top_PORT_CLOCK_TRUNK_RULE := port_clock_trunk
 iso_top_PORT_CLOCK_TRUNK_SPACING := *4
 iso_top_PORT_CLOCK_TRUNK_WIDTH := *2
 iso_top_PORT_CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
-iso_top_PORT_CLOCK_LEAF_BUFFER := BUFx12_ASAP7_75t_L
-iso_top_PORT_CLOCK_LEAVES := 2
+iso_top_PORT_CLOCK_DRIVE_BUFFER := BUFx12_ASAP7_75t_L
+iso_top_PORT_CLOCK_LEAF_BUFFER := BUFx6f_ASAP7_75t_L
+iso_top_PORT_CLOCK_LEAF_SIZE := 10
+iso_top_PORT_CLOCK_GROUP_GAP := 20
 iso_top_PORT_CLOCK_MAX_DELAYS := 40
 
 # Delay cells that hold repair may take, each as much as two to four

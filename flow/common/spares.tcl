@@ -154,7 +154,7 @@ proc add_cluster {x y} {
   }
   set index 0
   foreach tie $ties {
-    set net [odb::dbNet_create $block [$tie getName]]
+    set net [odb::dbNet_create $block "[$tie getName]_net"]
     foreach pin [$tie getITerms] {
       if {[$pin isOutputSignal]} {
         $pin connect $net

@@ -154,8 +154,10 @@ foreach pin $sram_pins {
 global_connect
 
 # Give the candidate port's registers their own branch
-build_port_branch clk
-global_connect
+if {$::env(PORT_CLOCK_REGISTERS) ne ""} {
+  build_port_branch clk
+  global_connect
+}
 
 # Order the scan chains by clock net, now that the leaves are known
 order_chains_by_clock scan_in
