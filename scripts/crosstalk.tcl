@@ -441,6 +441,27 @@ foreach check {max min} kind {setup hold} {
     puts $out "clock $kind none"
   }
 }
+# Report the mean clock arrival at the candidate port's registers, early
+# and late, in the nominal scene and under the bound
+set port_clocks [get_pins -quiet -hierarchical {u_cand_buffer.held_data*/CLK}]
+if {[llength $port_clocks]} {
+  foreach scene {nominal bound} {
+    set early 0.0
+    set late 0.0
+    foreach pin $port_clocks {
+      with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+      set at [string first "(clk ^) r " $text]
+      if {$at < 0 || [scan [string range $text [expr {$at + 10}] end] %f:%f pin_early pin_late] != 2} {
+        error "no arrival of clk at [get_full_name $pin] in the $scene scene"
+      }
+      set early [expr {$early + $pin_early}]
+      set late [expr {$late + $pin_late}]
+    }
+    progress [format "candidate port registers, %d clock pins, %s scene: early %.1f ps, late %.1f ps" \
+      [llength $port_clocks] $scene [expr {$early / [llength $port_clocks]}] [expr {$late / [llength $port_clocks]}]]
+  }
+}
+
 puts $out "end"
 close $out
 progress "wrote $::env(SUMMARY_FILE)"
