@@ -267,3 +267,41 @@ Bench runs are named by their plusargs in ``design.json``.
        least width on every reserved track, coupled like any other neighbour,
        and the integration notes state the spacing that the block assumes.
      - ``make crosstalk`` with the model wires in place (``runs/crosstalk.rst``).
+   * - 29
+     - Six clusters of the smallest useful spare mix (0.90 um2 each) in the
+       tile's free sites, with the die derived from the cell area as before.
+     - serious
+     - The placed tile at 58.9% would pass its check's 58 +- 1% band by
+       5.4 um2, and a die one row taller would take the top, which takes its
+       rows and column pitch from the tile, to about 84,206 um2 against its
+       83,400 um2 goal. The tile's die is now a setting at release 1.3's
+       97.74 x 48.87 um, spares count toward utilization, the tile carries four
+       small clusters with a reach of 40 um, and the top takes most of the
+       spare capacity.
+     - The tile's floorplan check on the spares stage (utilization with and
+       without spares) and the top's outline in its floorplan check, on the
+       1.4 layouts (``runs/spares.rst``).
+   * - 30
+     - A branch of its own for the candidate port's registers, tuned until
+       their clock under the bound at FF comes near the reference's nominal
+       arrival.
+     - serious
+     - At least 49 ps of their 73.5 ps are the bound's coupling, and closing
+       them by an earlier arrival puts the registers about 110 ps early at SS,
+       past the port skew bar of 44.6 ps. The branch instead cuts coupled
+       wire (a trunk on twice the width and four times the spacing, the
+       balancing delay in buffers beside the registers) and keeps the nominal
+       arrival within the port skew bar at SS and FF.
+     - The crosstalk bound at the top and flat, and sign-off's clocks check
+       (``runs/crosstalk_layout.rst``, section on release 1.4).
+   * - 31
+     - Spare flops left off the chains with their pins tied.
+     - serious
+     - The scan flush stops on a scan flop on no chain, both floorplan checks
+       require every scan flop on a chain, and a don't-touch on a flop stops
+       the tree builder. Spare flops are scan flops named ``spare_*``, the
+       checks exempt exactly that prefix and fail on a spare pin off its tie
+       net, and the spares are FIRM with no don't-touch on the flops.
+     - The scan flush and floorplan checks on the 1.4 layouts, and ``make
+       spares-selftest``, which fails each check on a spare flop spliced into
+       a chain, on an open spare input and on a missing cluster.

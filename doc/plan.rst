@@ -263,7 +263,11 @@ candidate queue and the register copies that keep each stage's timing.
 The tile's outline follows from its placed cell area. With the scan flops, the
 port buffers and what placement repair adds, 2,674 um2 of cells at 58%
 utilization and an aspect of 2:1 give a die of 97.74 x 48.87 um. Taps, the clock
-tree and hold buffers bring the routed tile to 61% of its core.
+tree and hold buffers bring the routed tile to 61% of its core. From release 1.4
+the die is a setting of the flow at that size (``DIE_SIZE``), no longer derived
+on each build, because the top takes its rows and column pitch from the tile and
+has only 18 um2 left under its outline goal of 83,400 um2. One more row of tile
+would take the top to about 84,206 um2.
 
 Floorplan
 ---------
@@ -493,13 +497,99 @@ the bound's own. Only the nets of the cells that it adds or resizes are
 routed again, and a second round repeats the repair on the routed result,
 whose new nets the first round could only estimate.
 
+The repair under the bound reads the tile's timing views written under the
+bound too (``iso_tile_bound_ss.lib`` and ``iso_tile_bound_ff.lib``): the
+tile's extraction with its coupling doubled on late paths and removed on
+early paths, so that the hold constraints of the tile's inputs carry the
+tile's clock insertion as the flat bound reads it. Repairing flat would also
+see it, but would have to keep every cell of the tiles fixed while timing
+190,000 cells. The flat bound remains the judge.
+
 The input ports of the candidate bus bind. Their registers sit at the west
 end, about 430 um from the clock port on the east edge, behind ten
 buffers of the tree, and their clock arrives some 70 ps after the reference
 register's at FF under the bound. Hold at FF then asks for padding that
 costs about two and a half times as much setup at SS, where the 445 ps input
-budget leaves 20 to 30 ps. A few of these paths miss the bound by up to
-10 ps (``runs/crosstalk_layout.rst``).
+budget leaves 20 to 30 ps.
+
+A branch of their own was tried in release 1.4 (``flow/top/port_clock.tcl``):
+x12 buffers every 100 um from the clock port on a rule of twice the width
+and four times the spacing, and the balancing delay in BUFx4 chains beside
+each group of registers. It missed by more than the tree's own path. The
+trunk's 95 um segments are slow wire, 45 to 53 ps a stage at FF under the
+bound, with 39 to 71% of their capacitance coupled, much of it to crossing
+wires that spacing does not keep away. The chains also track the corners
+less well than the tree, so no chain length puts the registers at the mean
+at both SS and FF. The branch is off, and a later attempt would need
+repeaters every 30 to 40 um, where a stage's delay is mostly the cell's
+(``runs/crosstalk_layout.rst``).
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for later metal-only fixes. They
+are placed after global placement, serve no function until a fix connects
+them, and are not counted in the size estimate.
+
+The kinds of fix that a metal-only change makes set the mix: an inverted or
+added term in a compare or a control path, a register, and a buffer on a long
+net. The synthesized netlists point the same way. In the tile, inverters are
+24% of the cells, flops 20%, full adders 10%, and the AO and OA families with
+NOR2 and OR2 most of the rest. At the top, flops are 33%, inverters 22%, and
+the AO32 and OA332 multiplexer terms 17%. A tile cluster therefore holds one
+scan flop, one inverter, a NAND2 and a NOR2 for inverted or gated terms, and an
+AO21 and an OA21 for an added term. A top cluster holds two scan flops, the
+same gates, an AO22 for a multiplexer term, an XNOR2 for a compare bit, an AND2,
+an OR2 and a BUFx4f for a long net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cluster
+     - Area
+     - Tie cells
+     - Reach
+   * - Tile
+     - SDFHx1, INVx2, NAND2x1, NOR2x1, AO21x1, OA21x2 (RVT)
+     - 0.83 um2
+     - one TIELOx1, 15 pins
+     - 40 um
+   * - Top
+     - 2 SDFHx1 (RVT), INVx2, BUFx4f, NAND2x1, NOR2x1, AO21x1, OA21x2, AO22x1,
+       XNOR2x1, AND2x2, OR2x2 (LVT)
+     - 1.84 um2
+     - two TIELOx1, 15 pins each
+     - 30 um
+
+Drive strengths follow from the slack and from the wire that a fix adds. A fix
+runs at most twice the reach of new wire, 80 um in the tile and 60 um at the
+top, about 15 fF and 11 fF on M2 to M4. An x1 or x2 gate drives that in 15 to
+25 ps at SS, which the tile's 42 ps of setup slack covers. The top's paths
+across the spine keep less slack and longer nets, so its gates are LVT and a
+cluster carries a BUFx4f.
+
+The tile has little room. Its check holds the placed cells to 58 +- 1% of the
+core, and the placed tile stands at 58.5%, so its spares must stay well under
+the 22 um2 left. Four clusters on a 2 x 2 grid reach 36 um from their squares'
+centres, which gives a reach of 40 um with 4 um for the free site. The tile's
+spares serve each of the eight tiles. The top has room (70% of its core after
+routing), so it takes most of the spare capacity. Squares of about 30 um
+(a 15 x 6 grid) put a cluster near every group of registers, and the stage adds
+clusters where a register is still out of reach.
+
+The stage (``flow/common/spares.tcl``) reads the placed database, lists the
+rows' free sites around every placed cell, macro halo and placement blockage,
+and puts each cell of a cluster in the free site nearest the cluster's point.
+The cluster's point is the centroid of the function registers in its square.
+Every input is tied to a tie cell of the same cluster, at most 16 pins per tie
+cell, and every output is left open. Spare flops are scan flops with their
+clock, data, scan enable and scan input tied, and they are on no chain. Every
+spare and tie net is named with the prefix ``spare_``, which the scan flush and
+the floorplan checks exempt from the rule that every scan flop is on a chain.
+Spares are FIRM, so later placement never moves them. The gates, ties and tie
+nets carry a don't-touch so that repair never sizes or buffers them. The flops
+do not, because the tree builder stops on a don't-touch flop.
 
 Scan
 ----
