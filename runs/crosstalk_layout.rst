@@ -246,6 +246,110 @@ Cures for a later layout: the input registers of the candidate bus on a
 branch of the tree of their own near the root, or hold delay on those paths
 as wire, whose delay is the same at SS and FF, rather than delay cells.
 
+Release 1.4: the port registers' clock
+--------------------------------------
+
+Release 1.4 lays both levels out again with the spare cells
+(``runs/spares.rst``), and aims at the cause named above: the candidate
+port's registers (``u_cand_buffer.held_data`` and ``beat_held``, 70 flops)
+take their clock through ten buffers from the east edge, and coupling on
+that path puts them late under the bound. Two layouts gave them a branch of
+their own (``flow/top/port_clock.tcl``), then the branch was left off and a
+third change, in the repair, met the bound.
+
+Attempt 1 took the 70 registers off their leaves after the tree and hung
+them on a trunk of four x12 buffers, 95 um apart on a rule of twice the
+width and four times the spacing, then six BUFx4 beside their centre and
+two x12 leaves. The registers lie from x = 20 to 180 um, so each leaf net
+ran about 50 um. At the tree stage their arrival came out 21.1 ps after the
+registers' mean at SS and 23.8 ps before it at FF. After routing they
+arrived 25 to 67 ps after the mean at SS, and the first round of the repair
+under the bound read hold at -77.4 ps (SS) and -70.9 ps (FF) before repair
+and -34.2 and -58.5 ps after it, all at ``held_data``. The run was stopped
+there.
+
+Attempt 2 split the registers into four groups of neighbours along x (3 to
+40 registers), each tapped off the trunk with its own chain of delay
+buffers, a driver and leaves of up to 10. Each chain took the length that
+put its group nearest the mean at SS and FF together: 6 to 9 buffers, 10 to
+32 ps after the mean at SS and 21 to 29 ps before it at FF. No length puts
+a group on the mean at both corners, since the buffers slow by twice as
+much at SS as at FF and the tree by only 1.7 times. The repair stage read
+hold at FF at -32.9 ps before its first round and -18.4 ps after its
+second, with ``held_data[47]`` the worst end. Its clock path under the
+bound at FF shows the cause::
+
+    port_clock_trunk_0/Y (BUFx12)   17.6   22.9
+    port_clock_trunk_1/Y (BUFx12)   29.7   52.5
+    port_clock_trunk_2/Y (BUFx12)   45.0   97.5
+    port_clock_trunk_3/Y (BUFx12)   49.4  146.9
+    port_clock_trunk_4/Y (BUFx12)   52.7  199.6
+    port_clock_0_delay_5/Y (BUFx4)  32.3  231.9
+    ...
+    u_cand_buffer.held_data[47]$_DFF_P_/CLK      337.1
+
+Each 95 um trunk segment is slow wire, and 39 to 71% of its capacitance is
+coupled (the extraction of the routed top), much of it to crossing wires
+that a wider spacing does not keep away. The bound's own check could not
+read this build, since its tie nets had their tie cells' names, which the
+next commit changed.
+
+The release layout leaves the branch off and keeps the tree as built. Its
+repair under the bound reads the tile's views written under the bound
+(the plan's section on the repair under the bound), so that it sees the
+tile's clock insertion as the flat bound does. The stage read hold at FF at
+-25.8 ps before its first round and -0.2 ps after its second. ``make
+crosstalk`` on the final database:
+
+========  ======  ======  ======  ========  ========  =======
+Level     Mode    Corner  Check   Nominal   Bound     Failing
+========  ======  ======  ======  ========  ========  =======
+tile      func    SS      setup   53.0      35.2      0
+tile      func    FF      hold    10.4      2.8       0
+tile      shift   FF      hold    10.8      4.6       0
+top       func    SS      setup   60.8      0.2       0
+top       func    SS      hold    39.0      22.6      0
+top       func    FF      hold    13.6      4.4       0
+top       shift   FF      hold    13.6      4.4       0
+flat      func    SS      setup   53.0      2.9       0
+flat      func    FF      hold    10.4      2.8       0
+flat      shift   FF      hold    10.8      4.4       0
+========  ======  ======  ======  ========  ========  =======
+
+``CROSSTALK PASS: no failing endpoint under the bound in 12 sessions of
+iso_tile, iso_top, flat``. Setup at SS meets the bound at the top by
+0.2 ps only. Hold out of ``res_index_*`` meets it as the bound reads it.
+
+The port registers' clock itself changed little. The mean arrival at their
+clock pins, from the bound's sessions (each scene with the 5% derates, so
+early and late differ in the nominal scene too), against the reference
+register's nominal arrival:
+
+=======================  ================  ================
+Figure, ps               1.3               1.4
+=======================  ================  ================
+SS, nominal early/late   414.1 / 471.4     386.6 / 442.9
+SS, bound early/late     359.7 / 526.7     341.0 / 490.6
+SS, reference nominal    419.3 / 482.4     380.3 / 434.9
+FF, nominal early/late   253.5 / 287.1     237.4 / 270.0
+FF, bound early/late     218.9 / 323.0     207.9 / 301.5
+FF, reference nominal    255.4 / 289.9     229.3 / 260.2
+Coupling excess, FF      35.9              31.5
+(late, bound - nominal)
+Coupling excess, SS      54.4              45.6
+(early, nominal - bound)
+=======================  ================  ================
+
+The 1.3 column comes from the rebuilt 1.3 layout (byte for byte the
+release's GDS) timed by the same script. The tree is shorter in 1.4: 9 to
+11 cells from the port to a register against 10 to 12 in 1.3
+(``scripts/clock_depth.py``), and an insertion of 403.6 ps at SS against
+445 ps (sign-off), which takes about a tenth off the coupling's excess.
+At FF the registers' late arrival under the bound is still 72 ps after the
+reference's early nominal arrival (67.6 ps in 1.3). The bound is met by the
+repair, not by a cure of the clock path, so its margin is thin, and the
+trunk with repeaters every 30 to 40 um stays the cure for a later layout.
+
 Budgets against release 1.2
 ---------------------------
 
