@@ -426,12 +426,13 @@ cross a tile row (candidate paths, threshold bus, read data, least pT
 values) run on M4 to M7 at twice the spacing, from drivers of at least x4
 (the plan, section on crosstalk).
 
-Release 1.3 meets the bound at the tile. At the top and flat, a few input
-port paths of the candidate bus and output paths of the result port miss
-it by up to 10 ps (``signoff/pending``, ``runs/crosstalk_layout.rst``).
-Where your flow analyses crosstalk, time the block flat with the netlists
-and SPEF of ``make handoff``, whose SPEF keeps the coupling capacitors, and
-leave margin on the paths into ``cand_data`` and out of ``res_*``.
+Release 1.4 meets the bound at the tile, the top and flat
+(``runs/crosstalk_layout.rst``). At the top, setup at SS under the bound
+keeps only 0.2 ps, on the input paths of the particle bus (``part_data``
+into ``u_part_ingest.write_data``). Where your flow analyses crosstalk,
+time the block flat with the netlists and SPEF of ``make handoff``, whose
+SPEF keeps the coupling capacitors, and leave margin on the paths into
+``part_data`` and ``cand_data``.
 
 A router has read the top's abstract (``make abstract-route``,
 ``runs/abstract_route.rst``). OpenROAD's router, on M2 to M7 only, routes

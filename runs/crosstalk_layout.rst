@@ -318,7 +318,9 @@ flat      shift   FF      hold    10.8      4.4       0
 
 ``CROSSTALK PASS: no failing endpoint under the bound in 12 sessions of
 iso_tile, iso_top, flat``. Setup at SS meets the bound at the top by
-0.2 ps only. Hold out of ``res_index_*`` meets it as the bound reads it.
+0.2 ps only, from ``part_data[261]`` into ``u_part_ingest.write_data[157]``.
+Hold out of ``res_index_*`` meets it as the bound reads it: the worst hold
+end at FF is a path between registers (+4.4 ps), and no port path fails.
 
 The port registers' clock itself changed little. The mean arrival at their
 clock pins, from the bound's sessions (each scene with the 5% derates, so

@@ -40,6 +40,26 @@ hold 224 tile spares. The floorplan checks on the spares stage's DEF::
     ok   spare inputs: 1770 input pins, 0 off a tie net of their cluster []
     ok   spare flops: 118 spare scan flops, 0 on a chain (scan input off the tie net or output loaded) []
 
+Power and IR drop
+-----------------
+
+The spares' inputs are tied and their outputs open, so they draw leakage
+alone: 0.81 uW for the top's 826 and 3.3 nW for each tile's 28, in
+sign-off's power of each instance on the workload. The levels' figures
+against release 1.3 (sign-off of the 1.4 layouts):
+
+==================  ============  ============  ============  ============
+Figure              Tile 1.3      Tile 1.4      Top 1.3       Top 1.4
+==================  ============  ============  ============  ============
+Power, workload     5.224 mW      5.221 mW      115.5 mW      116.3 mW
+Static IR drop      0.19%         0.20%         1.39%         1.22%
+==================  ============  ============  ============  ============
+
+These changes come from the rest of each layout, which was placed,
+repaired and routed again around the spares, not from the spares
+themselves. The top's 0.8 mW rise goes with its SLVT share, 15.0% of the
+cells against 11.2%. The IR drop was not broken down further.
+
 Checks that must fail
 ---------------------
 
