@@ -1,6 +1,60 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of Waitara-ISO is commit 60ff254 (tag ``v1.4``), the base that
+later metal-only changes keep. The function, the RTL, the bench and the
+locked limits are those of release 1.3. One ``make release`` run from a
+clean checkout of that commit gave SIGNOFF PASS at the tile and the top
+under the sign-off's release bars, and every check of the views and own
+check passed, the crosstalk bound included (``runs/release.rst``). The router
+test of the top's abstract passed on 1.4's abstract. ``signoff/pending`` has
+no row, so the release is signed off in full.
+
+What changed
+~~~~~~~~~~~~
+
+- Spare cells. A stage between placement and the clock tree places clusters
+  of spare cells in each level's free sites (``flow/common/spares.tcl``): four
+  in the tile, each reaching every register within 40 um, and 59 at the top,
+  within 30 um. Each holds scan flops, gates and tie cells, with every input
+  tied and every output open. The scan flush and both floorplan checks
+  exempt the ``spare_`` prefix from the chains and fail on an untied spare
+  pin, a loaded spare output, a spare flop on a chain or a register out of
+  reach (``make spares-selftest``). ``make handoff`` lists the spares of each
+  level (``runs/spares.rst``, ``doc/integration.rst``).
+- The tile's die is a setting at release 1.3's 97.74 x 48.87 um.
+- The repair under the crosstalk bound reads tile views written under the
+  bound, so that it sees the tiles' clock insertion as the flat bound does.
+  The top and the flat top now meet the bound. A clock branch of their own
+  for the candidate port's registers was tried in two layouts and left off
+  (``runs/crosstalk_layout.rst``).
+- The abstract's M7 obstruction carries ``DESIGNRULEWIDTH 0.032``, and the
+  router test of the abstract passes on it.
+- The top's power drop from 1.2 to 1.3 was the tiles' workload, not the
+  layout (``runs/power.rst``). The 1.3 figure stands.
+
+Budgets against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``runs/release.rst`` holds the table of this release's budgets against
+release 1.3. In short, the top places 45,504 cells (826 of them spares)
+against 44,776, with 4,692 hold cells against 5,269, 15.0% SLVT against
+11.2%, and 116.3 mW on the workload against 115.5 mW.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The bound is met at the top with 0.2 ps of setup at SS to spare, on an
+  input path of the particle bus, by repair. The candidate port's registers still take their clock about 72 ps
+  after the reference's nominal arrival at FF under the bound.
+- The tile's sign-off bench lacks the ``+test=least_pt`` run of the top's
+  bench.
+- The open items of release 1.3 that concern the kit, the SRAM's views and
+  the chip's supply stay as they were (README, section on open items).
+
 Release 1.3
 -----------
 

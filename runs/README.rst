@@ -92,6 +92,22 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
                            1.3, tile
 `release`_                 release     \+61.9  0.0      \+12.6  0      0         11   44,776      7,200
                            1.3, top
+`spares`_                  spares      --      --       --      --     --        0    28          3.3
+                           1.4, tile
+`spares`_                  spares      --      --       --      --     --        --   826         108.4
+                           1.4, top
+`crosstalk_layout`_        top repair  \+0.4   --       -58.5   --     --        --   --          --
+                           1.4 att. 1
+`crosstalk_layout`_        top repair  \+0.1   --       -18.4   --     --        --   --          --
+                           1.4 att. 2
+`crosstalk_layout`_        top bound   \+0.2   --       \+4.4   --     --        15   45,504      --
+                           1.4
+`crosstalk_layout`_        flat bound  \+2.9   --       \+2.8   --     --        --   --          --
+                           1.4
+`release`_                 release     \+53.0  0.0      \+10.5  0      0         0    18,480      2,819
+                           1.4, tile
+`release`_                 release     \+63.0  0.0      \+13.6  0      0         15   45,504      7,332
+                           1.4, top
 =========================  ==========  ======  =======  ======  =====  ========  ===  ==========  ============
 
 .. _iso_tile_count: iso_tile_count.rst
@@ -108,6 +124,7 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
 .. _iso_top_budget: iso_top_budget.rst
 .. _iso_top_pt_min_eco: iso_top_pt_min_eco.rst
 .. _crosstalk: crosstalk.rst
+.. _spares: spares.rst
 
 The RTL is frozen at commit 7ff2805: the last RTL change, which declared the
 candidate buffer's registers per beat for the sign-off's RTL reader. Coverage
@@ -172,6 +189,13 @@ Run                      Commit    Files
                                    GDS equal to the layout record's build; a
                                    first run on 90aba96 stopped after its
                                    views failed
+``spares``, 1.4 rows of  2546231   the spares stage and the layouts of the
+``crosstalk_layout``               release; the two attempts with the port
+                                   clock branch from the working tree of
+                                   8215781 and 2546231, as the record says
+``release`` 1.4          60ff254   ``make release`` from a clean checkout, both
+                                   GDS equal to the build that wrote
+                                   ``runs/signoff.csv``
 =======================  ========  =============================================
 
 The synthesis slack is the synthesis tool's own estimate of the layout.

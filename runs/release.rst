@@ -1,6 +1,112 @@
 Release runs from a clean checkout
 ==================================
 
+Release 1.4
+-----------
+
+Run: ``make -j2 release`` in a fresh clone of the release commit, with
+``build`` a link to an empty folder, each line of its output stamped with
+the time. It builds both levels, signs them off under the release bars,
+reads the hand-off views back and runs the own checks, the clock rule check
+and the crosstalk bound.
+
+The release run is that of commit 60ff254 (tag ``v1.4``). It took 69
+minutes (4,152 s), beside the router test's self-test on another build and, for its last
+15 minutes, beside CI in a third clone.
+
+Result: SIGNOFF PASS at both levels under the release bars, and every own
+check and check of the views passed::
+
+    SIGNOFF PASS iso_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS iso_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    VIEW TIMING PASS: iso_tile, every slack within 5 ps of sign-off (largest 1.4 ps)
+    VIEW TIMING PASS: iso_top, every slack within 5 ps of sign-off (largest 0.0 ps)
+    VIEW ABSTRACT PASS: placed legally, every pin on its own GDS net, every GDS pin in the LEF, the reserved M7 tracks open and every other M7 shape blocked
+    VIEW LIBERTY PASS: ss, tt, ff, every port group, scan chain, reset and clock insertion within 3 ps of flat timing (largest 2.4 ps)
+    XCHECK PASS
+    MEASURE PASS: iso_tile from final, SLVT 0.0%, utilization 62.5%
+    MEASURE PASS: iso_top from final, SLVT 15.0%, utilization 70.4%
+    FLAT TIMING PASS: tile from final, top from final, every loaded net with parasitics
+    check_clock_rule: PASS iso_tile
+    check_clock_rule: PASS iso_top
+    SCAN FLUSH PASS: iso_tile, 4 chains, from final
+    SCAN FLUSH PASS: iso_top, 9 chains, top from final, tile from final
+    check_floorplan: build/iso_tile/spares.def: PASS
+    check_top_floorplan: build/iso_top/spares.def: PASS
+    m7 check: PASS, none of 39474 M7 shapes lies on a reserved track
+    REGION LATENCY PASS: 24 regions, 33 cycles
+    CROSSTALK PASS: no failing endpoint under the bound in 12 sessions of iso_tile, iso_top, flat
+    iso_tile: exit status 0
+    iso_top: exit status 0
+    views: exit status 0
+    checks: exit status 0
+    crosstalk: exit status 0
+
+``signoff/pending`` has no row, so nothing is open, and ``make release``
+ended with exit status 0. The sign-off's lock check had no locked copy to
+compare with from the folder of that clone and reads not applicable there.
+It passed in the sign-off run that wrote ``runs/signoff.csv`` and in CI on
+the same files. The GDS files are byte for byte those of the
+build that wrote ``runs/signoff.csv`` (tile ``iso_tile.gds`` e98cac34e66d7404...,
+top ``iso_top.gds`` 5240d364eb03e505...). A clean checkout of ``v1.3``, built to GDS
+on the same day (``make iso_tile-gds iso_tile-views``, then ``make
+iso_top-gds``), gave both of its GDS files byte for byte (tile
+ef1c482b6c3518dc..., top 76694646145d947a...).
+
+The router test ran on the hand-off abstract of the same layout
+(``runs/abstract_route.rst``)::
+
+    ABSTRACT ROUTE PASS: 330 nets routed on M2 to M7 with no DRC marker and no open, 294 crossing nets each on its own reserved M7 track, 801 s
+
+Budgets against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's figures unless a row names another source. The 1.3 column is
+release 1.3's release run (``runs/crosstalk_layout.rst``, this record), its
+clock depth from the rebuilt 1.3 netlist.
+
+==========================================  ==============  ==============
+Figure                                      1.3             1.4
+==========================================  ==============  ==============
+Top: placed cells                           44,776          45,504
+Top: placed cells without spares            44,776          44,678
+Top: hold cells (``make iso_top-budget``)   5,269           4,692
+Top: SLVT share (``make measure``)          11.2%           15.0%
+Top: power on the workload                  115.5 mW        116.3 mW
+Top: wire length                            563,813 um      570,723 um
+Top: clock skew                             49.1 ps         57.2 ps
+Top: port skew (bar 44.6 ps)                24.2 ps         28.4 ps
+Top: insertion delay at SS                  445 ps          403.6 ps
+Top: tree depth, cells port to register     10 to 12        9 to 11
+Top: setup, func, SS                        \+61.9 ps       \+63.0 ps
+Top: setup, shift, SS                       \+550.9 ps      \+536.8 ps
+Top: hold, SS                               \+35.9 ps       \+39.0 ps
+Top: hold, FF                               \+12.6 ps       \+13.6 ps
+Tile: placed cells                          18,302          18,480
+Tile: placed cells without spares           18,302          18,452
+Tile: SLVT share                            0%              0%
+Tile: power on the workload                 5.22 mW         5.22 mW
+Tile: wire length                           84,963 um       84,905 um
+Tile: clock skew                            14.0 ps         13.6 ps
+Tile: port skew                             5.0 ps          4.9 ps
+Tile: insertion delay at SS                 169.3 ps        169.4 ps
+Tile: tree depth                            5 to 7          5 to 7
+Tile: setup, func, SS                       \+42.5 ps       \+53.0 ps
+Tile: hold, FF                              \+9.1 ps        \+10.5 ps
+Flat: setup (``make flat-timing``)          \+35.9 ps       \+47.3 ps
+Flat: hold                                  \+8.9 ps        \+10.5 ps
+==========================================  ==============  ==============
+
+No nominal setup or hold slack fell at any level; the top's shift setup
+fell by 14.1 ps, where 537 ps remain. The top's clock skew rose by 8.1 ps
+and its port skew by 4.2 ps, both within their bars, with a tree one level
+shallower and 41 ps shorter. The tile carries no delay cells in either
+release (its hold repair uses buffers), so it has no hold cell row. The
+top's hold cells fell by 577 and its cells without spares by 98, and its
+SLVT share rose from 11.2% to 15.0%; which stage added the SLVT cells
+was not measured.
+
+
 Release 1.3
 -----------
 

@@ -9,62 +9,69 @@ hardened as two levels: the comparator tile `iso_tile`, placed eight times,
 and the top `iso_top` with eight particle buffer SRAMs. Each particle class
 has a least pT, below which a particle adds nothing to a cone.
 
-![Top of release 1.3, north up: the SRAM strip, the north tile row, the spine and the south tile row, routed](runs/iso_top_crosstalk_layout.png)
+![Top of release 1.4, north up: the SRAM strip, the north tile row, the spine and the south tile row, routed](runs/iso_top_release14.png)
 
-**Status: release 1.3, SIGNOFF PASS at both levels, two own checks open.**
-Release 1.3 is commit ee6f42f (tag `v1.3`). One `make release` run from a
+**Status: release 1.4, SIGNOFF PASS at both levels, every own check passed.**
+Release 1.4 is commit 60ff254 (tag `v1.4`). One `make release` run from a
 clean checkout gave SIGNOFF PASS under the sign-off's release bars at
-`iso_tile` and `iso_top`, and every own check and check of the views passed
-but the crosstalk bound, which fails on a few port paths of the top and the
-flat top (`runs/release.rst`). The router test of the top's abstract, run
-beside the release, also failed. Both stood in `signoff/pending`, so the
-release is not signed off in full. Since release 1.3 the abstract's M7
-obstruction carries the wire's width as its rule width, and the router test
-passed on the abstract of the 1.3 layout written that way
-(`runs/abstract_route.rst`); the crosstalk bound is still open.
-Release 1.2 (commit dff5f74, tag `v1.2`) was SIGNOFF PASS at every level with
-three own checks open. Releases 1.1 (ccc01ac, `v1.1`) and 1.0 (4ffec86,
-`v1.0`) are signed off. The release notes (`doc/release_notes.rst`) say what
-each release contains, measures and leaves open.
+`iso_tile` and `iso_top`, and every own check and check of the views passed,
+the crosstalk bound among them (`runs/release.rst`). The router test of the
+top's abstract passed on 1.4's abstract beside the release
+(`runs/abstract_route.rst`). `signoff/pending` has no row. Release 1.4 adds
+spare cells to both levels for later metal-only fixes (`runs/spares.rst`).
+Release 1.3 (commit ee6f42f, tag `v1.3`) was SIGNOFF PASS at both levels
+with the crosstalk bound and the router test open; its layouts rebuild byte
+for byte. Releases 1.2 (dff5f74, `v1.2`), 1.1 (ccc01ac, `v1.1`) and 1.0
+(4ffec86, `v1.0`) are signed off. The release notes
+(`doc/release_notes.rst`) say what each release contains, measures and
+leaves open.
 
 ## Targets and results
 
-Every figure below comes from the release run of release 1.3
+Every figure below comes from the release run of release 1.4
 (`runs/release.rst`): the sign-off's at each level, and the own checks' on
-the final layouts. The last column gives release 1.2's figure where the
+the final layouts. The last column gives release 1.3's figure where the
 top's changed.
 
-| Target | Specification | Tile | Top | Top, 1.2 | Source |
+| Target | Specification | Tile | Top | Top, 1.3 | Source |
 |---|---|---|---|---|---|
 | Region interval | 8 cycles | | 8 cycles | | bench `test=workload` |
 | Latency, first buffer read to last result | at most 40 cycles, the same for every region | | 33 cycles for every region | | bench, `make region-latency` |
-| Setup at SS (0.63 V, 100 C), 891 ps | no violation | +42.5 ps | +61.9 ps | +59.1 ps | sign-off slack |
-| Setup at SS, scan shift at 200 MHz | no violation | +2,164.2 ps | +550.9 ps | +348.9 ps | sign-off slack |
-| Hold at SS and FF, both modes | no violation | +9.1 ps | +12.6 ps | +11.0 ps | sign-off slack |
-| Flat timing across both levels | no violation | | setup +35.9 ps, hold +8.9 ps | setup +40.7 ps, hold +10.5 ps | `make flat-timing` |
-| Crosstalk bound (coupling doubled late, removed early, ports at the reference's nominal arrival, model chip wires on the reserved tracks) | no violation | met: setup +22.5 ps, hold +1.7 ps | open: setup -6.0 ps at SS, hold -9.8 ps at FF, 17 endpoints, all at ports; flat -2.3 ps and -11.4 ps, 38 endpoints | -323.5 ps, -56.7 ps | `make crosstalk` |
-| Clock nets above the leaves on a rule of twice the spacing | every net | 51 of 51 (98.5% of that wire, the rest tapers at pins) | 425 of 425 (99.6%) | none | `make clock-rule` |
-| Port skew at the port registers | sign-off's bar, 5% of the period (44.6 ps) | 5.0 ps | 24.2 ps | 15.1 ps | sign-off clocks |
-| Static IR drop | 3% per rail, shared | 0.19% of 1% | 1.39% of 2%, fed at four rows of chip straps (estimate) | 1.21% | sign-off ir |
-| SLVT share of cells | at most 28% | 0% | 11.2% | 8.8% | `make measure` |
+| Setup at SS (0.63 V, 100 C), 891 ps | no violation | +53.0 ps | +63.0 ps | +61.9 ps | sign-off slack |
+| Setup at SS, scan shift at 200 MHz | no violation | +2,188.7 ps | +536.8 ps | +550.9 ps | sign-off slack |
+| Hold at SS and FF, both modes | no violation | +10.5 ps | +13.6 ps | +12.6 ps | sign-off slack |
+| Flat timing across both levels | no violation | | setup +47.3 ps, hold +10.5 ps | setup +35.9 ps, hold +8.9 ps | `make flat-timing` |
+| Crosstalk bound (coupling doubled late, removed early, ports at the reference's nominal arrival, model chip wires on the reserved tracks) | no violation | met: setup +35.2 ps, hold +2.8 ps | met: setup +0.2 ps at SS, hold +4.4 ps at FF; flat +2.9 ps and +2.8 ps | open: -6.0 ps, -9.8 ps, 17 endpoints; flat 38 | `make crosstalk` |
+| Clock nets above the leaves on a rule of twice the spacing | every net | 51 of 51 (98.6% of that wire, the rest tapers at pins) | 425 of 425 (99.6%) | 425 of 425 | `make clock-rule` |
+| Port skew at the port registers | sign-off's bar, 5% of the period (44.6 ps) | 4.9 ps | 28.4 ps | 24.2 ps | sign-off clocks |
+| Static IR drop | 3% per rail, shared | 0.20% of 1% | 1.22% of 2%, fed at four rows of chip straps (estimate) | 1.39% | sign-off ir |
+| SLVT share of cells | at most 28% | 0% | 15.0% | 11.2% | `make measure` |
 | Die area (outline goals) | tile 4,690 to 4,850 um2, top at most 83,400 um2 | 4,776.6 um2 | 83,381.9 um2 | | sign-off goals |
-| Tile outline | 2:1 at 58% utilization | 97.74 x 48.87 um, 62.1% routed | | | tile floorplan, `make measure` |
+| Tile outline | 2:1 at 58% utilization | 97.74 x 48.87 um (a setting), 58.57% placed with spares, 58.50% without, 62.5% routed | | | tile floorplan, `make measure` |
 | Top outline | rectangle | | 451.5 x 184.7 um | | top floorplan |
 | Pin sides | tile on one long edge; top north, west and east by port | all 372 on the south edge | 0 pins off their edge | | `make floorplan-checks` |
 | Channels between tiles | at most 12 um | | 8.10 um | | the same |
 | Routing layers | tile M1 to M5, top M1 to M7 | M1 to M5 | M1 to M7 | | the same |
-| Reserved M7 tracks | no signal shape | | none of 36,378 M7 shapes | | `make iso_top-m7-check` |
-| A router crosses the top on the reserved tracks | no DRC marker or short, every crossing net on a reserved track | | open in 1.3: an M7 spacing marker beside each crossing net on tracks 0 and 15 (293 on 1.2's abstract). After 1.3, with the obstruction at wire width: passed on the 1.3 layout's abstract, 330 nets, no marker, 294 crossing nets on their own tracks; self-test not rerun | not tried | `make abstract-route` |
+| Reserved M7 tracks | no signal shape | | none of 39,474 M7 shapes | | `make iso_top-m7-check` |
+| A router crosses the top on the reserved tracks | no DRC marker or short, every crossing net on a reserved track | | passed on 1.4's abstract: 330 nets, no marker, 294 crossing nets each on its own reserved track | an M7 spacing marker beside each crossing net on tracks 0 and 15 | `make abstract-route` |
 | DRC, LVS | no error beyond a stock block's | pass on the sign-off's windows | pass on the sign-off's windows | | sign-off drc, lvs |
-| Cells (placed, no taps or fill) | tile about 25,000, top about 20,000 | 18,302 | 44,776 | 42,722 | sign-off placement |
-| Power on the workload (estimate) | | 5.2 mW | 115.5 mW | 137.6 mW | sign-off power |
+| Cells (placed, no taps or fill) | tile about 25,000, top about 20,000 | 18,480, of which 28 spares (18,452 without) | 45,504, of which 826 spares (44,678 without) | 44,776 | sign-off placement |
+| Spare cells | every function register within reach of a cluster | 4 clusters, 3.32 um2 (0.12%), every register within 37.9 um of 40 | 59 clusters, 108.4 um2 (1.63%), every register within 26.5 um of 30 | none | `make floorplan-checks` |
+| Power on the workload (estimate) | | 5.2 mW | 116.3 mW | 115.5 mW | sign-off power |
 
 `COLUMNS` is 4: the first synthesis gave 16,105 tile cells at 4 columns and
-12,176 at 3, and 4 is nearer the 25,000 of the estimate.
+12,176 at 3, and 4 is nearer the 25,000 of the estimate. The placed cell
+counts without spares are those to compare with the estimate.
 
 The tile's die was sized at floorplan from the netlist's cell area at 58%
-utilization. The clock tree and hold repair then added cells, so the routed
-tile fills 62.1% of its core (2,801 um2 of cells).
+utilization, and from release 1.4 it is a setting of that size, because
+the top takes its rows and column pitch from it. The clock tree and hold
+repair then added cells, so the routed tile fills 62.5% of its core
+(2,819 um2 of cells).
+
+The 1.2 top's power (137.6 mW) counted its tiles on a shorter workload
+than the top's own. On 1.3's workload it reads 115.0 mW, so power has been
+steady since (`runs/power.rst`).
 
 ## Deliverables
 
@@ -81,19 +88,12 @@ tile fills 62.1% of its core (2,801 um2 of cells).
 
 These items stand open or were not checked in full:
 
-- OpenROAD's router keeps wide-metal spacing from the abstract's M7
-  strips, so the reserved tracks at the edges of each group (0 and 15) get
-  a spacing marker, though the engine's own metal is far enough away
-  (`signoff/pending`, `runs/abstract_route.rst`). The integration notes say
-  how to route until the abstract carries `DESIGNRULEWIDTH`. The final
-  check ran on 1.2's abstract; on 1.3's, which has the same strips, only an
-  earlier version of it ran.
-- The crosstalk bound fails at the top and flat on a few port paths
-  (`signoff/pending`, `runs/crosstalk_layout.rst`): hold at FF into
-  `u_cand_buffer.held_data[13]` by 9.8 ps, setup at SS from `cand_data[3]`
-  by 6.0 ps, and hold at FF out of `res_index_*` by up to 1.1 ps. Every
-  path between registers meets it, and the tile meets it. Glitch noise is
-  not analysed, and the bound ignores timing windows.
+- The crosstalk bound is met at the top with 0.2 ps of setup at SS to
+  spare (from `part_data[261]`), by repair alone. The candidate port's registers still take their
+  clock 72 ps after the reference's nominal arrival at FF under the bound,
+  as in 1.3. A branch of their own was tried twice in 1.4 and missed
+  (`runs/crosstalk_layout.rst`). Glitch noise is not analysed, and the
+  bound ignores timing windows.
 - Sign-off's DRC ran on the windows that it draws, not on the whole layout.
   Markers in rules that the kit's stock blocks break too are not judged.
 - LVS traced the GDS to the cells' pins. The kit has no LVS deck, so no
@@ -108,18 +108,23 @@ These items stand open or were not checked in full:
   gate whose scan enable is held high, while sign-off counts from another.
   The worst shift slack agrees within 1.7 ps (`runs/iso_handoff_views.rst`).
 - v1.2's sign-off can't be rerun from its checkout, since the locked bench is
-  now the bench of 1.3. Its layouts rebuild byte for byte.
-- Two top mutants survive the top's bench, as in 1.1 and 1.2, and four tile
+  now the bench of 1.3. Its layouts rebuild byte for byte, as do v1.3's.
+- The tile's sign-off bench (`designs/iso_tile.json`) is a copy of the top's
+  bench entries without the `+test=least_pt` run, so the tile's bench and
+  coverage checks miss that run. No check compares the two files.
+- Two top mutants survive the top's bench, as in 1.1 to 1.3, and four tile
   mutants in load enables survive it; each is explained in the sign-off
   records, and the tile's own bench catches the tile's four.
 - The release order of the reset synchronizer copies is not covered by
   static timing. A unit bench releases them on different edges instead.
+- No metal-only change has yet been made with the spare cells, so their
+  use is described (`doc/integration.rst`) but not tried.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls (546 s in a clean clone of commit c396eec with an empty HOME: 16 passed, 0 failed): the model's tests, unit benches, sign-off of function with coverage and mutants for the tile and the top, the tile and the top through placement with their gates and floorplan checks, equivalence of the placed tile with the RTL, and early sign-off of both placed levels. It ends with a line `N passed, N failed`. |
+| `make ci` | The test command, which `.ci/run` calls (585 s in a clean clone of commit fccdd98 with an empty HOME, beside the end of the release run: 17 passed, 0 failed): the model's tests, unit benches, sign-off of function with coverage and mutants for the tile and the top, the tile and the top through placement and spares with their gates and floorplan checks, the spare cell checks' failures on bad inputs, equivalence of the placed tile with the RTL, and early sign-off of both placed levels. It ends with a line `N passed, N failed`. |
 | `make synth`, `make floorplan`, `make place` | The flow's first stages for every level. |
 | `make iso_tile-final iso_tile-gds iso_tile-views` | The tile through routing, its GDS, and its LEF and Liberty for the top. |
 | `make iso_top-final iso_top-gds` | The top through routing, and its GDS with the tiles'. |
@@ -131,8 +136,9 @@ These items stand open or were not checked in full:
 | `make flat-timing-selftest` | The flat timing check on parasitics with one net taken out, which it must fail. |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both modes, for each level, in `build/handoff/`, each then read back: the timing views against sign-off's slack, the top's Liberty against flat timing at its ports, and its abstract in a placer and against its GDS. |
 | `make handoff-check-selftest` | Each check of the views on a broken copy of its view, which it must fail. |
-| `make checks` | The project's own checks: scan shift through every chain, unknown values after reset, flat timing, measurements, region latency, the clock rule, and the floorplan and scan targets of each placed level. |
-| `make signoff` | Every level to GDS, then the sign-off command at the tile and the top, the checks of the hand-off views, the own checks and the crosstalk bound. With `-j 2` the tile's sign-off runs while the top is built. It fails if any step failed; an own check that stands in `signoff/pending` is reported as open. |
+| `make checks` | The project's own checks: scan shift through every chain, unknown values after reset, flat timing, measurements, region latency, the clock rule, and the floorplan, scan and spare cell targets of each placed level. |
+| `make spares-selftest`, `make spares-pictures` | The spare cell rules of the scan flush and the floorplan checks on a floating spare input, a missing cluster and a spare flop on a chain, each of which must fail; and a picture of each level's spares (`runs/spares.rst`). |
+| `make signoff` | Every level to GDS, then the sign-off command at the tile and the top, the checks of the hand-off views, the own checks and the crosstalk bound. With `-j 2` the tile's sign-off runs while the top is built. It fails if any step failed; an own check that stands in `signoff/pending` is reported as open. `make handoff` also writes each level's list of spare cells. |
 | `make release` | `make signoff` with the release bars, under which any open item fails. |
 
 Stages are redone when the content of their inputs changes. Build results go
