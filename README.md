@@ -83,6 +83,7 @@ steady since (`runs/power.rst`).
 | Check that no signal shape of the routed top lies in the reserved M7 tracks | `make iso_top-m7-check` (`scripts/check_reserved_tracks.py`), part of `make signoff` |
 | Measured latency of every region in the sustained run | `make region-latency` (`scripts/region_latency.py`), which writes `runs/region_latency.rst`: 33 cycles for each of 24 regions |
 | Liberty, SPEF and constraints of both levels | `make handoff`, listed in `doc/integration.rst`: Liberty and constraints at SS, TT and FF |
+| Spare cell lists of both levels | `make handoff` writes `spares_iso_tile.txt` and `spares_iso_top.txt` beside each level's views: instance, cell, place, orientation and cluster (`doc/integration.rst`, section on spare cells) |
 
 ## Open and unchecked
 
