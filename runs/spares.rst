@@ -40,6 +40,10 @@ hold 224 tile spares. The floorplan checks on the spares stage's DEF::
     ok   spare inputs: 1770 input pins, 0 off a tie net of their cluster []
     ok   spare flops: 118 spare scan flops, 0 on a chain (scan input off the tie net or output loaded) []
 
+Sign-off's equivalence of each level's netlist with the RTL passed with
+the spares in place (``PASS equiv``, 5 of 5 items at the tile and 6 of 6 at
+the top, in the release run), as did its placement, DRC and LVS checks.
+
 Power and IR drop
 -----------------
 
