@@ -234,3 +234,27 @@ The abstract-route row is taken out of signoff/pending. Not rerun: the
 self-test (about 104 minutes), whose failing cases, M7 closed and strips
 a track east, were last seen failing on release 1.2's abstract; and the
 test on a release 1.4 abstract, since no 1.4 layout exists yet.
+
+Release 1.4
+===========
+
+The test ran on the hand-off abstract of the 1.4 layout (the build that
+wrote ``runs/signoff.csv``, whose GDS files equal the release run's), with
+the obstruction at wire width, 2 router threads::
+
+    abstract m7: PASS, 147 M7 obstruction strips over the engine's tracks, read at DESIGNRULEWIDTH 0.032 um, none of 98 M7 pin shapes on a reserved track
+    VIEW ABSTRACT PASS: placed legally, every pin on its own GDS net, every GDS pin in the LEF, the reserved M7 tracks open and every other M7 shape blocked
+    ABSTRACT ROUTE PASS: 330 nets routed on M2 to M7 with no DRC marker and no open, 294 crossing nets each on its own reserved M7 track, 801 s
+
+``make abstract-route-selftest`` on the same abstract::
+
+    ABSTRACT ROUTE PASS: 330 nets routed on M2 to M7 with no DRC marker and no open, 294 crossing nets each on its own reserved M7 track, 778 s
+    abstract route: selftest rule_width: passed, as it must
+    ABSTRACT ROUTE FAIL: 10771 problems after 3854 s
+    abstract route: selftest blocked: failed, as it must
+    ABSTRACT ROUTE FAIL: 443 problems after 1759 s
+    abstract route: selftest shifted: failed, as it must
+    ABSTRACT ROUTE SELFTEST PASS: the check passed on the abstract read at wire width and failed on blocked, shifted
+
+The self-test took 107 minutes, most of them in the blocked case, beside
+the release run.
