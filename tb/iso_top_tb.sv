@@ -38,7 +38,7 @@ module iso_top_tb;
   // Threshold change windows, in clk cycles
   localparam int OLD_WINDOW = 32;
   localparam int NEW_AFTER_ACK = 40;
-  localparam int NEW_AFTER_RESET = 41;
+  localparam int NEW_AFTER_RESET = 44;
 
   // Case files from the Python model
   localparam int CASE_GROUPS_MAX = 8;
