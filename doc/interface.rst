@@ -21,7 +21,8 @@ Clocks and resets
        file.
    * - ``reg_clk``
      - register port clock
-     - 10 ns, asynchronous to ``clk``. Register port only.
+     - 10 ns or longer, asynchronous to ``clk``. It may stop between accesses,
+       after the cycle in which ``reg_ack`` is high. Register port only.
    * - ``rst_n``
      - compute reset
      - Low active. Asserts asynchronously, releases on ``clk``.
@@ -223,10 +224,13 @@ Capacity
 
 The particle buffer holds two regions: the one being drained and the one being
 written. The candidate queue holds five regions, from the first candidate beat
-until the dividers take the region's pT, 18 cycles after its drain starts. Either
-port's ready falls only when its buffer is full, and rises again once a
-region's storage is free. With both ports always valid, neither ready falls for
-more than the cycles that keep the 8-cycle rate. Candidates can run up to two
+until the dividers take the region's pT, 18 cycles after its drain starts. A
+buffer is full when each of its places holds a complete region, so ready never
+falls inside a region. Either port's ready falls only when its buffer is full. A
+full particle buffer takes a beat again at edge 7 of the drain that frees a bank,
+and a full candidate queue at edge 19 of the drain whose pT the dividers take.
+With both ports always valid, neither ready falls for more than the cycles that
+keep the 8-cycle rate. At the full particle rate, candidates can run up to two
 regions ahead of the region that is draining.
 
 Framing errors
@@ -241,13 +245,15 @@ A beat whose first flag contradicts the count is a framing error:
   flag set, without counting them again.
 
 Each framing error adds one to the port's count in ``FRAME_ERRORS`` and sets the
-port's sticky bit in ``STATUS``. Because the pairing of later regions can no longer
-be trusted, the first framing error on either port stops all results:
+port's sticky bit in ``STATUS`` at the ``clk`` edge after the one that transferred
+the offending beat. Because the pairing of later regions can no longer be
+trusted, the first framing error on either port stops all results:
 
 * A region whose drain starts 3 or more cycles after the edge that transferred
   the offending beat produces no results. Its first result would have been
   sampled 30 or more cycles after that edge.
-* Regions whose drain started earlier produce their results as usual.
+* Regions whose drain starts before that edge or less than 3 cycles after it
+  produce their results as usual.
 * Both ports go on taking beats as before, and regions go on draining, so the
   error never stalls the sources.
 * Only a compute reset clears the sticky bits and lets results flow again.
@@ -260,9 +266,12 @@ The register port is a request/acknowledge port on ``reg_clk``. You raise
 hold all four steady until the engine raises ``reg_ack``. ``reg_ack`` is high for
 exactly one ``reg_clk`` cycle. For a read, ``reg_rdata`` is valid in that cycle,
 and you should sample it in no other. In the following cycle you either lower
-``reg_req`` or present the next access. An access takes 3 to 6 ``reg_clk`` cycles from the edge that first
-sees ``reg_req`` to ``reg_ack``. Accesses complete in the order in which they are
-made.
+``reg_req`` or present the next access. An access takes 3 to 6 ``reg_clk`` cycles
+from the edge that first sees ``reg_req`` to the edge that raises ``reg_ack``. A
+request held through a register reset is first seen at the first ``reg_clk`` edge
+after ``reg_rst_n`` rises. A read returns the value that the register holds at one
+``clk`` edge between the ``reg_clk`` edge that first sees ``reg_req`` and the rise
+of ``reg_ack``. Accesses complete in the order in which they are made.
 
 Addresses count 32-bit words. Reads have no side effect. A read of an unmapped
 address (0x004 to 0x00F, and 0x020 and above) returns 0. A write to a read-only
@@ -328,7 +337,7 @@ leaves at the ``clk`` edge that drives its first result beat, and "within 32
 cycles" includes the 32nd:
 
 * A region whose first result leaves within 32 cycles of ``clk`` after the
-  ``reg_clk`` edge that takes the write request uses the old value.
+  ``reg_clk`` edge that first sees the write's ``reg_req`` uses the old value.
 * A region whose first result leaves 40 or more cycles after ``reg_ack`` rises
   uses the new value.
 * A region in between uses either the old or the new value.
@@ -355,11 +364,11 @@ off every region in flight, including one whose results are partly out.
 A compute reset leaves the thresholds and the register port alone. You can read
 and write registers while ``rst_n`` is held low.
 
-After ``rst_n`` rises, each ready rises within 5 cycles, and each ingest discards
-beats until one with the first flag set. The sources are expected to restart
-together on a region boundary. The first complete particle region after the reset
-is paired with the first complete candidate region after it. Regions use the
-thresholds as they stand, by the rules above.
+After ``rst_n`` rises, each ready is high at the fifth ``clk`` edge at the
+latest, and each ingest discards beats until one with the first flag set. The
+sources are expected to restart together on a region boundary. The first complete
+particle region after the reset is paired with the first complete candidate region
+after it. Regions use the thresholds as they stand, by the rules above.
 
 Register reset
 ~~~~~~~~~~~~~~
