@@ -46,14 +46,12 @@ module iso_drain_ctrl
       read_bank <= 1'b0;
       read_address <= 3'd0;
       next_bank <= 1'b0;
-      regions <= 32'd0;
     end else if (drain_go) begin
       read_enable <= 1'b1;
       read_first <= 1'b1;
       read_bank <= next_bank;
       read_address <= 3'd0;
       next_bank <= ~next_bank;
-      regions <= regions + 32'd1;
     end else begin
       read_first <= 1'b0;
       if (read_address == 3'd7) begin
@@ -62,6 +60,15 @@ module iso_drain_ctrl
       if (read_enable) begin
         read_address <= read_address + 3'd1;
       end
+    end
+  end
+
+  // Count a region at its first read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      regions <= 32'd0;
+    end else if (read_first) begin
+      regions <= regions + 32'd1;
     end
   end
 

@@ -34,8 +34,9 @@ module iso_reg_bridge (
   logic request_seen;
   logic [31:0] held_read_data;
 
-  // Accept an access only when idle and out of both resets
-  assign start = reg_req && !request && !acknowledge_seen && reg_rst_n && ack_rst_n;
+  // Accept an access only when idle and out of reset. The start term takes
+  // the timed reset alone, because it enables the held address and data.
+  assign start = reg_req && !request && !acknowledge_seen && reg_rst_n;
   assign finish = request && acknowledge_seen;
 
   always_ff @(posedge reg_clk) begin
@@ -65,7 +66,7 @@ module iso_reg_bridge (
 
   // Acknowledge the requester
   always_ff @(posedge reg_clk) begin
-    if (!reg_rst_n || !ack_rst_n) begin
+    if (!reg_rst_n) begin
       ack_register <= 1'b0;
     end else begin
       ack_register <= finish;

@@ -43,7 +43,10 @@ module iso_top
   logic cand_ready_rst_n;
   logic register_rst_n;
   logic ack_rst_n;
+  logic register_clk_assert_n;
+  logic register_released;
   logic register_clk_rst_n;
+  logic result_rst_n;
 
   logic [1:0] bank_full;
   logic [1:0] bank_release;
@@ -105,23 +108,29 @@ module iso_top
   logic [31:0] access_write_data;
   logic [31:0] access_read_data;
 
-  // Compute reset, with a copy beside each ready output
+  // Compute reset, with a copy beside each ready output and the result port
   iso_reset_sync u_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .rst_n_out (compute_rst_n)
   );
 
-  iso_reset_sync u_part_ready_reset_sync (
+  iso_reset_sync #(.ASYNC_ASSERT(1'b1)) u_part_ready_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .rst_n_out (part_ready_rst_n)
   );
 
-  iso_reset_sync u_cand_ready_reset_sync (
+  iso_reset_sync #(.ASYNC_ASSERT(1'b1)) u_cand_ready_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .rst_n_out (cand_ready_rst_n)
+  );
+
+  iso_reset_sync #(.ASYNC_ASSERT(1'b1)) u_result_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (result_rst_n)
   );
 
   // Register reset in both domains, with a copy beside the acknowledge
@@ -131,7 +140,7 @@ module iso_top
     .rst_n_out (register_rst_n)
   );
 
-  iso_reset_sync u_ack_reset_sync (
+  iso_reset_sync #(.ASYNC_ASSERT(1'b1)) u_ack_reset_sync (
     .clk       (reg_clk),
     .rst_n_in  (reg_rst_n),
     .rst_n_out (ack_rst_n)
@@ -140,8 +149,20 @@ module iso_top
   iso_reset_sync u_reg_clk_reset_sync (
     .clk       (clk),
     .rst_n_in  (reg_rst_n),
-    .rst_n_out (register_clk_rst_n)
+    .rst_n_out (register_clk_assert_n)
   );
+
+  // Hold the clk side in reset until the reg_clk side has left it. The
+  // reg_clk side clears its request two reg_clk edges after the fall, and a
+  // clk side released first could still take that request and apply it.
+  iso_sync u_reg_release_sync (
+    .clk      (clk),
+    .rst_n    (register_clk_assert_n),
+    .data_in  (register_rst_n),
+    .data_out (register_released)
+  );
+
+  assign register_clk_rst_n = register_clk_assert_n & register_released;
 
   // Particle path
   iso_part_ingest u_part_ingest (
@@ -443,6 +464,7 @@ module iso_top
   iso_result_out u_result_out (
     .clk         (clk),
     .rst_n       (compute_rst_n),
+    .port_rst_n  (result_rst_n),
     .results_due (results_due),
     .ratio_done  (ratio_done),
     .sums        (held_sums),
