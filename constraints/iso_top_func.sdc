@@ -68,14 +68,18 @@ set_output_delay {*}$register -min 0 $register_outputs
 set_max_delay 891 -from [get_ports {scan_in[*]}]
 set_max_delay 891 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 
-# Bound the resets to one compute cycle and drop their hold checks. Both
-# assert asynchronously at their synchronizers, and each synchronizer
-# times the release in its own domain.
+# Bound the resets to one compute cycle and drop their hold checks. Each
+# reaches only the first flop of its clocked synchronizers, whose output is
+# the timed synchronous reset of its domain, and the clear pins of the copies
+# that gate part_ready, cand_ready, reg_ack and the result port. Those ports
+# fall with the reset by design, so the bound keeps the fall within a cycle
+# of every copy, and the copies time their release in their own clock.
 set_max_delay 891 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Bound the register port crossings to two compute cycles and drop their
-# hold checks. The request and acknowledge pass two-flop synchronizers, and
+# hold checks. The request, the acknowledge and the reg_clk side's reset
+# release pass two-flop synchronizers, and
 # the address, write data and read data are held still while the handshake
 # is open. The far side samples them two edges after its first synchronizer
 # stage sees the request, and every path across is held to that bound.

@@ -50,10 +50,10 @@ set register_outputs [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay -clock reg_clk -max 5000 $register_outputs
 set_output_delay -clock reg_clk -min 0 $register_outputs
 
-# Resets, each released into the domain of its synchronizer, the register
-# reset into both. The views hold each synchronizer's recovery check as a
-# setup arc at the reset port and no removal, since the functional mode
-# drops the resets' hold checks.
+# Resets, each into the clock of its synchronizers, the register reset into
+# both. The views hold each first flop's setup check and each port copy's
+# recovery check as a setup arc at the reset port, and no hold or removal,
+# since the functional mode drops the resets' hold checks.
 set_input_delay -clock clk -max 445 [get_ports rst_n]
 set_input_delay -clock reg_clk -max 5000 [get_ports reg_rst_n]
 set_input_delay -clock clk -max 445 -add_delay [get_ports reg_rst_n]

@@ -63,14 +63,15 @@ set_output_delay {*}$register -max $half_period $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
 # Keep the functional mode's bounds on the resets (891 ps) and drop their
-# hold checks. Both assert asynchronously at their synchronizers, and each
-# synchronizer times the release in its own domain.
+# hold checks. Each reaches only the first flop of its clocked synchronizers
+# and the clear pins of the port copies, which time their release in their
+# own clock.
 set_max_delay 891 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Keep the functional mode's bounds on the register port crossings (1782 ps)
-# and drop their hold checks. The request and acknowledge pass two-flop
-# synchronizers, and the address, write data and read data are held still
+# and drop their hold checks. The request, the acknowledge and the reg_clk
+# side's reset release pass two-flop synchronizers, and the address, write data and read data are held still
 # while the handshake is open, so the far side samples them two edges after
 # its first synchronizer stage sees the request.
 set_max_delay 1782 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -87,7 +87,7 @@ iso_top_SRAM_CHANNEL := 30
 iso_top_CORE_MARGIN := 0.54
 iso_top_END_WIDTH := 17.5
 iso_top_PIN_LAYERS := M5 M4
-iso_top_UNSCANNED := *reset_sync.* *request_sync.* *acknowledge_sync.*
+iso_top_UNSCANNED := *reset_sync.* *release_sync.* *request_sync.* *acknowledge_sync.*
 
 # Placement. At a density of 0.65 the top came out 20 ps better in setup
 # than at 0.5, and at 0.8 it lost that again. Repair caps the fanout and

@@ -63,21 +63,28 @@ from = ["u_reg_bridge.held_read_data"]
 to = ["u_reg_bridge.reg_rdata"]
 reason = "held still until the acknowledge returns; reg_rdata takes it on the edge that follows from the acknowledge synchronizer"
 
-# Resets: each asserts asynchronously at its synchronizers, which release it
-# in their own clock
+# Resets: each reaches the first flop of its clocked synchronizers, and the
+# clear pins of the copies that gate a port
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_sync.*", "u_part_ready_reset_sync.*", "u_cand_ready_reset_sync.*"]
+to = ["u_reset_sync.*", "u_part_ready_reset_sync.*", "u_cand_ready_reset_sync.*", "u_result_reset_sync.*"]
 modes = ["func"]
-reason = "compute reset into its synchronizer and the two copies beside the ready outputs"
+reason = "compute reset into its clocked synchronizer, which times both edges of the compute logic's synchronous reset, and into the three copies that clear part_ready, cand_ready and the result port at once"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_reg_reset_sync.*", "u_ack_reset_sync.*", "u_reg_clk_reset_sync.*"]
 modes = ["func"]
-reason = "register reset into its synchronizers in reg_clk, beside the acknowledge, and in clk for the register file"
+reason = "register reset into its clocked synchronizers in reg_clk and clk, which time both edges of the register side's synchronous resets, and into the copy that clears reg_ack at once"
+
+# The clk side of the register reset waits for the reg_clk side's release
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_reset_sync.rst_n_out"]
+to = ["u_reg_release_sync.*"]
+reason = "the reg_clk side's synchronous reset, through a two-flop synchronizer into clk, holds the clk side in reset until the reg_clk side has cleared its request"
 
 # Input bits that the word formats leave unused: bits 38 to 63 of every
 # particle word but the first flag, bits 34 to 63 of both candidate words but
