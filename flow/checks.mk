@@ -223,3 +223,30 @@ spares-selftest-top:
 	! cmp -s $(iso_top_DIR)/spares.def $(SPARES_DIR)/top_cluster.def
 	$(call spares_case,top_cluster,$(SPARES_TOP_CHECK) $(SPARES_DIR)/top_cluster.def,FAIL spare \(reach\|clusters\))
 	@echo "spares self-test: top PASS (the top check failed the bad input)"
+
+# Raw resets reach only their synchronizers' first flops and the port
+# copies, from the RTL
+.PHONY: reset-paths reset-paths-selftest
+reset-paths:
+	$(PYTHON) scripts/check_reset_paths.py --work $(CHECKS_DIR)/reset_paths
+
+# The check must fail on domain synchronizers that assert at once, and on a
+# register port start term that takes the acknowledge's copy
+reset-paths-selftest:
+	@rm -rf $(CHECKS_DIR)/reset_paths_selftest
+	@mkdir -p $(CHECKS_DIR)/reset_paths_selftest/at_once $(CHECKS_DIR)/reset_paths_selftest/start_term
+	sed 's/parameter bit ASYNC_ASSERT = 1.b0/parameter bit ASYNC_ASSERT = 1'"'"'b1/' rtl/iso_reset_sync.sv \
+	  > $(CHECKS_DIR)/reset_paths_selftest/at_once/iso_reset_sync.sv
+	! cmp -s rtl/iso_reset_sync.sv $(CHECKS_DIR)/reset_paths_selftest/at_once/iso_reset_sync.sv
+	sed 's/&& !acknowledge_seen && reg_rst_n;/\&\& !acknowledge_seen \&\& reg_rst_n \&\& ack_rst_n;/' rtl/iso_reg_bridge.sv \
+	  > $(CHECKS_DIR)/reset_paths_selftest/start_term/iso_reg_bridge.sv
+	! cmp -s rtl/iso_reg_bridge.sv $(CHECKS_DIR)/reset_paths_selftest/start_term/iso_reg_bridge.sv
+	@for case in at_once start_term; do \
+	  if $(PYTHON) scripts/check_reset_paths.py --sources-from $(CHECKS_DIR)/reset_paths_selftest/$$case \
+	      --work $(CHECKS_DIR)/reset_paths_selftest/$$case/work > $(CHECKS_DIR)/reset_paths_selftest/$$case.log 2>&1; then \
+	    echo "reset paths self-test: FAIL (the check passed the $$case RTL)"; exit 1; fi; \
+	  grep -q "^RESET PATHS FAIL" $(CHECKS_DIR)/reset_paths_selftest/$$case.log || { \
+	    echo "reset paths self-test: FAIL (no verdict for the $$case RTL)"; exit 1; }; \
+	  echo "reset paths self-test: $$case RTL failed as it must: $$(grep -m1 'untimed' $(CHECKS_DIR)/reset_paths_selftest/$$case.log)"; \
+	done
+	@echo "reset paths self-test: PASS (the check failed both bad inputs)"
