@@ -25,13 +25,19 @@ Clocks and resets
        after the cycle in which ``reg_ack`` is high. Register port only.
    * - ``rst_n``
      - compute reset
-     - Low active. Asserts asynchronously, releases on ``clk``.
+     - Low active, asynchronous to ``clk``. Hold it low for at least 2 ``clk``
+       cycles.
    * - ``reg_rst_n``
      - register reset
-     - Low active. Asserts asynchronously, releases on ``reg_clk`` and ``clk``.
+     - Low active, asynchronous to both clocks. Hold it low for at least 2
+       ``reg_clk`` cycles.
 
 Both clocks must run while a reset is asserted, because the registers behind the
-reset synchronizers are reset synchronously.
+reset synchronizers are reset synchronously. Each reset passes two flops in each
+clock that it resets, on its fall as on its rise, so the engine acts on a fall at
+the third edge of that clock after it, or at the fourth where the fall comes
+within a flop's setup and hold window. Only the ports named under resets below
+respond at once.
 
 Ports
 -----
@@ -309,7 +315,8 @@ engines apart. In release 1.1, ``ID`` reads 0x4953_4F01 and addresses 0x018 to
      - ``REGIONS``
      - RO
      - 0
-     - [31:0] regions drained since the compute reset, wrapping
+     - [31:0] regions whose drain has started since the compute reset,
+       wrapping. A region is counted at edge 0 of its drain.
    * - 0x010 + c (c = 0 to 7)
      - ``THRESHOLD_c``
      - RW
@@ -345,7 +352,7 @@ cycles" includes the 32nd:
 When several registers are written, each write applies by these rules on its
 own. A register reset is treated like a write of all sixteen reset values: regions
 whose first result leaves within 32 cycles after ``reg_rst_n`` falls use the old
-values, and those whose first result leaves 41 or more cycles after it falls use
+values, and those whose first result leaves 44 or more cycles after it falls use
 the reset values, until the next write.
 
 Resets
@@ -355,11 +362,17 @@ Compute reset
 ~~~~~~~~~~~~~
 
 While ``rst_n`` is low, ``part_ready`` and ``cand_ready`` are low. They fall in
-the same cycle as ``rst_n``, without waiting for a clock edge. ``res_valid`` falls
-at the first ``clk`` edge after ``rst_n`` falls and stays low until new results
-leave. A compute reset clears the particle buffer, the candidate queue, the
-dividers, the result output, ``STATUS``, ``FRAME_ERRORS`` and ``REGIONS``. It cuts
-off every region in flight, including one whose results are partly out.
+the same cycle as ``rst_n``, without waiting for a clock edge. ``res_valid`` and
+every ``res_index``, ``res_sum`` and ``res_ratio`` port fall to 0 with them, so a
+result beat is cut whole. These ports stay 0 while ``rst_n`` is low and until the
+second ``clk`` edge after it rises, and ``res_valid`` then stays low until new
+results leave.
+
+At the edge at which the engine acts on the reset (see clocks and resets), it
+clears the particle buffer, the candidate
+queue, the dividers, the result output, ``STATUS``, ``FRAME_ERRORS`` and
+``REGIONS``. It cuts off every region in flight, including one whose results are
+partly out.
 
 A compute reset leaves the thresholds and the register port alone. You can read
 and write registers while ``rst_n`` is held low.
@@ -374,7 +387,8 @@ Register reset
 ~~~~~~~~~~~~~~
 
 While ``reg_rst_n`` is low, ``reg_ack`` is low. It falls in the same cycle as
-``reg_rst_n``. A register reset returns the eight thresholds and the eight least
+``reg_rst_n``. The register file leaves the reset only after the register port
+has, so an aborted access is never applied after the reset ends. A register reset returns the eight thresholds and the eight least
 pT values to their reset values and aborts the access in flight, which is never acknowledged. The access is made
 again once the reset ends: if ``reg_req`` is still high, the engine takes it as a
 new access. A write that was aborted may or may not have been applied before the
@@ -400,9 +414,9 @@ Where requests meet
      - The read returns the value before or after the change. The order is free.
    * - A read of ``STATUS``, ``FRAME_ERRORS`` or ``REGIONS`` while a compute reset
        starts
-     - The read returns the value before the reset or 0. The order is free. Once a
-       ``clk`` edge has passed with ``rst_n`` low, these registers read 0 until
-       the reset ends.
+     - The read returns the value before the reset or 0. The order is free. From
+       the fourth ``clk`` edge after ``rst_n`` falls, when the engine has acted
+       on the reset, these registers read 0 until the reset ends.
    * - Framing errors on both ports in one cycle
      - Both are counted, and both sticky bits are set.
    * - A compute reset during a register access
