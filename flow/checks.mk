@@ -4,7 +4,7 @@ CHECKS_DIR := $(BUILD)/checks
 CHECKS_THREADS := 4
 
 .PHONY: checks
-checks: scan-flush xcheck measure flat-timing region-latency floorplan-checks clock-rule
+checks: scan-flush xcheck measure flat-timing region-latency floorplan-checks clock-rule reset-paths
 
 # Clock wire above the leaves on a non-default rule of at least twice the
 # spacing, at each level, from the final DEF
