@@ -143,9 +143,10 @@ times the gated registers too and counts from another register, and the
 worst shift slack agrees with it within 1.7 ps.
 
 The Liberty views model every port. The reset inputs ``rst_n`` and
-``reg_rst_n`` carry the recovery check of their synchronizers as a setup
-arc at the port, and no hold arc, since the release of each reset is timed
-in its own domain and its assertion is asynchronous. ``reg_rst_n`` has an
+``reg_rst_n`` carry the setup check of their synchronizers' first flops and
+the recovery check of the port copies as a setup arc at the port, and no
+hold arc, since each synchronizer times both edges of the reset in its own
+domain. ``reg_rst_n`` has an
 arc to ``clk`` and one to ``reg_clk``. The scan ports carry setup and hold
 at the first scan flop of each chain and clock to output from the last,
 which you time in shift mode. The clock pins carry the insertion delay
@@ -240,12 +241,14 @@ extracted wires and no derates. Balance your own tree to ``clk`` against
 them. The port budgets count from the clock arrival at the port registers,
 so your launch and capture registers can be timed against these figures.
 
-The resets ``rst_n`` and ``reg_rst_n`` are low active. Each asserts
-asynchronously and is released through a synchronizer in its own domain,
-so both clocks must run while a reset is asserted. A compute reset
-(``rst_n``) drops ``part_ready`` and ``cand_ready`` at once, clears the
-datapath, the queues, the result output and the status registers, and
-leaves the thresholds and the register port alone. A register reset
+The resets ``rst_n`` and ``reg_rst_n`` are low active and asynchronous.
+Each passes a synchronizer in every domain it resets, on both edges, so
+both clocks must run while a reset is asserted, and each must be held low
+for at least two cycles of its clock (``reg_clk`` for the register reset).
+A compute reset (``rst_n``) drops ``part_ready``, ``cand_ready`` and the
+result port at once, clears the datapath, the queues, the result output
+and the status registers some edges later, and leaves the thresholds and
+the register port alone. A register reset
 (``reg_rst_n``) drops ``reg_ack`` at once, returns the thresholds to their
 reset values and aborts the access in flight. After either reset, the
 sources restart on a region boundary, and the register access is made again.

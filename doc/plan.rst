@@ -39,7 +39,13 @@ bounded by a maximum delay in the constraints.
 
 Each reset enters through a reset synchronizer (``iso_reset_sync``) in the domain it
 resets. ASAP7 scan flops have no asynchronous reset, so every register behind a
-synchronizer has a synchronous reset, and pipeline data registers have none.
+synchronizer has a synchronous reset, and pipeline data registers have none. A
+domain synchronizer passes both edges of its reset through two clocked flops, so
+its output changes only on an edge that static timing checks, and every register
+that it resets takes the reset on one edge. The copies that gate a port assert at
+once and release on the second edge. They reach only their port and the transfer
+logic behind it, which must see a ready fall as the source does. ``make
+reset-paths`` traces both resets through the RTL and fails on any other endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -52,22 +58,39 @@ synchronizer has a synchronous reset, and pipeline data registers have none.
      - ``rst_n``
      - ``clk``
      - All compute logic and the tiles
-   * - ``u_part_ready_reset_sync``, ``u_cand_ready_reset_sync``
+   * - ``u_part_ready_reset_sync``, ``u_cand_ready_reset_sync`` (copies)
      - ``rst_n``
      - ``clk``
      - Gate ``part_ready`` and ``cand_ready`` at the port
-   * - ``u_reg_clk_reset_sync``
-     - ``reg_rst_n``
+   * - ``u_result_reset_sync`` (copy)
+     - ``rst_n``
+     - ``clk``
+     - Gates ``res_valid`` and every result port
+   * - ``u_reg_clk_reset_sync``, with ``u_reg_release_sync``
+     - ``reg_rst_n``, and the output of ``u_reg_reset_sync``
      - ``clk``
      - Register file and the ``clk`` side of the bridge
    * - ``u_reg_reset_sync``
      - ``reg_rst_n``
      - ``reg_clk``
      - ``reg_clk`` side of the bridge
-   * - ``u_ack_reset_sync``
+   * - ``u_ack_reset_sync`` (copy)
      - ``reg_rst_n``
      - ``reg_clk``
      - Gates ``reg_ack`` at the port
+
+The ``clk`` side of the register reset is the AND of ``u_reg_clk_reset_sync`` and a
+two-flop synchronizer (``u_reg_release_sync``) of the ``reg_clk`` side's reset.
+It asserts as fast as the first alone, and it is released only once the
+``reg_clk`` side has left reset. The ``reg_clk`` side clears its request two or
+three ``reg_clk`` edges after the fall, and a ``clk`` side released first could
+still take that request and apply an aborted write after the reset ended.
+
+The result output register takes the timed reset two or three edges after
+``rst_n`` falls, so the copy beside the result port clears every result bit at
+once, and a beat is never cut part way. The bridge's start term, which enables
+the held address and data, takes the timed reset alone, so an aborted access
+never applies a partly taken address or data.
 
 A ready register resets to 0 and rises only once the main synchronizer has
 released. The local copy beside the port only forces the port low, and the ingest
