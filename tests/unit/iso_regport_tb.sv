@@ -1,12 +1,73 @@
 // Register port unit bench
 `timescale 1ps / 1ps
 
+// Stale request watch
+// The clk side leaves reset before the first reg_clk edge that can start a new access, so a
+// strobe in between can only come from a request left over from before the reset.
+module iso_regport_stale_watch #(
+  parameter string NAME = "bench"
+) (
+  input logic reg_clk,
+  input logic clk,
+  input logic port_rst_n,
+  input logic reg_rst_n,
+  input logic clk_reg_rst_n,
+  input logic access_valid,
+  input logic [11:0] access_address,
+  input logic reg_req
+);
+
+  bit release_pending = 1'b0;
+  bit release_seen = 1'b0;
+  bit window = 1'b0;
+  int windows = 0;
+  int stale_strobes = 0;
+
+  always @(negedge port_rst_n) begin
+    release_pending = 1'b0;
+    release_seen = 1'b0;
+  end
+
+  always @(posedge reg_rst_n) begin
+    release_pending = 1'b1;
+  end
+
+  // Close the window at the first reg_clk edge after the reg_clk side's release
+  always @(posedge reg_clk) begin
+    if (release_pending && reg_rst_n) begin
+      release_pending = 1'b0;
+      release_seen = 1'b1;
+      window = 1'b0;
+    end
+  end
+
+  always @(posedge clk_reg_rst_n) begin
+    if (!release_seen) begin
+      window = 1'b1;
+      windows++;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (access_valid && window && !reg_req) begin
+      stale_strobes++;
+      $display("  FAIL at %0t ps: %s: stale access to %03h strobed after the clk side left reset",
+               $time, NAME, access_address);
+    end
+  end
+
+endmodule
+
 module iso_regport_tb;
 
   localparam int REG_HALF_PERIOD = 5000;
   localparam int REG_PERIOD = 2 * REG_HALF_PERIOD;
   localparam int CLK_HIGH = 445;
   localparam int CLK_LOW = 446;
+  localparam int CLK_PERIOD = CLK_HIGH + CLK_LOW;
+  localparam int RESET_HOLD = 2 * REG_PERIOD;
+  localparam int ACCESS_MIN_CYCLES = 3;
+  localparam int ACCESS_MAX_CYCLES = 6;
   localparam int ACCESS_LIMIT = 200;
   localparam logic [31:0] ID_VALUE = 32'h4953_4F02;
   localparam int INNER_RESET = 0;
@@ -18,9 +79,12 @@ module iso_regport_tb;
   logic register_reset_n = 1'b0;
   logic reg_copy_hold_n = 1'b1;
   logic ack_copy_hold_n = 1'b1;
+  logic clk_copy_hold_n = 1'b1;
 
   logic reg_rst_n;
   logic ack_rst_n;
+  logic clk_assert_n;
+  logic clk_released;
   logic clk_reg_rst_n;
 
   logic reg_req = 1'b0;
@@ -47,6 +111,11 @@ module iso_regport_tb;
   int strobes = 0;
   time first_strobe = 0;
   bit reset_in_access = 1'b0;
+  int reg_edges = 0;
+  time call_time = 0;
+  int seen_edge = -1;
+  int ack_edge = -1;
+  int access_cycles = 0;
   int expected_inner [8];
   int expected_outer [8];
   int expected_pt_min [8];
@@ -65,24 +134,33 @@ module iso_regport_tb;
   end
 
   // Reset synchronizers as at the top
-  // Either reg_clk copy can be held back to release a cycle late, as a metastable first flop would.
+  // Every copy can be held back to release a cycle late, as a metastable first flop would.
   iso_reset_sync u_reg_reset_sync (
     .clk(reg_clk),
     .rst_n_in(register_reset_n && reg_copy_hold_n),
     .rst_n_out(reg_rst_n)
   );
 
-  iso_reset_sync u_ack_reset_sync (
+  iso_reset_sync #(.ASYNC_ASSERT(1'b1)) u_ack_reset_sync (
     .clk(reg_clk),
     .rst_n_in(register_reset_n && ack_copy_hold_n),
     .rst_n_out(ack_rst_n)
   );
 
-  iso_reset_sync u_clk_reset_sync (
+  iso_reset_sync u_reg_clk_reset_sync (
     .clk(clk),
-    .rst_n_in(register_reset_n),
-    .rst_n_out(clk_reg_rst_n)
+    .rst_n_in(register_reset_n && clk_copy_hold_n),
+    .rst_n_out(clk_assert_n)
   );
+
+  iso_sync u_reg_release_sync (
+    .clk(clk),
+    .rst_n(clk_assert_n),
+    .data_in(reg_rst_n),
+    .data_out(clk_released)
+  );
+
+  assign clk_reg_rst_n = clk_assert_n & clk_released;
 
   iso_reg_bridge u_bridge (
     .reg_clk(reg_clk),
@@ -117,6 +195,47 @@ module iso_regport_tb;
     .regions(regions),
     .thresholds(thresholds),
     .pt_min(pt_min)
+  );
+
+  // Engine on the same register port, for its own reset nets
+  logic engine_reset_n = 1'b0;
+  logic part_ready;
+  logic cand_ready;
+  logic top_res_valid;
+  logic [iso_pkg::INDEX_BITS-1:0] top_res_index [2];
+  logic [iso_pkg::CONE_SUM_BITS-1:0] top_res_sum [2];
+  logic [iso_pkg::RATIO_BITS-1:0] top_res_ratio [2];
+  logic top_reg_ack;
+  logic [31:0] top_reg_rdata;
+  logic [iso_pkg::TOP_CHAINS-1:0] top_scan_out;
+
+  iso_top u_top (
+    .clk(clk),
+    .rst_n(engine_reset_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(register_reset_n),
+    .part_valid(1'b0),
+    .part_data('0),
+    .part_ready(part_ready),
+    .cand_valid(1'b0),
+    .cand_data('0),
+    .cand_ready(cand_ready),
+    .res_valid(top_res_valid),
+    .res_index_0(top_res_index[0]),
+    .res_sum_0(top_res_sum[0]),
+    .res_ratio_0(top_res_ratio[0]),
+    .res_index_1(top_res_index[1]),
+    .res_sum_1(top_res_sum[1]),
+    .res_ratio_1(top_res_ratio[1]),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(top_reg_ack),
+    .reg_rdata(top_reg_rdata),
+    .scan_en(1'b0),
+    .scan_in('0),
+    .scan_out(top_scan_out)
   );
 
   // Checks
@@ -205,12 +324,23 @@ module iso_regport_tb;
     reg_wdata <= data;
     strobes = 0;
     reset_in_access = 1'b0;
+    call_time = $time;
+    seen_edge = -1;
     cycles = 0;
     do begin
       @(negedge reg_clk);
       cycles++;
     end while (!reg_ack && cycles < ACCESS_LIMIT);
     check(cycles < ACCESS_LIMIT, $sformatf("access to %03h acknowledged", address));
+    if (seen_edge > 0) begin
+      access_cycles = ack_edge - seen_edge;
+      check(access_cycles >= ACCESS_MIN_CYCLES && access_cycles <= ACCESS_MAX_CYCLES,
+            $sformatf("access to %03h took %0d cycles from the edge that first saw the request",
+                      address, access_cycles));
+    end else begin
+      access_cycles = -1;
+      check(1'b0, $sformatf("access to %03h acknowledged before an edge saw the request", address));
+    end
     read_value = reg_rdata;
     update_model(write, address, data);
     if (!reset_in_access) begin
@@ -249,6 +379,7 @@ module iso_regport_tb;
 
   // Pulse the register reset, asynchronous to both clocks
   task automatic pulse_reset(input int length);
+    check(length >= RESET_HOLD, $sformatf("reset pulse of %0d ps is at least two reg_clk cycles", length));
     register_reset_n = 1'b0;
     reset_model();
     #length;
@@ -256,6 +387,23 @@ module iso_regport_tb;
   endtask
 
   // Monitors
+  // Count reg_clk edges and note the one that first sees the request. The request and the
+  // copies change after the edge, so this process reads the values the edge samples.
+  always @(posedge reg_clk) begin
+    reg_edges++;
+    if (seen_edge < 0 && $time > call_time && reg_req && register_reset_n) begin
+      seen_edge = reg_edges;
+    end
+  end
+
+  always @(negedge register_reset_n) begin
+    seen_edge = -1;
+  end
+
+  always @(posedge reg_ack) begin
+    ack_edge = reg_edges;
+  end
+
   always @(posedge clk) begin
     if (access_valid) begin
       if (strobes == 0) begin
@@ -293,6 +441,66 @@ module iso_regport_tb;
     end
   end
 
+  // Count accesses taken after a release while the acknowledge copy is still low
+  int taken_with_ack_low = 0;
+  always @(posedge reg_clk) begin
+    if (u_bridge.start && !ack_rst_n && register_reset_n) begin
+      taken_with_ack_low++;
+    end
+  end
+
+  iso_regport_stale_watch #(.NAME("bench")) u_stale_watch (
+    .reg_clk(reg_clk),
+    .clk(clk),
+    .port_rst_n(register_reset_n),
+    .reg_rst_n(reg_rst_n),
+    .clk_reg_rst_n(clk_reg_rst_n),
+    .access_valid(access_valid),
+    .access_address(access_address),
+    .reg_req(reg_req)
+  );
+
+  iso_regport_stale_watch #(.NAME("top")) u_top_stale_watch (
+    .reg_clk(reg_clk),
+    .clk(clk),
+    .port_rst_n(register_reset_n),
+    .reg_rst_n(u_top.register_rst_n),
+    .clk_reg_rst_n(u_top.register_clk_rst_n),
+    .access_valid(u_top.access_valid),
+    .access_address(u_top.access_address),
+    .reg_req(reg_req)
+  );
+
+  // Top reset nets against the bench's copies
+  // Compare only once every hold-back input has been high for three reg_clk edges, because a
+  // held copy releases later than the top's own.
+  int hold_settle = 3;
+  int reset_net_compares = 0;
+  int reset_net_mismatches = 0;
+
+  always @(posedge reg_clk) begin
+    if (!reg_copy_hold_n || !ack_copy_hold_n || !clk_copy_hold_n) begin
+      hold_settle = 3;
+    end else if (hold_settle > 0) begin
+      hold_settle--;
+    end
+  end
+
+  always @(posedge clk or posedge reg_clk) begin
+    if (hold_settle == 0) begin
+      reset_net_compares++;
+      if ({u_top.register_rst_n, u_top.ack_rst_n, u_top.register_clk_rst_n}
+          !== {reg_rst_n, ack_rst_n, clk_reg_rst_n}) begin
+        reset_net_mismatches++;
+        if (reset_net_mismatches <= 10) begin
+          $display("  FAIL at %0t ps: top register resets %b%b%b, bench copies %b%b%b", $time,
+                   u_top.register_rst_n, u_top.ack_rst_n, u_top.register_clk_rst_n,
+                   reg_rst_n, ack_rst_n, clk_reg_rst_n);
+        end
+      end
+    end
+  end
+
   // Watchdog
   initial begin
     #1_000_000_000;
@@ -315,6 +523,7 @@ module iso_regport_tb;
     $display("regport: access in the first cycle after reset");
     #23_000;
     register_reset_n = 1'b1;
+    engine_reset_n = 1'b1;
     wait (reg_rst_n && ack_rst_n);
     release_time = $time;
     read_check(12'h000);
@@ -427,7 +636,7 @@ module iso_regport_tb;
       address = 12'h010 + 12'(i % 16);
       data = $urandom();
       offset = 300 + i * 1750;
-      length = (i % 3 == 0) ? 250 : 4000 + i * 1100;
+      length = (i % 3 == 0) ? RESET_HOLD : RESET_HOLD + 300 + i * 1100;
       fork
         access(i % 4 != 3, address, data, 1'b0, value);
         begin
@@ -456,7 +665,7 @@ module iso_regport_tb;
         begin
           @(posedge reg_ack);
           #(1000 + i * 1100);
-          pulse_reset(3000);
+          pulse_reset(RESET_HOLD + i * 2300);
         end
       join
       idle(4);
@@ -468,14 +677,14 @@ module iso_regport_tb;
     reg_req <= 1'b1;
     reg_write <= 1'b0;
     reg_addr <= 12'h000;
-    pulse_reset(17_000);
+    pulse_reset(RESET_HOLD + 7_300);
     read_check(12'h000);
 
     $display("regport: access right after reset release");
     for (int i = 0; i < 6; i++) begin
       idle(3);
-      #(i * 1700);
-      pulse_reset(2000 + i * 900);
+      #(300 + i * 1700);
+      pulse_reset(RESET_HOLD + i * 900);
       wait (reg_rst_n && ack_rst_n);
       release_time = $time;
       write_access(12'h010 + 12'(3 * i), $urandom());
@@ -484,40 +693,95 @@ module iso_regport_tb;
       check_thresholds($sformatf("after release access %0d", i));
     end
 
+    $display("regport: request withdrawn with a reset");
+    for (int i = 0; i < 12; i++) begin
+      logic [11:0] address;
+      int acks_before;
+      address = 12'h010 + 12'(i % 8);
+      acks_before = ack_in_reset;
+      idle(2);
+      reg_req <= 1'b1;
+      reg_write <= 1'b1;
+      reg_addr <= address;
+      reg_wdata <= $urandom();
+      #(REG_PERIOD + 300 + i * 1100);
+
+      // Drop the request with the reset, as a requester in the same reset would
+      reg_req <= 1'b0;
+      pulse_reset(RESET_HOLD + (i % 3) * 1700);
+      wait (reg_rst_n && ack_rst_n);
+      idle(4);
+      check(ack_in_reset == acks_before, $sformatf("withdrawn request %0d: no acknowledge while a copy is low", i));
+      check_thresholds($sformatf("after withdrawn request %0d", i));
+      read_check(address);
+    end
+
     $display("regport: reset copies released on different edges");
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 10; i++) begin
       logic [11:0] address;
       logic [31:0] data;
-      address = 12'h010 + 12'(2 * i);
+      bit reg_late;
+      bit ack_late;
+      bit clk_late;
+      int acks_before;
+      time domain_release;
+      address = 12'h010 + 12'(i % 16);
       data = $urandom();
+      reg_late = (i % 5 == 0) || (i % 5 == 3);
+      ack_late = (i % 5 == 1) || (i % 5 == 4);
+      clk_late = (i % 5 >= 2);
+      acks_before = ack_in_reset;
       idle(2);
       #(300 + i * 1300);
-      reg_copy_hold_n = 1'(i % 2);
-      ack_copy_hold_n = 1'(1 - i % 2);
+      reg_copy_hold_n = !reg_late;
+      ack_copy_hold_n = !ack_late;
+      clk_copy_hold_n = !clk_late;
       register_reset_n = 1'b0;
       reset_model();
       #2000;
       fork
         access(1'b1, address, data, 1'b0, value);
         begin
-          #(1000 + i * 700);
+          #(RESET_HOLD - 2000 + i * 700);
           register_reset_n = 1'b1;
-          #(2 * REG_PERIOD + 4000);
-          reg_copy_hold_n = 1'b1;
-          ack_copy_hold_n = 1'b1;
+          fork
+            #CLK_PERIOD clk_copy_hold_n = 1'b1;
+            #REG_PERIOD begin
+              reg_copy_hold_n = 1'b1;
+              ack_copy_hold_n = 1'b1;
+            end
+          join
+        end
+        begin
+          wait (!reg_rst_n);
+          wait (reg_rst_n);
+          domain_release = $time;
           wait (reg_rst_n && ack_rst_n);
           release_time = $time;
         end
       join
-      check(first_strobe > release_time, $sformatf("skewed release %0d: no access before both copies are high", i));
+      check(ack_in_reset == acks_before, $sformatf("skewed release %0d: no acknowledge while either copy is low", i));
+      check(first_strobe > domain_release, $sformatf("skewed release %0d: no access before the domain copy is high", i));
+      check(access_cycles >= ACCESS_MIN_CYCLES && access_cycles <= ACCESS_MAX_CYCLES,
+            $sformatf("skewed release %0d: access took %0d cycles", i, access_cycles));
       check(first_strobe - release_time < 2 * REG_PERIOD, $sformatf("skewed release %0d: access taken at once", i));
       idle(4);
       check_thresholds($sformatf("after skewed release %0d", i));
       read_all();
     end
+    check(taken_with_ack_low > 0, "an access was taken while the acknowledge copy was low");
 
     idle(4);
     check(ack_in_reset == 0, "no acknowledge while a reset copy is low");
+    $display("regport: %0d accesses taken after a release while the acknowledge copy was low", taken_with_ack_low);
+    $display("regport: %0d and %0d clk side releases watched for stale requests, %0d reset net comparisons",
+             u_stale_watch.windows, u_top_stale_watch.windows, reset_net_compares);
+    check(u_stale_watch.windows > 0 && u_top_stale_watch.windows > 0,
+          "the clk side left reset before the reg_clk side could take a request");
+    check(u_stale_watch.stale_strobes == 0, "no stale access strobed after a reset");
+    check(u_top_stale_watch.stale_strobes == 0, "no stale access strobed after a reset in the top");
+    check(reset_net_compares > 0 && reset_net_mismatches == 0,
+          $sformatf("top register resets match the bench's copies (%0d mismatches)", reset_net_mismatches));
     $display("regport: %0d passed, %0d failed", passed, failed);
     if (failed == 0) begin
       $display("BENCH PASS");

@@ -4,22 +4,29 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-build="$root/build/unit_regport"
+
+# Build in BUILD_DIR and read the design from RTL_DIR if given
+build=${BUILD_DIR:-$root/build/unit_regport}
+rtl=$(cd "${RTL_DIR:-$root/rtl}" && pwd)
 mkdir -p "$build"
 
-sources=(
-  "$root/rtl/iso_pkg.sv"
-  "$root/rtl/iso_sync.sv"
-  "$root/rtl/iso_reset_sync.sv"
-  "$root/rtl/iso_clock_gate.sv"
-  "$root/rtl/iso_reg_bridge.sv"
-  "$root/rtl/iso_regs.sv"
+# List the engine in design order, then the memory model and the bench
+# The bench runs the engine beside its own bridge to compare the register reset nets.
+mapfile -t design < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$root/design.json")
+sources=()
+for file in "${design[@]}"; do
+  sources+=("$rtl/${file#rtl/}")
+done
+sources+=(
+  "$root/tb/iso_memory_trace_pkg.sv"
+  "$root/tb/fakeram7_64x256.sv"
   "$root/tests/unit/iso_regport_tb.sv"
 )
 
 # Build the bench
 # The bench drives the request with nonblocking assignments and times resets from variables.
 echo "run_regport: building in $build"
+echo "run_regport: design from $rtl"
 verilator --binary --timing -j 4 --timescale 1ps/1ps -Wno-INITIALDLY -Wno-ZERODLY \
   -Wno-SPECIFYIGN --top-module iso_regport_tb -Mdir "$build/obj" -o iso_regport_tb \
   "${sources[@]}" -v "$cells" > "$build/build.log" 2>&1 || {
