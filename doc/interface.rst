@@ -363,8 +363,10 @@ Compute reset
 
 While ``rst_n`` is low, ``part_ready`` and ``cand_ready`` are low. They fall in
 the same cycle as ``rst_n``, without waiting for a clock edge. ``res_valid`` and
-every ``res_index``, ``res_sum`` and ``res_ratio`` port fall to 0 with them, so a
-result beat is cut whole. These ports stay 0 while ``rst_n`` is low and until the
+every ``res_index``, ``res_sum`` and ``res_ratio`` port fall to 0 with them. Like
+any asynchronous change, a fall within your setup and hold window of a ``clk``
+edge can give you a partly cleared beat at that edge, so discard the beat taken
+at the edge at which you assert ``rst_n``. These ports stay 0 while ``rst_n`` is low and until the
 second ``clk`` edge after it rises, and ``res_valid`` then stays low until new
 results leave.
 

@@ -17,6 +17,8 @@ STEPS = {
         ("unit bench: tile", "bash tests/unit/run_tile.sh", 300),
         ("unit bench: register port", "bash tests/unit/run_regport.sh", 300),
         ("unit bench: ready release order", "bash tests/unit/run_ready_reset.sh", 300),
+        ("unit bench: reset phases", "bash tests/unit/run_reset_phase.sh", 600),
+        ("unit bench: REGIONS count against drains and resets", "bash tests/unit/run_regions_count.sh", 600),
         ("reset paths of the RTL", "make reset-paths", 600),
         ("reset path check fails on bad inputs", "make reset-paths-selftest", 900),
         ("sign-off lock, design, bench, coverage, mutants: tile",
