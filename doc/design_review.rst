@@ -305,3 +305,36 @@ Bench runs are named by their plusargs in ``design.json``.
      - The scan flush and floorplan checks on the 1.4 layouts, and ``make
        spares-selftest``, which fails each check on a spare flop spliced into
        a chain, on an open spare input and on a missing cluster.
+   * - 32
+     - A compute reset falling within the time its fall takes to reach the
+       result register's flops, or within a flop's setup and hold window,
+       leaves a beat with ``res_valid`` high and some bits cleared, or a
+       count in ``STATUS``, ``FRAME_ERRORS`` or ``REGIONS`` that never stood.
+     - serious
+     - The domain reset synchronizer passes both edges through two clocked
+       flops, so every synchronous reset changes on a timed edge. A copy
+       beside the result port clears it as ``rst_n`` falls, as the ready
+       copies do. The interface specification gives the least hold of each
+       reset and the edge at which the engine acts on it.
+     - ``tests/unit/run_reset_phase.sh`` (``rst_n`` at 51 phases of
+       ``clk``), ``make reset-paths`` and its self-test, and sign-off timing
+       of the synchronizers' outputs.
+   * - 33
+     - A register reset falling within one edge of the threshold sender's
+       snapshot gives a region a mixture of old and reset thresholds, and its
+       fall reaches the least pT clock gates' enables untimed.
+     - serious
+     - The register file's reset asserts through a clocked synchronizer into
+       ``clk`` and is held until the ``reg_clk`` side has left reset, so an
+       aborted request is never applied after the reset. The bridge's start
+       term takes the timed reset alone.
+     - ``tests/unit/run_reset_phase.sh`` (``reg_rst_n`` at 32 phases of
+       ``reg_clk``), ``tests/unit/run_regport.sh`` and ``make reset-paths``.
+   * - 34
+     - ``REGIONS`` counts a region one edge before its drain starts, so a
+       read racing a compute reset can count a region that never read the
+       buffer.
+     - moderate
+     - The count rises at edge 0 of the drain, with the first read.
+     - ``tests/unit/run_regions_count.sh``, which checks every read against
+       the memories' first reads and races 28 compute resets with reads.
