@@ -281,9 +281,10 @@ module iso_cand_buffer
       load_data[h] <= pair_coords;
     end
 
-    // Every pair of a region is on its bus by the edge that starts its drain
+    // Every pair of a region is on its bus by the edge that starts its drain,
+    // once the ready's reset copy shows that a reset has acted
     always_ff @(posedge clk) begin
-      if (rst_n && drain_go) begin
+      if (rst_n && ready_rst_n && drain_go) begin
         assert ((pairs_loaded[h] == 3'd4) || ((pairs_loaded[h] == 3'd3) && load_now[h]));
       end
     end

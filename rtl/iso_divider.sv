@@ -4,6 +4,7 @@ module iso_divider
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic check_rst_n,
   input  logic start,
   input  logic [CONE_SUM_BITS-1:0] sum,
   input  logic [PT_BITS-1:0] pt,
@@ -187,9 +188,11 @@ module iso_divider
 
   // Check start spacing
   // The counter is idle only from the correction edge on, so a start seen in
-  // any other step came less than eight cycles after the one before.
+  // any other step came less than eight cycles after the one before. The
+  // check waits for a reset copy that asserts at once, because the timed
+  // reset keeps its power-up value for its first two edges.
   always_ff @(posedge clk) begin
-    if (rst_n && start) begin
+    if (rst_n && check_rst_n && start) begin
       assert (step == STEP_IDLE);
     end
   end

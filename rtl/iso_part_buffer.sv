@@ -4,6 +4,7 @@ module iso_part_buffer
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          check_rst_n,
   input  logic                          scan_en,
 
   input  logic                          write_enable,
@@ -171,9 +172,9 @@ module iso_part_buffer
     end
   end
 
-  // One port per macro
+  // One port per macro, once a reset has acted
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && check_rst_n) begin
       assert (!(write_enable && read_enable && (write_bank == read_bank)));
     end
   end

@@ -185,6 +185,7 @@ module iso_top
   iso_part_buffer u_part_buffer (
     .clk           (clk),
     .rst_n         (compute_rst_n),
+    .check_rst_n   (result_rst_n),
     .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_bank    (write_bank),
@@ -450,14 +451,15 @@ module iso_top
 
   for (genvar c = 0; c < CANDIDATES; c++) begin : g_candidate
     iso_divider u_divider (
-      .clk     (clk),
-      .rst_n   (compute_rst_n),
-      .start   (sums_valid),
-      .sum     (cone_sums[c]),
-      .pt      (divisors[c*PT_BITS +: PT_BITS]),
-      .done    (ratio_done[c]),
-      .sum_out (held_sums[c]),
-      .ratio   (ratios[c])
+      .clk         (clk),
+      .rst_n       (compute_rst_n),
+      .check_rst_n (result_rst_n),
+      .start       (sums_valid),
+      .sum         (cone_sums[c]),
+      .pt          (divisors[c*PT_BITS +: PT_BITS]),
+      .done        (ratio_done[c]),
+      .sum_out     (held_sums[c]),
+      .ratio       (ratios[c])
     );
   end
 

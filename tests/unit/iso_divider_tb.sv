@@ -39,6 +39,7 @@ module iso_divider_tb;
   iso_divider dut (
     .clk(clk),
     .rst_n(rst_n),
+    .check_rst_n(1'b1),
     .start(start),
     .sum(sum),
     .pt(pt),
