@@ -257,10 +257,15 @@ $(eval $(call layout_stage,iso_top,route,ROUTE,global_route))
 # routed wires, whose new nets the first could only estimate.
 iso_top_CROSSTALK_DIR := $(iso_top_DIR)/crosstalk
 iso_top_CROSSTALK_SCRIPTS := flow/top/crosstalk_settle.tcl flow/top/crosstalk_repair.tcl flow/top/crosstalk_route.tcl \
-  scripts/crosstalk_extract.tcl flow/top/repair.tcl flow/top/clock_report.tcl $(iso_top_HOOKS) $(ECO_HOOKS)
+  scripts/crosstalk_extract.tcl scripts/crosstalk_model_wires.tcl flow/top/repair.tcl flow/top/clock_report.tcl \
+  $(iso_top_HOOKS) $(ECO_HOOKS)
 iso_top_CROSSTALK_SETTINGS := CROSSTALK_ROUNDS CROSSTALK_SETUP_MARGIN CROSSTALK_HOLD_MARGIN ROUTING_LAYERS \
-  HOLD_CELLS
+  HOLD_CELLS CROSSTALK_MODEL_WIRES
 iso_top_CROSSTALK_ROUNDS := 2
+# Extract with a model chip wire on every reserved M7 track, as the bound's
+# check does, so that the repair sees the coupling of the chip's wires over
+# the tiles and the memories' clock
+iso_top_CROSSTALK_MODEL_WIRES := model_chip_wire_
 iso_top_CROSSTALK_SETUP_MARGIN := 5
 iso_top_CROSSTALK_HOLD_MARGIN := 8
 
@@ -282,7 +287,7 @@ $(iso_top_DIR)/crosstalk.odb: $(iso_top_DIR)/crosstalk.stamp
 	  work=$(iso_top_CROSSTALK_DIR)/round_$$round; mkdir -p $$work; \
 	  out=$$( [ $$round = $(iso_top_CROSSTALK_ROUNDS) ] && echo crosstalk || echo crosstalk_$$round ); \
 	  env LIBERTY='$(iso_top_LIBERTY_SLOW)' CELL_LEFS='$(iso_top_CELL_LEFS)' DEF_FILE=$(iso_top_DIR)/$$start.def \
-	    SPEF_FILE=$$work/start.spef \
+	    SPEF_FILE=$$work/start.spef MODEL_WIRE_PREFIX=$(iso_top_CROSSTALK_MODEL_WIRES) \
 	    $(SPEF_RUN) -log $$work/extract.log scripts/crosstalk_extract.tcl > /dev/null \
 	    || { tail -20 $$work/extract.log; exit 1; }; \
 	  for mode in func shift; do \
