@@ -264,7 +264,8 @@ iso_top_CROSSTALK_SETTINGS := CROSSTALK_ROUNDS CROSSTALK_SETUP_MARGIN CROSSTALK_
 iso_top_CROSSTALK_ROUNDS := 2
 # Extract with a model chip wire on every reserved M7 track, as the bound's
 # check does, so that the repair sees the coupling of the chip's wires over
-# the tiles and the memories' clock
+# the tiles and the memories' clock. The wires are nets without pins, whose
+# empty *CONN sections OpenSTA cannot read, so the recipe drops those lines.
 iso_top_CROSSTALK_MODEL_WIRES := model_chip_wire_
 iso_top_CROSSTALK_SETUP_MARGIN := 5
 iso_top_CROSSTALK_HOLD_MARGIN := 8
@@ -290,6 +291,8 @@ $(iso_top_DIR)/crosstalk.odb: $(iso_top_DIR)/crosstalk.stamp
 	    SPEF_FILE=$$work/start.spef MODEL_WIRE_PREFIX=$(iso_top_CROSSTALK_MODEL_WIRES) \
 	    $(SPEF_RUN) -log $$work/extract.log scripts/crosstalk_extract.tcl > /dev/null \
 	    || { tail -20 $$work/extract.log; exit 1; }; \
+	  awk 'held { held = 0; if ($$0 !~ /^\*(CAP|RES|END)/) print "*CONN" } $$0 == "*CONN" { held = 1; next } { print }' \
+	    $$work/start.spef > $$work/start.spef.read && mv $$work/start.spef.read $$work/start.spef; \
 	  for mode in func shift; do \
 	    for corner in ss ff; do \
 	      env BOUND_SDC=constraints/iso_top_$$mode.sdc BOUND_START_DEF=$(iso_top_DIR)/$$start.def \
