@@ -253,15 +253,18 @@ $(eval $(call layout_stage,iso_top,route,ROUTE,global_route))
 # paths and the port budgets counted from the references' nominal arrival
 # at that corner. Setup and then hold are repaired in all four scenes at
 # once, so that no padding takes setup slack from another, and the changed
-# nets are routed again. A second round starts from the first round's
-# routed wires, whose new nets the first could only estimate.
+# nets are routed again. Each later round starts from the round before's
+# routed wires, whose new nets that round could only estimate. After two
+# rounds the check of the bound still read one candidate port register's
+# hold at SS 6.2 ps short on the routed wires, which the second round had
+# estimated as met, so a third round repairs on those wires.
 iso_top_CROSSTALK_DIR := $(iso_top_DIR)/crosstalk
 iso_top_CROSSTALK_SCRIPTS := flow/top/crosstalk_settle.tcl flow/top/crosstalk_repair.tcl flow/top/crosstalk_route.tcl \
   scripts/crosstalk_extract.tcl scripts/crosstalk_model_wires.tcl flow/top/repair.tcl flow/top/clock_report.tcl \
   $(iso_top_HOOKS) $(ECO_HOOKS)
 iso_top_CROSSTALK_SETTINGS := CROSSTALK_ROUNDS CROSSTALK_SETUP_MARGIN CROSSTALK_HOLD_MARGIN ROUTING_LAYERS \
   HOLD_CELLS CROSSTALK_MODEL_WIRES
-iso_top_CROSSTALK_ROUNDS := 2
+iso_top_CROSSTALK_ROUNDS := 3
 # Extract with a model chip wire on every reserved M7 track, as the bound's
 # check does, so that the repair sees the coupling of the chip's wires over
 # the tiles and the memories' clock. The wires are nets without pins, whose
