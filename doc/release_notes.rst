@@ -1,6 +1,32 @@
 Release notes
 =============
 
+After release 1.4
+-----------------
+
+Commit 39e359d changes the RTL of the top and its layout. It has not yet been
+through ``make release`` from a clean checkout, so it carries no tag. The
+tile's netlist and GDS are release 1.4's.
+
+What changed
+~~~~~~~~~~~~
+
+- Every register with a synchronous reset takes it from a synchronizer whose
+  output changes only on a timed edge of its own clock, at both resets and
+  in both clocks. The copies that clear ``part_ready``, ``cand_ready``,
+  ``reg_ack`` and now the result port still assert at once.
+- The register file leaves a register reset only after the register port
+  has, and the bridge's start term takes the timed reset alone.
+- ``REGIONS`` counts a region at edge 0 of its drain.
+- The interface specification gives the least hold of each reset (two
+  cycles of its clock), the edge at which the engine acts on a reset, the
+  register reset's late window of 44 cycles, and reads of 0 from the fourth
+  ``clk`` edge after ``rst_n`` falls.
+- New checks: ``make reset-paths`` on the RTL and its self-test, and the
+  reset phase and ``REGIONS`` benches in ``tests/unit`` (``runs/reset_timing.rst``).
+- The top's crosstalk repair extracts with the model chip wires that the
+  bound's check adds, in three rounds.
+
 Release 1.4
 -----------
 

@@ -17,17 +17,17 @@ iso_tile,wire_length_um,84905.2
 iso_top,bench_latency_max_cycles,33
 iso_top,bench_latency_min_cycles,33
 iso_top,bench_region_interval_cycles,8
-iso_top,cell_area_um2,7331.71
+iso_top,cell_area_um2,7370.54
 iso_top,core_area_um2,82696
 iso_top,die_area_um2,83381.9
 iso_top,excepted_endpoints,1770
 iso_top,exceptions,16
-iso_top,hold_slack_ns,0.013632
+iso_top,hold_slack_ns,0.013415
 iso_top,latency_spread_cycles,0
 iso_top,max_delays_ns,2.673
 iso_top,period_ns,0.891
-iso_top,power_mw,116.342
-iso_top,setup_slack_ns,0.062954
-iso_top,synth_cells,32381
-iso_top,timed_endpoints,49258
-iso_top,wire_length_um,570723
+iso_top,power_mw,115.355
+iso_top,setup_slack_ns,0.061688
+iso_top,synth_cells,32476
+iso_top,timed_endpoints,49262
+iso_top,wire_length_um,571666

@@ -9,55 +9,59 @@ hardened as two levels: the comparator tile `iso_tile`, placed eight times,
 and the top `iso_top` with eight particle buffer SRAMs. Each particle class
 has a least pT, below which a particle adds nothing to a cone.
 
-![Top of release 1.4, north up: the SRAM strip, the north tile row, the spine and the south tile row, routed](runs/iso_top_release14.png)
+![Top of commit 39e359d, north up: the SRAM strip, the north tile row, the spine and the south tile row, routed](runs/iso_top_reset15.png)
 
-**Status: release 1.4, SIGNOFF PASS at both levels, every own check passed.**
-Release 1.4 is commit 60ff254 (tag `v1.4`). One `make release` run from a
-clean checkout gave SIGNOFF PASS under the sign-off's release bars at
-`iso_tile` and `iso_top`, and every own check and check of the views passed,
-the crosstalk bound among them (`runs/release.rst`). The router test of the
-top's abstract passed on 1.4's abstract beside the release
-(`runs/abstract_route.rst`). `signoff/pending` has no row. Release 1.4 adds
-spare cells to both levels for later metal-only fixes (`runs/spares.rst`).
-Release 1.3 (commit ee6f42f, tag `v1.3`) was SIGNOFF PASS at both levels
-with the crosstalk bound and the router test open; its layouts rebuild byte
-for byte. Releases 1.2 (dff5f74, `v1.2`), 1.1 (ccc01ac, `v1.1`) and 1.0
-(4ffec86, `v1.0`) are signed off. The release notes
-(`doc/release_notes.rst`) say what each release contains, measures and
-leaves open.
+**Status: commit 39e359d, SIGNOFF PASS at both levels; the crosstalk bound is
+open at the top by 3.5 ps of setup at SS on one input path.** Commit 39e359d times every synchronous reset on an
+edge of its own clock and counts `REGIONS` at edge 0 of a drain
+(`runs/reset_timing.rst`). The tile's netlist and GDS are release 1.4's, and
+the top was laid out again. The sign-off command passed at `iso_tile` and
+`iso_top` on this build (29 and 27 checks), and every own check and
+check of the views passed but the crosstalk bound. The
+crosstalk bound's check fails at the top, and `signoff/pending` lists it.
+This commit has not been through `make release` from a clean checkout, so it
+carries no tag.
+
+Release 1.4 is commit 60ff254 (tag `v1.4`), SIGNOFF PASS under the release
+bars with every own check passed (`runs/release.rst`). Release 1.3 (commit
+ee6f42f, tag `v1.3`) was SIGNOFF PASS at both levels with the crosstalk bound
+and the router test open; its layouts rebuild byte for byte. Releases 1.2
+(dff5f74, `v1.2`), 1.1 (ccc01ac, `v1.1`) and 1.0 (4ffec86, `v1.0`) are signed
+off. The release notes (`doc/release_notes.rst`) say what each release
+contains, measures and leaves open.
 
 ## Targets and results
 
-Every figure below comes from the release run of release 1.4
-(`runs/release.rst`): the sign-off's at each level, and the own checks' on
-the final layouts. The last column gives release 1.3's figure where the
-top's changed.
+Every figure below comes from the build of commit 39e359d
+(`runs/reset_timing.rst`): the sign-off's at each level, and the own checks'
+on the final layouts. The tile's layout is release 1.4's, and so are its
+figures. The last column gives release 1.4's figure where the top's changed.
 
-| Target | Specification | Tile | Top | Top, 1.3 | Source |
+| Target | Specification | Tile | Top | Top, 1.4 | Source |
 |---|---|---|---|---|---|
 | Region interval | 8 cycles | | 8 cycles | | bench `test=workload` |
 | Latency, first buffer read to last result | at most 40 cycles, the same for every region | | 33 cycles for every region | | bench, `make region-latency` |
-| Setup at SS (0.63 V, 100 C), 891 ps | no violation | +53.0 ps | +63.0 ps | +61.9 ps | sign-off slack |
-| Setup at SS, scan shift at 200 MHz | no violation | +2,188.7 ps | +536.8 ps | +550.9 ps | sign-off slack |
-| Hold at SS and FF, both modes | no violation | +10.5 ps | +13.6 ps | +12.6 ps | sign-off slack |
-| Flat timing across both levels | no violation | | setup +47.3 ps, hold +10.5 ps | setup +35.9 ps, hold +8.9 ps | `make flat-timing` |
-| Crosstalk bound (coupling doubled late, removed early, ports at the reference's nominal arrival, model chip wires on the reserved tracks) | no violation | met: setup +35.2 ps, hold +2.8 ps | met: setup +0.2 ps at SS, hold +4.4 ps at FF; flat +2.9 ps and +2.8 ps | open: -6.0 ps, -9.8 ps, 17 endpoints; flat 38 | `make crosstalk` |
-| Clock nets above the leaves on a rule of twice the spacing | every net | 51 of 51 (98.6% of that wire, the rest tapers at pins) | 425 of 425 (99.6%) | 425 of 425 | `make clock-rule` |
-| Port skew at the port registers | sign-off's bar, 5% of the period (44.6 ps) | 4.9 ps | 28.4 ps | 24.2 ps | sign-off clocks |
-| Static IR drop | 3% per rail, shared | 0.20% of 1% | 1.22% of 2%, fed at four rows of chip straps (estimate) | 1.39% | sign-off ir |
-| SLVT share of cells | at most 28% | 0% | 15.0% | 11.2% | `make measure` |
+| Setup at SS (0.63 V, 100 C), 891 ps | no violation | +53.0 ps | +61.7 ps | +63.0 ps | sign-off slack |
+| Setup at SS, scan shift at 200 MHz | no violation | +2,188.7 ps | +542.5 ps | +536.8 ps | sign-off slack |
+| Hold at SS and FF, both modes | no violation | +10.5 ps | +13.4 ps | +13.6 ps | sign-off slack |
+| Flat timing across both levels | no violation | | setup +47.3 ps, hold +10.5 ps | the same | `make flat-timing` |
+| Crosstalk bound (coupling doubled late, removed early, ports at the reference's nominal arrival, model chip wires on the reserved tracks) | no violation | met: setup +35.2 ps, hold +2.8 ps | open: setup -3.5 ps at SS from `part_data[28]`, hold +5.6 ps at FF; flat setup +8.3 ps, hold -0.9 ps at FF on one port path | met: +0.2 ps, +4.4 ps; flat +2.9 ps and +2.8 ps | `make crosstalk` |
+| Clock nets above the leaves on a rule of twice the spacing | every net | 51 of 51 (98.6% of that wire, the rest tapers at pins) | 385 of 385 (99.7%) | 425 of 425 | `make clock-rule` |
+| Port skew at the port registers | sign-off's bar, 5% of the period (44.6 ps) | 4.9 ps | 27.2 ps | 28.4 ps | sign-off clocks |
+| Static IR drop | 3% per rail, shared | 0.20% of 1% | 1.27% of 2%, fed at four rows of chip straps (estimate) | 1.22% | sign-off ir |
+| SLVT share of cells | at most 28% | 0% | 10.5% | 15.0% | `make measure` |
 | Die area (outline goals) | tile 4,690 to 4,850 um2, top at most 83,400 um2 | 4,776.6 um2 | 83,381.9 um2 | | sign-off goals |
 | Tile outline | 2:1 at 58% utilization | 97.74 x 48.87 um (a setting), 58.57% placed with spares, 58.50% without, 62.5% routed | | | tile floorplan, `make measure` |
 | Top outline | rectangle | | 451.5 x 184.7 um | | top floorplan |
 | Pin sides | tile on one long edge; top north, west and east by port | all 372 on the south edge | 0 pins off their edge | | `make floorplan-checks` |
 | Channels between tiles | at most 12 um | | 8.10 um | | the same |
 | Routing layers | tile M1 to M5, top M1 to M7 | M1 to M5 | M1 to M7 | | the same |
-| Reserved M7 tracks | no signal shape | | none of 39,474 M7 shapes | | `make iso_top-m7-check` |
-| A router crosses the top on the reserved tracks | no DRC marker or short, every crossing net on a reserved track | | passed on 1.4's abstract: 330 nets, no marker, 294 crossing nets each on its own reserved track | an M7 spacing marker beside each crossing net on tracks 0 and 15 | `make abstract-route` |
+| Reserved M7 tracks | no signal shape | | none of 35,247 M7 shapes | none of 39,474 | `make iso_top-m7-check` |
+| A router crosses the top on the reserved tracks | no DRC marker or short, every crossing net on a reserved track | | not run on this layout | passed on 1.4's abstract: 330 nets, no marker, 294 crossing nets each on its own reserved track | `make abstract-route` |
 | DRC, LVS | no error beyond a stock block's | pass on the sign-off's windows | pass on the sign-off's windows | | sign-off drc, lvs |
-| Cells (placed, no taps or fill) | tile about 25,000, top about 20,000 | 18,480, of which 28 spares (18,452 without) | 45,504, of which 826 spares (44,678 without) | 44,776 | sign-off placement |
-| Spare cells | every function register within reach of a cluster | 4 clusters, 3.32 um2 (0.12%), every register within 37.9 um of 40 | 59 clusters, 108.4 um2 (1.63%), every register within 26.5 um of 30 | none | `make floorplan-checks` |
-| Power on the workload (estimate) | | 5.2 mW | 116.3 mW | 115.5 mW | sign-off power |
+| Cells (placed, no taps or fill) | tile about 25,000, top about 20,000 | 18,480, of which 28 spares (18,452 without) | 46,767, of which 854 spares (45,913 without) | 45,504 | sign-off placement |
+| Spare cells | every function register within reach of a cluster | 4 clusters, 3.32 um2 (0.12%), every register within 37.9 um of 40 | 61 clusters, every register within 28.4 um of 30 | 59 clusters, 26.5 um | `make floorplan-checks` |
+| Power on the workload (estimate) | | 5.2 mW | 115.4 mW | 116.3 mW | sign-off power |
 
 `COLUMNS` is 4: the first synthesis gave 16,105 tile cells at 4 columns and
 12,176 at 3, and 4 is nearer the 25,000 of the estimate. The placed cell
@@ -89,12 +93,44 @@ steady since (`runs/power.rst`).
 
 These items stand open or were not checked in full:
 
-- The crosstalk bound is met at the top with 0.2 ps of setup at SS to
-  spare (from `part_data[261]`), by repair alone. The candidate port's registers still take their
-  clock 72 ps after the reference's nominal arrival at FF under the bound,
-  as in 1.3. A branch of their own was tried twice in 1.4 and missed
+- The crosstalk bound fails on two port paths of this layout: setup at SS
+  -3.5 ps at the top from `part_data[28]`, and hold at FF -0.9 ps flat on
+  one port path (`signoff/pending`, `runs/reset_timing.rst`). The input paths of
+  both data ports lie between setup at SS and hold at FF under the bound
+  with a window of a few ps, and the repair estimates each round's padding
+  before it routes it. The candidate port's registers still take their
+  clock about 72 ps after the reference's nominal arrival at FF under the
+  bound, as in 1.3. A branch of their own was tried twice in 1.4 and missed
   (`runs/crosstalk_layout.rst`). Glitch noise is not analysed, and the
   bound ignores timing windows.
+- The result port, like the readies and `reg_ack`, falls asynchronously
+  with its reset, so a receiver that samples it within its setup and hold
+  window of the fall of `rst_n` can take a partly cleared beat. The
+  interface specification tells the receiver to discard that beat.
+- The ready copies reach the ingest's and the candidate buffer's transfer
+  flops without timing, by design, since those must see a ready fall as the
+  source does. They take no reset from it, and the timed reset clears them
+  two edges later. `make reset-paths` lists exactly those endpoints as
+  allowed, and it reads the RTL, not the netlist. The sign-off's crossing
+  check judges the synchronizers' structure in the netlist.
+- The reset benches run in zero-delay simulation, so they show when the
+  reset nets change, not that the reset reaches every flop within the cycle.
+  That rests on static timing of the synchronizers' outputs. The check that
+  the sixteen threshold and least pT values change in one edge passes on
+  release 1.4's RTL too, so fault 2 of that RTL is caught only by the
+  checks on when the reset nets change. The `REGIONS` bench counts any read
+  of address 0 at the memory model as a drain's first read, and its traffic
+  has no framing errors, so the clearing of a non-zero `STATUS` or
+  `FRAME_ERRORS` by a compute reset is left to the top bench.
+- The RTL assertions in the divider and both buffers wait for a port copy of
+  the reset, because the timed reset holds its power-up value for its first
+  two edges, so they judge nothing before the first reset.
+- One new top mutant survives the top bench: `u_reg_release_sync.data_out`
+  stuck at 1, which releases the register file before the register port.
+  The register port bench catches that fault (6 stale accesses on such a
+  top, `runs/reset_timing.rst`).
+- The router test of the abstract and the release run from a clean checkout
+  were not run on this layout.
 - Sign-off's DRC ran on the windows that it draws, not on the whole layout.
   Markers in rules that the kit's stock blocks break too are not judged.
 - LVS traced the GDS to the cells' pins. The kit has no LVS deck, so no
@@ -113,7 +149,7 @@ These items stand open or were not checked in full:
 - The tile's sign-off bench (`designs/iso_tile.json`) is a copy of the top's
   bench entries without the `+test=least_pt` run, so the tile's bench and
   coverage checks miss that run. No check compares the two files.
-- Two top mutants survive the top's bench, as in 1.1 to 1.3, and four tile
+- Two top mutants survive the top's bench, as in 1.1 to 1.4, and four tile
   mutants in load enables survive it; each is explained in the sign-off
   records, and the tile's own bench catches the tile's four.
 - The release order of the reset synchronizer copies is not covered by
