@@ -27,6 +27,16 @@ What changed
 - The top's crosstalk repair extracts with the model chip wires that the
   bound's check adds, in three rounds.
 
+What stays open
+~~~~~~~~~~~~~~~
+
+- The crosstalk bound fails at the top by 3.5 ps of setup at SS from
+  ``part_data[28]``, and flat by 0.9 ps of hold at FF on one port path.
+  Release 1.4's layout met it.
+- The top's Liberty view reads the particle port's input setup at SS 4.9 ps
+  pessimistic against flat timing, beyond the view check's 3 ps.
+- The open items of release 1.4 stand (README, section on open items).
+
 Release 1.4
 -----------
 

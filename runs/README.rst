@@ -108,6 +108,13 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
                            1.4, tile
 `release`_                 release     \+63.0  0.0      \+13.6  0      0         15   45,504      7,332
                            1.4, top
+`reset_timing`_            top bound,  -5.2    --       -6.4    --     --        --   --          --
+                           2 rounds
+`reset_timing`_            top bound,  -3.5    --       \+5.6   --     --        --   --          --
+                           3 rounds
+`reset_timing`_            sign-off,   \+61.7  0.0      \+13.4  0      0         10   46,767      7,371
+                           timed
+                           resets
 =========================  ==========  ======  =======  ======  =====  ========  ===  ==========  ============
 
 .. _iso_tile_count: iso_tile_count.rst
@@ -125,11 +132,12 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
 .. _iso_top_pt_min_eco: iso_top_pt_min_eco.rst
 .. _crosstalk: crosstalk.rst
 .. _spares: spares.rst
+.. _reset_timing: reset_timing.rst
 
-The RTL is frozen at commit 7ff2805: the last RTL change, which declared the
-candidate buffer's registers per beat for the sign-off's RTL reader. Coverage
-on the frozen RTL is 100% of lines and branches in the tile and above 90% in
-the top, by the sign-off's coverage check.
+The RTL last changed at commit 6d32ce9, after the timed resets of ac1400b:
+the assertions there wait for a port copy of the reset. Coverage on this RTL
+is 100% of lines and branches in the tile, and 100% of lines and 99.0% of
+branches in the top, by the sign-off's coverage check.
 
 Each run was made with the files of the commit below.
 
@@ -196,6 +204,10 @@ Run                      Commit    Files
 ``release`` 1.4          60ff254   ``make release`` from a clean checkout, both
                                    GDS equal to the build that wrote
                                    ``runs/signoff.csv``
+``reset_timing``         39e359d   the timed reset RTL and the top's layout;
+                                   the first layout from the build of
+                                   7cd678e, the second from the working tree
+                                   of f07be4a with the change of 93a6bec
 =======================  ========  =============================================
 
 The synthesis slack is the synthesis tool's own estimate of the layout.

@@ -87,3 +87,83 @@ and the top was built again from its crosstalk stage.
 .. image:: iso_top_reset15.png
 
 The routed top of this run, north up.
+
+Crosstalk repair rounds on the top, as the repair estimated each before
+routing its changes, and the check of the bound on the routed result
+(setup at SS / hold at FF, in ps):
+
+====================================  ==============  ==============  ================
+Run                                   Repair, start   Repair, end     Check, routed
+====================================  ==============  ==============  ================
+Two rounds, no model wires            -1.5 / -21.4    +0.3 / -2.8     -5.2 / -6.4
+                                                                      (44 endpoints)
+Two rounds, model wires               +4.0 / -18.1    +3.2 / +0.8     setup +1.6, hold
+                                                                      at SS -6.2 (1)
+Three rounds, model wires (this       -2.2 / -6.6     +5.2 / +7.0     -3.5 (1) / +5.6
+commit)                               (round 3)
+====================================  ==============  ==============  ================
+
+The check on the last layout, from ``make crosstalk``::
+
+    Level     Mode   Corner  Check    Nominal ps  Bound ps  Change ps  Failing  At ports  Reg to reg ps
+    iso_top   func   ss      setup          62.5      -3.5      -66.0        1         1           21.3
+    iso_top   func   ff      hold           13.4       5.6       -7.8        0         0            7.5
+    flat      func   ss      setup          53.0       8.3      -44.8        0         0           21.3
+    flat      func   ff      hold           10.4      -0.9      -11.3        1         1            2.8
+    CROSSTALK FAIL
+
+The failing top path runs from ``part_data[28]`` into
+``u_part_ingest.write_data[28]`` through three hold buffers. The third round
+added the last of them for hold at FF and estimated setup at SS at +5.2 ps.
+The routing of its changes took 8.7 ps of that. Both failures are on port
+paths, whose window between setup at SS and hold at FF under the bound is a
+few ps. The bound stays open in ``signoff/pending``. A fourth round or a
+cell swap on that path was not tried.
+
+Sign-off
+--------
+
+On the build of commit 39e359d, with ``--record``::
+
+    SIGNOFF PASS iso_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS iso_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  gatesim      24 of 24 items passed, 1334 s
+    PASS  mutants      2 of 2 items passed, 2370 s
+        note: survivor 17 (all): rtl/iso_top.sv:165: u_reg_release_sync.data_out stuck at 1 in 'register_clk_assert_n & register_released', in the logic of register_clk_rst_n
+
+The own checks (``make checks iso_top-m7-check``) passed: scan flush at both
+levels, XCHECK, measure, flat timing, region latency, both floorplan checks,
+the clock rule, ``make reset-paths`` and the M7 check.
+
+==============================  ===============  ===============
+Top figure                      Release 1.4      This commit
+==============================  ===============  ===============
+Placed cells                    45,504           46,767
+Spare cells                     826 in 59        854 in 61
+                                clusters         clusters
+SLVT share                      15.0%            10.5%
+Setup, func, SS                 \+63.0 ps        \+61.7 ps
+Setup, shift, SS                \+536.8 ps       \+542.5 ps
+Hold, SS                        \+39.0 ps        \+38.0 ps
+Hold, FF                        \+13.6 ps        \+13.4 ps
+Port skew (bar 44.6 ps)         28.4 ps          27.2 ps
+Power on the workload           116.3 mW         115.4 mW
+IR drop                         1.22%            1.27%
+Wire length                     570,723 um       571,666 um
+Crosstalk bound, top            met              setup -3.5 ps
+==============================  ===============  ===============
+
+The checks of the hand-off views (``make view-checks``) passed but one::
+
+    VIEW TIMING PASS: iso_tile, every slack within 5 ps of sign-off (largest 1.4 ps)
+    VIEW TIMING PASS: iso_top, every slack within 5 ps of sign-off (largest 0.0 ps)
+    view_liberty: error: ss part in setup: 505.3 ps by the Liberty view, 510.3 ps flat, -4.9 ps apart
+    VIEW ABSTRACT PASS: placed legally, every pin on its own GDS net, every GDS pin in the LEF, the reserved M7 tracks open and every other M7 shape blocked
+
+The worst flat path of that group runs from ``part_valid`` into
+``u_part_ingest.state[1]`` through five hold cells that the crosstalk repair
+added. The view is pessimistic there by 4.9 ps against a tolerance of 3 ps.
+Why the written arc differs was not traced, and ``signoff/pending`` lists it.
+
+Not run on this layout: the router test of the abstract and ``make
+release`` from a clean checkout.

@@ -11,14 +11,16 @@ has a least pT, below which a particle adds nothing to a cone.
 
 ![Top of commit 39e359d, north up: the SRAM strip, the north tile row, the spine and the south tile row, routed](runs/iso_top_reset15.png)
 
-**Status: commit 39e359d, SIGNOFF PASS at both levels; the crosstalk bound is
-open at the top by 3.5 ps of setup at SS on one input path.** Commit 39e359d times every synchronous reset on an
+**Status: commit 39e359d, SIGNOFF PASS at both levels; the crosstalk bound and
+one group of the top's Liberty view are open.** Commit 39e359d times every synchronous reset on an
 edge of its own clock and counts `REGIONS` at edge 0 of a drain
 (`runs/reset_timing.rst`). The tile's netlist and GDS are release 1.4's, and
 the top was laid out again. The sign-off command passed at `iso_tile` and
-`iso_top` on this build (29 and 27 checks), and every own check and
-check of the views passed but the crosstalk bound. The
-crosstalk bound's check fails at the top, and `signoff/pending` lists it.
+`iso_top` on this build (27 and 29 checks). Every own check passed but the
+crosstalk bound, which fails by 3.5 ps of setup at SS on one input path, and
+every check of the views passed but the top's Liberty view, which reads one
+port group 4.9 ps pessimistic against a tolerance of 3 ps. `signoff/pending`
+lists both.
 This commit has not been through `make release` from a clean checkout, so it
 carries no tag.
 
@@ -103,6 +105,10 @@ These items stand open or were not checked in full:
   bound, as in 1.3. A branch of their own was tried twice in 1.4 and missed
   (`runs/crosstalk_layout.rst`). Glitch noise is not analysed, and the
   bound ignores timing windows.
+- The top's Liberty view reads the particle port's input setup at SS 4.9 ps
+  below flat timing (505.3 against 510.3 ps of slack), beyond the view
+  check's tolerance of 3 ps. The view is pessimistic there, and the cause
+  was not traced (`signoff/pending`).
 - The result port, like the readies and `reg_ack`, falls asynchronously
   with its reset, so a receiver that samples it within its setup and hold
   window of the fall of `rst_n` can take a partly cleared beat. The
