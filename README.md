@@ -167,7 +167,7 @@ These items stand open or were not checked in full:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls (585 s in a clean clone of commit fccdd98 with an empty HOME, beside the end of the release run: 17 passed, 0 failed): the model's tests, unit benches, sign-off of function with coverage and mutants for the tile and the top, the tile and the top through placement and spares with their gates and floorplan checks, the spare cell checks' failures on bad inputs, equivalence of the placed tile with the RTL, and early sign-off of both placed levels. It ends with a line `N passed, N failed`. |
+| `make ci` | The test command, which `.ci/run` calls (1,074 s in a clean clone of commit 3f7aa89 with an empty HOME, beside the view checks: 21 passed, 0 failed): the model's tests, unit benches (the reset phase and `REGIONS` count benches among them), the reset path check and its failure on bad RTL, sign-off of function with coverage and mutants for the tile and the top, the tile and the top through placement and spares with their gates and floorplan checks, the spare cell checks' failures on bad inputs, equivalence of the placed tile with the RTL, and early sign-off of both placed levels. It ends with a line `N passed, N failed`. |
 | `make synth`, `make floorplan`, `make place` | The flow's first stages for every level. |
 | `make iso_tile-final iso_tile-gds iso_tile-views` | The tile through routing, its GDS, and its LEF and Liberty for the top. |
 | `make iso_top-final iso_top-gds` | The top through routing, and its GDS with the tiles'. |
@@ -179,7 +179,7 @@ These items stand open or were not checked in full:
 | `make flat-timing-selftest` | The flat timing check on parasitics with one net taken out, which it must fail. |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the constraints of both modes, for each level, in `build/handoff/`, each then read back: the timing views against sign-off's slack, the top's Liberty against flat timing at its ports, and its abstract in a placer and against its GDS. |
 | `make handoff-check-selftest` | Each check of the views on a broken copy of its view, which it must fail. |
-| `make checks` | The project's own checks: scan shift through every chain, unknown values after reset, flat timing, measurements, region latency, the clock rule, and the floorplan, scan and spare cell targets of each placed level. |
+| `make checks` | The project's own checks: scan shift through every chain, unknown values after reset, flat timing, measurements, region latency, the clock rule, the raw resets' paths through the RTL (`make reset-paths`), and the floorplan, scan and spare cell targets of each placed level. |
 | `make spares-selftest`, `make spares-pictures` | The spare cell rules of the scan flush and the floorplan checks on a floating spare input, a missing cluster and a spare flop on a chain, each of which must fail; and a picture of each level's spares (`runs/spares.rst`). |
 | `make signoff` | Every level to GDS, then the sign-off command at the tile and the top, the checks of the hand-off views, the own checks and the crosstalk bound. With `-j 2` the tile's sign-off runs while the top is built. It fails if any step failed; an own check that stands in `signoff/pending` is reported as open. `make handoff` also writes each level's list of spare cells. |
 | `make release` | `make signoff` with the release bars, under which any open item fails. |
