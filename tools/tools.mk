@@ -18,6 +18,7 @@ PNR_RUN       = $(PNR_TOOL) -threads $(THREADS) -no_splash -exit
 export PNR_HOOKS = tools/pnr_hooks.tcl
 export TOP_HOOKS = tools/top_hooks.tcl
 export ECO_HOOKS = tools/eco_hooks.tcl
+export TIMER_HOOKS = tools/timer_hooks.tcl
 
 # Pictures of a DEF
 VIEW_RUN      = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
