@@ -5,7 +5,8 @@ LEVELS += iso_top
 iso_top_DIR := $(BUILD)/iso_top
 iso_top_SDC := constraints/iso_top_func.sdc
 iso_top_SDC_PARTS := constraints/iso_top_shift.sdc
-iso_top_LAYOUT_SCRIPTS := cts clock_report port_clock scan_order repair modes long_nets global_route route crosstalk_settle crosstalk_repair crosstalk_route fill final views route_picture
+iso_top_LAYOUT_SCRIPTS := cts clock_report port_clock scan_order repair modes long_nets global_route route crosstalk_settle \
+  bound_session crosstalk_repair crosstalk_route crosstalk_tune fill final views liberty route_picture
 iso_top_HOOKS = $(COMMON_SCRIPTS) $(TOP_HOOKS)
 iso_top_SCRIPTS := $(filter-out $(patsubst %,flow/top/%.tcl,$(iso_top_LAYOUT_SCRIPTS)),$(wildcard flow/top/*.tcl))
 
@@ -259,7 +260,8 @@ $(eval $(call layout_stage,iso_top,route,ROUTE,global_route))
 # hold at SS 6.2 ps short on the routed wires, which the second round had
 # estimated as met, so a third round repairs on those wires.
 iso_top_CROSSTALK_DIR := $(iso_top_DIR)/crosstalk
-iso_top_CROSSTALK_SCRIPTS := flow/top/crosstalk_settle.tcl flow/top/crosstalk_repair.tcl flow/top/crosstalk_route.tcl \
+iso_top_CROSSTALK_SCRIPTS := flow/top/crosstalk_settle.tcl flow/top/bound_session.tcl flow/top/crosstalk_repair.tcl \
+  flow/top/crosstalk_route.tcl \
   scripts/crosstalk_extract.tcl scripts/crosstalk_model_wires.tcl flow/top/repair.tcl flow/top/clock_report.tcl \
   $(iso_top_HOOKS) $(ECO_HOOKS)
 iso_top_CROSSTALK_SETTINGS := CROSSTALK_ROUNDS CROSSTALK_SETUP_MARGIN CROSSTALK_HOLD_MARGIN ROUTING_LAYERS \
@@ -282,6 +284,26 @@ $(iso_top_DIR)/crosstalk.stamp: $(iso_top_DIR)/route.odb FORCE
 	$(call write_stamp,$< $(iso_top_SDC) $(iso_top_SDC_PARTS) $(iso_top_CROSSTALK_SCRIPTS) $(TILE_BOUND_LIB_SLOW) $(TILE_BOUND_LIB_FAST),PNR_VERSION $(KIT_SETTINGS) \
 	  $(addprefix iso_top_,$(iso_top_CROSSTALK_SETTINGS)))
 
+# Extract a routed stage (2) with the model chip wires into a folder (1),
+# and settle the port budgets of each mode at each corner on it
+define iso_top_bound_prepare
+env LIBERTY='$(iso_top_LIBERTY_SLOW)' CELL_LEFS='$(iso_top_CELL_LEFS)' DEF_FILE=$(iso_top_DIR)/$(2).def \
+  SPEF_FILE=$(1)/start.spef MODEL_WIRE_PREFIX=$(iso_top_CROSSTALK_MODEL_WIRES) \
+  $(SPEF_RUN) -log $(1)/extract.log scripts/crosstalk_extract.tcl > /dev/null \
+  || { tail -20 $(1)/extract.log; exit 1; }; \
+awk 'held { held = 0; if ($$0 !~ /^\*(CAP|RES|END)/) print "*CONN" } $$0 == "*CONN" { held = 1; next } { print }' \
+  $(1)/start.spef > $(1)/start.spef.read && mv $(1)/start.spef.read $(1)/start.spef; \
+for mode in func shift; do \
+  for corner in ss ff; do \
+    env BOUND_SDC=constraints/iso_top_$$mode.sdc BOUND_START_DEF=$(iso_top_DIR)/$(2).def \
+      BOUND_LIBERTY="$$( [ $$corner = ss ] && echo '$(iso_top_LIBERTY_SLOW)' || echo '$(iso_top_LIBERTY_FAST)' )" \
+      CELL_LEFS='$(iso_top_CELL_LEFS)' BOUND_SPEF=$(1)/start.spef BOUND_SETTLED=$(1)/settled_$${mode}_$$corner.tcl \
+      $(SPEF_RUN) -log $(1)/settle_$${mode}_$$corner.log flow/top/crosstalk_settle.tcl > /dev/null \
+      || { tail -20 $(1)/settle_$${mode}_$$corner.log; exit 1; }; \
+  done; \
+done
+endef
+
 $(iso_top_DIR)/crosstalk.odb: $(iso_top_DIR)/crosstalk.stamp
 	@echo "== iso_top: crosstalk repair"
 	@rm -rf $(iso_top_CROSSTALK_DIR)
@@ -290,21 +312,7 @@ $(iso_top_DIR)/crosstalk.odb: $(iso_top_DIR)/crosstalk.stamp
 	for round in $$(seq 1 $(iso_top_CROSSTALK_ROUNDS)); do \
 	  work=$(iso_top_CROSSTALK_DIR)/round_$$round; mkdir -p $$work; \
 	  out=$$( [ $$round = $(iso_top_CROSSTALK_ROUNDS) ] && echo crosstalk || echo crosstalk_$$round ); \
-	  env LIBERTY='$(iso_top_LIBERTY_SLOW)' CELL_LEFS='$(iso_top_CELL_LEFS)' DEF_FILE=$(iso_top_DIR)/$$start.def \
-	    SPEF_FILE=$$work/start.spef MODEL_WIRE_PREFIX=$(iso_top_CROSSTALK_MODEL_WIRES) \
-	    $(SPEF_RUN) -log $$work/extract.log scripts/crosstalk_extract.tcl > /dev/null \
-	    || { tail -20 $$work/extract.log; exit 1; }; \
-	  awk 'held { held = 0; if ($$0 !~ /^\*(CAP|RES|END)/) print "*CONN" } $$0 == "*CONN" { held = 1; next } { print }' \
-	    $$work/start.spef > $$work/start.spef.read && mv $$work/start.spef.read $$work/start.spef; \
-	  for mode in func shift; do \
-	    for corner in ss ff; do \
-	      env BOUND_SDC=constraints/iso_top_$$mode.sdc BOUND_START_DEF=$(iso_top_DIR)/$$start.def \
-	        BOUND_LIBERTY="$$( [ $$corner = ss ] && echo '$(iso_top_LIBERTY_SLOW)' || echo '$(iso_top_LIBERTY_FAST)' )" \
-	        CELL_LEFS='$(iso_top_CELL_LEFS)' BOUND_SPEF=$$work/start.spef BOUND_SETTLED=$$work/settled_$${mode}_$$corner.tcl \
-	        $(SPEF_RUN) -log $$work/settle_$${mode}_$$corner.log flow/top/crosstalk_settle.tcl > /dev/null \
-	        || { tail -20 $$work/settle_$${mode}_$$corner.log; exit 1; }; \
-	    done; \
-	  done; \
+	  $(call iso_top_bound_prepare,$$work,$$start); \
 	  env LEVEL=iso_top STAGE_DIR=$(iso_top_DIR) BOUND_DIR=$$work BOUND_SPEF=$$work/start.spef \
 	    LIBERTY_SLOW='$(iso_top_BOUND_LIBERTY_SLOW)' LIBERTY_FAST='$(iso_top_BOUND_LIBERTY_FAST)' \
 	    BOUND_START_DB=$(iso_top_DIR)/$$start.odb BOUND_OUT_DB=$$work/repaired.odb BOUND_CHANGES=$$work/changes.txt \
@@ -321,6 +329,50 @@ $(iso_top_DIR)/crosstalk.odb: $(iso_top_DIR)/crosstalk.stamp
 	  start=$$out; \
 	done
 
+# Swap threshold flavours under the crosstalk bound on the routed wires of
+# the last round, extracted with the model chip wires as the bound's check
+# does, without routing again (flow/top/crosstalk_tune.tcl). Targets at the
+# top, in ps: the flat check's port budgets count from a tile register
+# nearer the mean arrival of all registers than the top's, which puts flat
+# hold 6.5 ps below the top's at FF and 10.5 below at SS, and flat setup
+# 11.7 ps above the top's at SS (runs/crosstalk_tune.rst). Hold aims at
+# 1.5 ps over those offsets, and setup at 3 ps for what the check's own
+# timer reads apart from this session's (0.2 ps on the layout of commit
+# 39e359d).
+iso_top_TUNE_DIR := $(iso_top_DIR)/tune
+iso_top_TUNE_SCRIPTS := flow/top/crosstalk_tune.tcl flow/top/bound_session.tcl flow/top/crosstalk_settle.tcl \
+  scripts/crosstalk_extract.tcl scripts/crosstalk_model_wires.tcl $(iso_top_HOOKS) $(TIMER_HOOKS)
+iso_top_TUNE_SETTINGS := TUNE_SETUP_TARGETS TUNE_HOLD_TARGETS TUNE_FLAVOURS TUNE_SWAPS_PER_END TUNE_ENDS TUNE_PASSES \
+  CROSSTALK_MODEL_WIRES
+iso_top_TUNE_SETUP_TARGETS := ss 3 ff 3
+iso_top_TUNE_HOLD_TARGETS := ss 12 ff 8
+iso_top_TUNE_FLAVOURS := $(subst S,SL,$(iso_top_REPAIR_VT))
+iso_top_TUNE_SWAPS_PER_END := 6
+iso_top_TUNE_ENDS := 200
+iso_top_TUNE_PASSES := 3
+
+$(iso_top_DIR)/tune.stamp: $(iso_top_DIR)/crosstalk.odb FORCE
+	$(call write_stamp,$< $(iso_top_SDC) $(iso_top_SDC_PARTS) $(iso_top_TUNE_SCRIPTS) $(TILE_BOUND_LIB_SLOW) $(TILE_BOUND_LIB_FAST),PNR_VERSION $(KIT_SETTINGS) \
+	  $(addprefix iso_top_,$(iso_top_TUNE_SETTINGS)))
+
+$(iso_top_DIR)/tune.odb: $(iso_top_DIR)/tune.stamp
+	@echo "== iso_top: crosstalk tune"
+	@rm -rf $(iso_top_TUNE_DIR)
+	@mkdir -p $(iso_top_TUNE_DIR)
+	$(call iso_top_bound_prepare,$(iso_top_TUNE_DIR),crosstalk)
+	env LEVEL=iso_top STAGE_DIR=$(iso_top_DIR) BOUND_DIR=$(iso_top_TUNE_DIR) BOUND_SPEF=$(iso_top_TUNE_DIR)/start.spef \
+	  LIBERTY_SLOW='$(iso_top_BOUND_LIBERTY_SLOW)' LIBERTY_FAST='$(iso_top_BOUND_LIBERTY_FAST)' \
+	  BOUND_START_DB=$(iso_top_DIR)/crosstalk.odb TUNE_OUT_STAGE=tune TUNE_SWAPS=$(iso_top_TUNE_DIR)/swaps.txt \
+	  SETUP_TARGETS='$(iso_top_TUNE_SETUP_TARGETS)' HOLD_TARGETS='$(iso_top_TUNE_HOLD_TARGETS)' \
+	  TUNE_FLAVOURS='$(iso_top_TUNE_FLAVOURS)' TUNE_SWAPS_PER_END=$(iso_top_TUNE_SWAPS_PER_END) \
+	  TUNE_ENDS=$(iso_top_TUNE_ENDS) TUNE_PASSES=$(iso_top_TUNE_PASSES) \
+	  $(PNR_RUN) -log $(iso_top_TUNE_DIR)/tune.log flow/top/crosstalk_tune.tcl > /dev/null \
+	  || { tail -20 $(iso_top_TUNE_DIR)/tune.log; exit 1; }
+	@grep "^crosstalk tune:" $(iso_top_TUNE_DIR)/tune.log
+
+.PHONY: iso_top-tune
+iso_top-tune: $(iso_top_DIR)/tune.odb
+
 .PHONY: iso_top-crosstalk
 iso_top-crosstalk: $(iso_top_DIR)/crosstalk.odb
 
@@ -332,7 +384,7 @@ iso_top_FILL_SCRIPTS := flow/top/fill.tcl $(iso_top_HOOKS)
 iso_top_FILL_SETTINGS := FILL_CELLS
 iso_top_FILL_CELLS := $(foreach vt,$(iso_top_REPAIR_VT),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 \
   DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(subst S,SL,$(vt))))
-$(eval $(call layout_stage,iso_top,fill,FILL,crosstalk))
+$(eval $(call layout_stage,iso_top,fill,FILL,tune))
 
 # Final database, checked and timed on extracted wires
 iso_top_FINAL_TCL := flow/top/final.tcl
@@ -406,7 +458,7 @@ $(iso_top_VIEW_SPEF): $(iso_top_DIR)/final.odb flow/handoff_spef.tcl
 
 $(iso_top_VIEW_DIR)/liberty.stamp: $(iso_top_DIR)/final.odb $(iso_top_VIEW_SPEF) FORCE
 	$(call write_stamp,$< $(iso_top_VIEW_SPEF) $(iso_top_SDC) $(TILE_VIEW_DIR)/iso_tile_ss.lib \
-	  $(TILE_VIEW_DIR)/iso_tile_tt.lib $(TILE_VIEW_DIR)/iso_tile_ff.lib flow/top/liberty.tcl,PNR_VERSION \
+	  $(TILE_VIEW_DIR)/iso_tile_tt.lib $(TILE_VIEW_DIR)/iso_tile_ff.lib flow/top/liberty.tcl $(TIMER_HOOKS),PNR_VERSION \
 	  iso_top_REPAIR_VT SRAM_LIB)
 
 $(iso_top_VIEW_DIR)/iso_top_%.lib: $(iso_top_VIEW_DIR)/liberty.stamp $(iso_top_VIEW_SDC)

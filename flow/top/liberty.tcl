@@ -18,6 +18,11 @@ source [file join $::env(PLATFORM_DIR) setRC.tcl]
 # from flat timing on the hand-off SPEF.
 read_spef $::env(VIEW_SPEF)
 
+# Time the inputs of a gate that carry one signal one at a time, as
+# sign-off's timer does, so that the view agrees with flat timing
+source $::env(TIMER_HOOKS)
+time_inputs_one_by_one
+
 # Write the view
 set corner $::env(VIEW_CORNER)
 write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) $::env(VIEW_FILE)
