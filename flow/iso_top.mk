@@ -255,10 +255,8 @@ $(eval $(call layout_stage,iso_top,route,ROUTE,global_route))
 # at that corner. Setup and then hold are repaired in all four scenes at
 # once, so that no padding takes setup slack from another, and the changed
 # nets are routed again. Each later round starts from the round before's
-# routed wires, whose new nets that round could only estimate. After two
-# rounds the check of the bound still read one candidate port register's
-# hold at SS 6.2 ps short on the routed wires, which the second round had
-# estimated as met, so a third round repairs on those wires.
+# routed wires, whose new nets that round could only estimate, so the tune
+# stage after the last round settles the ends on the routed wires.
 iso_top_CROSSTALK_DIR := $(iso_top_DIR)/crosstalk
 iso_top_CROSSTALK_SCRIPTS := flow/top/crosstalk_settle.tcl flow/top/bound_session.tcl flow/top/crosstalk_repair.tcl \
   flow/top/crosstalk_route.tcl \
