@@ -517,8 +517,22 @@ on early paths. One session keeps the setup slack of every scene, so hold
 padding at FF never takes the slack of SS. Setup is repaired to 5 ps and hold
 to 8 ps in the layout tool's reading, which is a few ps more pessimistic than
 the bound's own. Only the nets of the cells that it adds or resizes are
-routed again, and a second round repeats the repair on the routed result,
-whose new nets the first round could only estimate.
+routed again, and two more rounds repeat the repair on the routed result,
+whose new nets the round before could only estimate.
+
+Each round still judges its own padding before routing it, and on the input
+ports routing moved a path by several ps after the round had judged it met.
+A last stage, ``make iso_top-tune``, therefore settles the ends on the routed
+wires without routing anything. It extracts the routed top as the bound's
+check does, model chip wires included, times the same four scenes, and swaps
+cells of each short end's worst path between threshold flavours, whose
+layouts differ in their implant layers only: to a faster flavour where setup
+is short, to a slower one where hold is short. A swap stays only if the end
+gains and no path through the cell falls below the other check's target. The
+targets are set at the top so that the flat check, whose port budgets count
+from a register of the tiles nearer the mean arrival of all registers, meets
+them too: hold 8 ps at FF and 12 ps at SS, setup 3 ps
+(``runs/crosstalk_tune.rst``).
 
 The repair under the bound reads the tile's timing views written under the
 bound too (``iso_tile_bound_ss.lib`` and ``iso_tile_bound_ff.lib``): the
