@@ -115,6 +115,16 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
 `reset_timing`_            sign-off,   \+61.7  0.0      \+13.4  0      0         10   46,767      7,371
                            timed
                            resets
+`crosstalk_tune`_          top bound,  \+5.5   --       \+7.6   --     --        --   46,767      --
+                           tune trial
+`crosstalk_tune`_          top bound   \+5.7   --       \+7.5   --     --        10   46,767      --
+                           1.5
+`crosstalk_tune`_          flat bound  \+17.4  --       \+1.1   --     --        --   --          --
+                           1.5
+`release`_                 release     \+53.0  0.0      \+10.5  0      0         0    18,480      2,819
+                           1.5, tile
+`release`_                 release     \+61.7  0.0      \+13.4  0      0         10   46,767      7,371
+                           1.5, top
 =========================  ==========  ======  =======  ======  =====  ========  ===  ==========  ============
 
 .. _iso_tile_count: iso_tile_count.rst
@@ -133,6 +143,7 @@ Run                        Stage       WNS ps  TNS ps   Hold    Over-  DRC      
 .. _crosstalk: crosstalk.rst
 .. _spares: spares.rst
 .. _reset_timing: reset_timing.rst
+.. _crosstalk_tune: crosstalk_tune.rst
 
 The RTL last changed at commit 6d32ce9, after the timed resets of ac1400b:
 the assertions there wait for a port copy of the reset. Coverage on this RTL
@@ -208,6 +219,13 @@ Run                      Commit    Files
                                    the first layout from the build of
                                    7cd678e, the second from the working tree
                                    of f07be4a with the change of 93a6bec
+``crosstalk_tune``       ef9035e   the tune trial by hand on a copy of the
+                                   routed database of 39e359d, with the
+                                   stage's script of ef9035e and a hold
+                                   target of 14 ps at SS (12 in the flow);
+                                   the 1.5 rows from the release run
+``release`` 1.5          ef9035e   ``make release`` from a clean checkout; the
+                                   tile's GDS equal to release 1.4's
 =======================  ========  =============================================
 
 The synthesis slack is the synthesis tool's own estimate of the layout.

@@ -3,7 +3,7 @@ Region latency on the RTL and the top netlist
 
 This file is written by ``scripts/region_latency.py`` (``make region-latency``), so
 rerun that and edit the script rather than this file. It measured the source of commit
-39e359d plus uncommitted changes.
+ef9035e.
 
 The top bench ran ``+test=workload`` in Verilator on the RTL. The bench also ran it in
 the four-state simulator on the top's netlist ``build/iso_top/final.v`` with the tile's
@@ -43,5 +43,5 @@ Region  RTL  Netlist  Verdict
 23      33   33       same
 ======  ===  =======  =======
 
-Result: PASS. The RTL took 104 s to build (an unchanged build is reused) and 0 s to run,
-the netlist 201 s to build and run.
+Result: PASS. The RTL took 108 s to build (an unchanged build is reused) and 0 s to run,
+the netlist 141 s to build and run.

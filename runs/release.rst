@@ -1,6 +1,99 @@
 Release runs from a clean checkout
 ==================================
 
+Release 1.5
+-----------
+
+Run: ``make -j2 release THREADS=8`` in a fresh clone of commit ef9035e,
+with ``build`` a link to an empty folder. It builds both levels, signs them
+off under the release bars, reads the hand-off views back and runs the own
+checks, the clock rule check and the crosstalk bound. Its output went
+through a filter that stamps each line with the time, but that filter
+buffered its input, so the stamps in the log tell only when the lines
+arrived; the run started at 15:36 and ended at 18:17, 161 minutes. For most
+of it CI ran in a second clone, and an early crosstalk bound, the Liberty
+view check and the router test on the same build's layouts in a third.
+
+The tag ``v1.5`` is on the commit that records the run. The commits from
+ef9035e to the tag change the run records, the README, the release notes,
+the plan, ``tools/README.rst``, a comment in ``flow/iso_top.mk`` and
+``signoff/pending``, whose two rows of commit 39e359d's layout they take
+out. No stage, own check or sign-off configuration reads any of those, and
+every step of the run passed, so the rows judged nothing.
+
+Result: SIGNOFF PASS at both levels under the release bars, and every own
+check and check of the views passed::
+
+    SIGNOFF PASS iso_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS iso_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    VIEW TIMING PASS: iso_tile, every slack within 5 ps of sign-off (largest 1.4 ps)
+    VIEW TIMING PASS: iso_top, every slack within 5 ps of sign-off (largest 0.0 ps)
+    VIEW ABSTRACT PASS: placed legally, every pin on its own GDS net, every GDS pin in the LEF, the reserved M7 tracks open and every other M7 shape blocked
+    VIEW LIBERTY PASS: ss, tt, ff, every port group, scan chain, reset and clock insertion within 3 ps of flat timing (largest 2.4 ps)
+    XCHECK PASS
+    MEASURE PASS: iso_tile from final, SLVT 0.0%, utilization 62.5%
+    MEASURE PASS: iso_top from final, SLVT 10.5%, utilization 70.5%
+    FLAT TIMING PASS: tile from final, top from final, every loaded net with parasitics
+    check_clock_rule: PASS iso_tile
+    check_clock_rule: PASS iso_top
+    SCAN FLUSH PASS: iso_tile, 4 chains, from final
+    SCAN FLUSH PASS: iso_top, 9 chains, top from final, tile from final
+    check_floorplan: build/iso_tile/spares.def: PASS
+    check_top_floorplan: build/iso_top/spares.def: PASS
+    m7 check: PASS, none of 35247 M7 shapes lies on a reserved track
+    REGION LATENCY PASS: 24 regions, 33 cycles
+    RESET PATHS PASS
+    CROSSTALK PASS: no failing endpoint under the bound in 12 sessions of iso_tile, iso_top, flat
+    iso_tile: exit status 0
+    iso_top: exit status 0
+    views: exit status 0
+    checks: exit status 0
+    crosstalk: exit status 0
+
+``make release`` ended with exit status 0. The sign-off's lock check passed
+in this clone at both levels. The tile's GDS is byte for byte release 1.4's
+(``iso_tile.gds`` e98cac34e66d7404...); the top's is 0005889bb2366f71....
+The top's netlists after placement, after the tree and after the last repair
+round equal those of the build of commit 39e359d byte for byte, and the tune
+stage made the five swaps of ``runs/crosstalk_tune.rst``.
+
+The bound's table (``build/checks/crosstalk/crosstalk.txt``), top and flat
+rows in func mode:
+
+======  ======  ======  ======  =======  =======  =======
+Level   Mode    Corner  Check   Nominal  Bound    Failing
+======  ======  ======  ======  =======  =======  =======
+top     func    SS      setup   62.5     5.7      0
+top     func    FF      hold    13.4     7.5      0
+flat    func    SS      setup   53.0     17.4     0
+flat    func    FF      hold    10.4     1.1      0
+flat    shift   FF      hold    10.8     2.3      0
+======  ======  ======  ======  =======  =======  =======
+
+The router test ran on the hand-off abstract of the same build, which is
+byte for byte the abstract of commit 39e359d's layout
+(``make abstract-route`` with ``ABSTRACT_ROUTE_LEF`` set to it, from the CI
+clone)::
+
+    ABSTRACT ROUTE PASS: 330 nets routed on M2 to M7 with no DRC marker and no open, 294 crossing nets each on its own reserved M7 track, 1412 s
+
+CI in a clean clone of ef9035e with an empty HOME: 21 passed, 0 failed,
+1,246 s of steps.
+
+==============================  ==============  ==============  ==========
+Figure                          Tile            Top             Limit
+==============================  ==============  ==============  ==========
+Setup slack, func, SS           \+53.0 ps       \+61.7 ps       0
+Setup slack, shift, SS          \+2,188.7 ps    \+542.5 ps      0
+Hold slack, worst corner        \+10.5 ps (FF)  \+13.4 ps (FF)  0
+Clock skew                      13.6 ps         43.0 ps
+Port skew                       4.9 ps          27.2 ps         44.6 ps
+Placed cells                    18,480          46,767
+Power on the workload           5.2 mW          115.4 mW
+Static IR drop                  0.20%           1.27%           1%, 2%
+==============================  ==============  ==============  ==========
+
+
 Release 1.4
 -----------
 
