@@ -1,12 +1,16 @@
 Release notes
 =============
 
-After release 1.4
------------------
+Release 1.5
+-----------
 
-Commit 39e359d changes the RTL of the top and its layout. It has not yet been
-through ``make release`` from a clean checkout, so it carries no tag. The
-tile's netlist and GDS are release 1.4's.
+Release 1.5 of Waitara-ISO is tagged ``v1.5``. One ``make release`` run in a
+clean clone of commit ef9035e, with an empty build folder, gave SIGNOFF PASS
+at the tile and the top under the sign-off's release bars, and every check
+of the views and own check passed, the crosstalk bound included
+(``runs/release.rst``). The router test of the top's abstract passed on
+1.5's abstract. ``signoff/pending`` has no row, so the release is signed off
+in full. The tile's netlist and GDS are release 1.4's.
 
 What changed
 ~~~~~~~~~~~~
@@ -25,17 +29,31 @@ What changed
 - New checks: ``make reset-paths`` on the RTL and its self-test, and the
   reset phase and ``REGIONS`` benches in ``tests/unit`` (``runs/reset_timing.rst``).
 - The top's crosstalk repair extracts with the model chip wires that the
-  bound's check adds, in three rounds.
+  bound's check adds, in three rounds, and a tune stage after them swaps
+  threshold flavours on the routed wires, which changes no wire, so that
+  each swap is judged on the wires it will have (``make iso_top-tune``). On
+  this layout it made five swaps on three cells.
+- The top's timing views time the inputs of a gate that carry one signal
+  one at a time, as sign-off's timer does; the layout tool's default had put
+  the particle port's input setup 4.9 ps off flat timing
+  (``runs/crosstalk_tune.rst``).
+
+What it measures
+~~~~~~~~~~~~~~~~
+
+- Top: setup +61.7 ps at SS, shift +542.5 ps, hold +13.4 ps at FF, 46,767
+  cells (854 spares), 10.5% SLVT, 115.4 mW on the workload, IR drop 1.27%,
+  port skew 27.2 ps.
+- Crosstalk bound: top setup +5.7 ps at SS and hold +7.5 ps at FF; flat
+  setup +17.4 ps and hold +1.1 ps at FF. Largest difference of the top's
+  Liberty view from flat timing: 2.4 ps.
 
 What stays open
 ~~~~~~~~~~~~~~~
 
-- The crosstalk bound fails at the top by 3.5 ps of setup at SS from
-  ``part_data[28]``, and flat by 0.9 ps of hold at FF on one port path.
-  Release 1.4's layout met it.
-- The top's Liberty view reads the particle port's input setup at SS 4.9 ps
-  pessimistic against flat timing, beyond the view check's 3 ps.
-- The open items of release 1.4 stand (README, section on open items).
+- The open items of the README stand: among them the bound's thin flat hold
+  on one candidate input path, one new top mutant that only the register
+  port's unit bench catches, and the asynchronous cut of the result port.
 
 Release 1.4
 -----------

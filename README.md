@@ -9,23 +9,21 @@ hardened as two levels: the comparator tile `iso_tile`, placed eight times,
 and the top `iso_top` with eight particle buffer SRAMs. Each particle class
 has a least pT, below which a particle adds nothing to a cone.
 
-![Top of commit 39e359d, north up: the SRAM strip, the north tile row, the spine and the south tile row, routed](runs/iso_top_reset15.png)
+![Top of release 1.5, north up: the SRAM strip, the north tile row, the spine and the south tile row, routed](runs/iso_top_reset15.png)
 
-**Status: commit 39e359d, SIGNOFF PASS at both levels; the crosstalk bound and
-one group of the top's Liberty view are open.** Commit 39e359d times every synchronous reset on an
+**Status: release 1.5 (tag `v1.5`), SIGNOFF PASS at both levels under the
+release bars, with every own check and every check of the views passed.**
+`make release` ran in a clean clone of commit ef9035e with an empty build
+folder (`runs/release.rst`). Release 1.5 times every synchronous reset on an
 edge of its own clock and counts `REGIONS` at edge 0 of a drain
-(`runs/reset_timing.rst`). The tile's netlist and GDS are release 1.4's, and
-the top was laid out again. The sign-off command passed at `iso_tile` and
-`iso_top` on this build (27 and 29 checks). Every own check passed but the
-crosstalk bound, which fails by 3.5 ps of setup at SS on one input path, and
-every check of the views passed but the top's Liberty view, which reads one
-port group 4.9 ps pessimistic against a tolerance of 3 ps. `signoff/pending`
-lists both.
-This commit has not been through `make release` from a clean checkout, so it
-carries no tag.
+(`runs/reset_timing.rst`). Its top meets the crosstalk bound at the top and
+flat through a tune stage that swaps threshold flavours on the routed wires,
+and its Liberty view agrees with flat timing within the tolerance
+(`runs/crosstalk_tune.rst`). The tile's netlist and GDS are release 1.4's.
+`signoff/pending` has no row.
 
 Release 1.4 is commit 60ff254 (tag `v1.4`), SIGNOFF PASS under the release
-bars with every own check passed (`runs/release.rst`). Release 1.3 (commit
+bars with every own check passed. Release 1.3 (commit
 ee6f42f, tag `v1.3`) was SIGNOFF PASS at both levels with the crosstalk bound
 and the router test open; its layouts rebuild byte for byte. Releases 1.2
 (dff5f74, `v1.2`), 1.1 (ccc01ac, `v1.1`) and 1.0 (4ffec86, `v1.0`) are signed
@@ -34,8 +32,8 @@ contains, measures and leaves open.
 
 ## Targets and results
 
-Every figure below comes from the build of commit 39e359d
-(`runs/reset_timing.rst`): the sign-off's at each level, and the own checks'
+Every figure below comes from the release run of commit ef9035e
+(`runs/release.rst`): the sign-off's at each level, and the own checks'
 on the final layouts. The tile's layout is release 1.4's, and so are its
 figures. The last column gives release 1.4's figure where the top's changed.
 
@@ -47,7 +45,7 @@ figures. The last column gives release 1.4's figure where the top's changed.
 | Setup at SS, scan shift at 200 MHz | no violation | +2,188.7 ps | +542.5 ps | +536.8 ps | sign-off slack |
 | Hold at SS and FF, both modes | no violation | +10.5 ps | +13.4 ps | +13.6 ps | sign-off slack |
 | Flat timing across both levels | no violation | | setup +47.3 ps, hold +10.5 ps | the same | `make flat-timing` |
-| Crosstalk bound (coupling doubled late, removed early, ports at the reference's nominal arrival, model chip wires on the reserved tracks) | no violation | met: setup +35.2 ps, hold +2.8 ps | open: setup -3.5 ps at SS from `part_data[28]`, hold +5.6 ps at FF; flat setup +8.3 ps, hold -0.9 ps at FF on one port path | met: +0.2 ps, +4.4 ps; flat +2.9 ps and +2.8 ps | `make crosstalk` |
+| Crosstalk bound (coupling doubled late, removed early, ports at the reference's nominal arrival, model chip wires on the reserved tracks) | no violation | met: setup +35.2 ps, hold +2.8 ps | met: setup +5.7 ps at SS, hold +7.5 ps at FF; flat setup +17.4 ps, hold +1.1 ps at FF | met: +0.2 ps, +4.4 ps; flat +2.9 ps and +2.8 ps | `make crosstalk` |
 | Clock nets above the leaves on a rule of twice the spacing | every net | 51 of 51 (98.6% of that wire, the rest tapers at pins) | 385 of 385 (99.7%) | 425 of 425 | `make clock-rule` |
 | Port skew at the port registers | sign-off's bar, 5% of the period (44.6 ps) | 4.9 ps | 27.2 ps | 28.4 ps | sign-off clocks |
 | Static IR drop | 3% per rail, shared | 0.20% of 1% | 1.27% of 2%, fed at four rows of chip straps (estimate) | 1.22% | sign-off ir |
@@ -59,7 +57,7 @@ figures. The last column gives release 1.4's figure where the top's changed.
 | Channels between tiles | at most 12 um | | 8.10 um | | the same |
 | Routing layers | tile M1 to M5, top M1 to M7 | M1 to M5 | M1 to M7 | | the same |
 | Reserved M7 tracks | no signal shape | | none of 35,247 M7 shapes | none of 39,474 | `make iso_top-m7-check` |
-| A router crosses the top on the reserved tracks | no DRC marker or short, every crossing net on a reserved track | | not run on this layout | passed on 1.4's abstract: 330 nets, no marker, 294 crossing nets each on its own reserved track | `make abstract-route` |
+| A router crosses the top on the reserved tracks | no DRC marker or short, every crossing net on a reserved track | | passed on this layout's abstract: 330 nets, no marker, 294 crossing nets each on its own reserved track | passed on 1.4's abstract, the same counts | `make abstract-route` |
 | DRC, LVS | no error beyond a stock block's | pass on the sign-off's windows | pass on the sign-off's windows | | sign-off drc, lvs |
 | Cells (placed, no taps or fill) | tile about 25,000, top about 20,000 | 18,480, of which 28 spares (18,452 without) | 46,767, of which 854 spares (45,913 without) | 45,504 | sign-off placement |
 | Spare cells | every function register within reach of a cluster | 4 clusters, 3.32 um2 (0.12%), every register within 37.9 um of 40 | 61 clusters, every register within 28.4 um of 30 | 59 clusters, 26.5 um | `make floorplan-checks` |
@@ -95,20 +93,17 @@ steady since (`runs/power.rst`).
 
 These items stand open or were not checked in full:
 
-- The crosstalk bound fails on two port paths of this layout: setup at SS
-  -3.5 ps at the top from `part_data[28]`, and hold at FF -0.9 ps flat on
-  one port path (`signoff/pending`, `runs/reset_timing.rst`). The input paths of
-  both data ports lie between setup at SS and hold at FF under the bound
-  with a window of a few ps, and the repair estimates each round's padding
-  before it routes it. The candidate port's registers still take their
-  clock about 72 ps after the reference's nominal arrival at FF under the
-  bound, as in 1.3. A branch of their own was tried twice in 1.4 and missed
-  (`runs/crosstalk_layout.rst`). Glitch noise is not analysed, and the
-  bound ignores timing windows.
-- The top's Liberty view reads the particle port's input setup at SS 4.9 ps
-  below flat timing (505.3 against 510.3 ps of slack), beyond the view
-  check's tolerance of 3 ps. The view is pessimistic there, and the cause
-  was not traced (`signoff/pending`).
+- The crosstalk bound is met with 1.1 ps of hold at FF flat, on
+  `cand_data[78]` into `u_cand_buffer.held_data[48]`, whose path holds no
+  cell that the tune stage may slow further (`runs/crosstalk_tune.rst`). The
+  candidate port's registers still take their clock about 72 ps after the
+  reference's nominal arrival at FF under the bound, as in 1.3. A branch of
+  their own was tried twice in 1.4 and missed (`runs/crosstalk_layout.rst`).
+  Glitch noise is not analysed, and the bound ignores timing windows.
+- The tile's Liberty views are written with the layout tool's default
+  timing of inputs that carry one signal (as switching together), which
+  sign-off's timer does not use. They agree with sign-off within the view
+  check's 5 ps; only the top's views time those inputs one at a time.
 - The result port, like the readies and `reg_ack`, falls asynchronously
   with its reset, so a receiver that samples it within its setup and hold
   window of the fall of `rst_n` can take a partly cleared beat. The
@@ -135,8 +130,6 @@ These items stand open or were not checked in full:
   stuck at 1, which releases the register file before the register port.
   The register port bench catches that fault (6 stale accesses on such a
   top, `runs/reset_timing.rst`).
-- The router test of the abstract and the release run from a clean checkout
-  were not run on this layout.
 - Sign-off's DRC ran on the windows that it draws, not on the whole layout.
   Markers in rules that the kit's stock blocks break too are not judged.
 - LVS traced the GDS to the cells' pins. The kit has no LVS deck, so no
@@ -167,12 +160,12 @@ These items stand open or were not checked in full:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls (1,074 s in a clean clone of commit 3f7aa89 with an empty HOME, beside the view checks: 21 passed, 0 failed): the model's tests, unit benches (the reset phase and `REGIONS` count benches among them), the reset path check and its failure on bad RTL, sign-off of function with coverage and mutants for the tile and the top, the tile and the top through placement and spares with their gates and floorplan checks, the spare cell checks' failures on bad inputs, equivalence of the placed tile with the RTL, and early sign-off of both placed levels. It ends with a line `N passed, N failed`. |
+| `make ci` | The test command, which `.ci/run` calls (1,246 s of steps in a clean clone of commit ef9035e with an empty HOME, beside the release run: 21 passed, 0 failed): the model's tests, unit benches (the reset phase and `REGIONS` count benches among them), the reset path check and its failure on bad RTL, sign-off of function with coverage and mutants for the tile and the top, the tile and the top through placement and spares with their gates and floorplan checks, the spare cell checks' failures on bad inputs, equivalence of the placed tile with the RTL, and early sign-off of both placed levels. It ends with a line `N passed, N failed`. |
 | `make synth`, `make floorplan`, `make place` | The flow's first stages for every level. |
 | `make iso_tile-final iso_tile-gds iso_tile-views` | The tile through routing, its GDS, and its LEF and Liberty for the top. |
 | `make iso_top-final iso_top-gds` | The top through routing, and its GDS with the tiles'. |
 | `make iso_tile-eco`, `make iso_top-eco` | A timing ECO on a level's routed database, on the parasitics of its last sign-off run (`runs/iso_tile_eco.rst`). |
-| `make iso_top-crosstalk` | The top's repair under the crosstalk bound on its routed wires, a stage of the top's flow between routing and fill (`runs/crosstalk_layout.rst`). |
+| `make iso_top-crosstalk`, `make iso_top-tune` | The top's repair under the crosstalk bound on its routed wires, and the tune stage after it that swaps threshold flavours on those wires without routing; stages of the top's flow between routing and fill (`runs/crosstalk_layout.rst`, `runs/crosstalk_tune.rst`). |
 | `make crosstalk`, `make crosstalk-selftest` | The crosstalk bound of the tile, the top and the flat top, and its self-test (`runs/crosstalk.rst`). |
 | `make clock-rule`, `make clock-rule-selftest` | The share of clock wire above the leaves on the clock rule, at each level, and its self-test. |
 | `make abstract-route`, `make abstract-route-selftest` | OpenROAD's router on the top's abstract: nets to its pins and across it on the reserved M7 tracks, and the self-test on broken abstracts (`runs/abstract_route.rst`). |
