@@ -80,6 +80,15 @@ clone)::
 CI in a clean clone of ef9035e with an empty HOME: 21 passed, 0 failed,
 1,246 s of steps.
 
+After the release run, a sign-off run of the top with ``--record`` on the
+same build passed and rewrote the top's rows of ``runs/signoff.csv``, of
+which only the power changed (115.355 to 115.354 mW, from the tune stage's
+swaps)::
+
+    SIGNOFF PASS iso_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The tile's rows stand, since its layout is unchanged.
+
 ==============================  ==============  ==============  ==========
 Figure                          Tile            Top             Limit
 ==============================  ==============  ==============  ==========

@@ -26,7 +26,7 @@ iso_top,hold_slack_ns,0.013415
 iso_top,latency_spread_cycles,0
 iso_top,max_delays_ns,2.673
 iso_top,period_ns,0.891
-iso_top,power_mw,115.355
+iso_top,power_mw,115.354
 iso_top,setup_slack_ns,0.061688
 iso_top,synth_cells,32476
 iso_top,timed_endpoints,49262
