@@ -1,5 +1,5 @@
 #!/bin/sh
-# Run a netlist bench in the four-state simulator from a random start of module $2, seed $1
+# Run a bench, of the RTL or of a netlist, in the four-state simulator from a random start of module $2, seed $1
 seed=$1
 module=$2
 shift 2
