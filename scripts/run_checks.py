@@ -19,6 +19,8 @@ STEPS = {
         ("unit bench: ready release order", "bash tests/unit/run_ready_reset.sh", 300),
         ("unit bench: reset phases", "bash tests/unit/run_reset_phase.sh", 600),
         ("unit bench: REGIONS count against drains and resets", "bash tests/unit/run_regions_count.sh", 600),
+        ("top bench from random start states of the engine", "bash tests/unit/run_random_start.sh", 900),
+        ("random start bench fails on a register left out of reset", "bash tests/unit/run_random_start_selftest.sh", 300),
         ("reset paths of the RTL", "make reset-paths", 600),
         ("reset path check fails on bad inputs", "make reset-paths-selftest", 900),
         ("sign-off lock, design, bench, coverage, mutants: tile",
