@@ -1,6 +1,15 @@
 Release notes
 =============
 
+After release 1.5
+-----------------
+
+No release has been cut since 1.5. The RTL, the constraints, the flow and
+the layouts are release 1.5's. ``make ci`` has two more steps: the top bench
+from 32 random start states of the engine, at two of its tests, and that
+bench's failure on RTL whose particle ingest leaves its delayed framing
+error flag out of reset (``runs/random_start.rst``).
+
 Release 1.5
 -----------
 

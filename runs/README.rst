@@ -226,6 +226,9 @@ Run                      Commit    Files
                                    the 1.5 rows from the release run
 ``release`` 1.5          ef9035e   ``make release`` from a clean checkout; the
                                    tile's GDS equal to release 1.4's
+``random_start``         0a28e10   the random start bench and its self-test,
+                                   on the RTL and on a faulty copy, from the
+                                   working tree; no layout
 =======================  ========  =============================================
 
 The synthesis slack is the synthesis tool's own estimate of the layout.

@@ -123,6 +123,15 @@ These items stand open or were not checked in full:
   of address 0 at the memory model as a drain's first read, and its traffic
   has no framing errors, so the clearing of a non-zero `STATUS` or
   `FRAME_ERRORS` by a compute reset is left to the top bench.
+- The unknown-value check (`make checks`) runs the RTL from unknown
+  values, where an `if` on an unknown condition takes its `else` branch, so
+  a register that its reset leaves alone and that feeds only such a
+  condition reads as known. It passed RTL whose particle ingest leaves its
+  delayed framing error flag out of reset. The top bench from random start
+  states (`tests/unit/run_random_start.sh`, in `make ci`) catches that
+  flag, on 6 of its 32 seeds, but it judges only the start states that its
+  seeds draw, and no check of a netlist from random starts is in CI
+  (`runs/random_start.rst`).
 - The RTL assertions in the divider and both buffers wait for a port copy of
   the reset, because the timed reset holds its power-up value for its first
   two edges, so they judge nothing before the first reset.
@@ -160,7 +169,7 @@ These items stand open or were not checked in full:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls (1,246 s of steps in a clean clone of commit ef9035e with an empty HOME, beside the release run: 21 passed, 0 failed): the model's tests, unit benches (the reset phase and `REGIONS` count benches among them), the reset path check and its failure on bad RTL, sign-off of function with coverage and mutants for the tile and the top, the tile and the top through placement and spares with their gates and floorplan checks, the spare cell checks' failures on bad inputs, equivalence of the placed tile with the RTL, and early sign-off of both placed levels. It ends with a line `N passed, N failed`. |
+| `make ci` | The test command, which `.ci/run` calls (1,246 s of steps in a clean clone of commit ef9035e with an empty HOME, beside the release run: 21 passed, 0 failed): the model's tests, unit benches (the reset phase and `REGIONS` count benches among them), the top bench from 32 random start states of the engine and its failure on RTL with a register left out of reset, the reset path check and its failure on bad RTL, sign-off of function with coverage and mutants for the tile and the top, the tile and the top through placement and spares with their gates and floorplan checks, the spare cell checks' failures on bad inputs, equivalence of the placed tile with the RTL, and early sign-off of both placed levels. It ends with a line `N passed, N failed`. |
 | `make synth`, `make floorplan`, `make place` | The flow's first stages for every level. |
 | `make iso_tile-final iso_tile-gds iso_tile-views` | The tile through routing, its GDS, and its LEF and Liberty for the top. |
 | `make iso_top-final iso_top-gds` | The top through routing, and its GDS with the tiles'. |
