@@ -38,8 +38,10 @@ value it had when the reset reached the ingest.
 - During operation it is 0 by then. ``part_ready`` falls with ``rst_n``,
   without waiting for an edge, and the engine acts on the reset at the
   third ``clk`` edge. At the edges in between no beat is taken, so the flag
-  is loaded with 0 before the reset acts. No sequence at the ports after
-  the first reset can therefore show the fault.
+  is loaded with 0 before the reset acts. No functional sequence at the
+  ports (``scan_en`` low) after the first reset can therefore show the
+  fault. A scan shift of the netlist leaves the registers in any state, as
+  power-up does, and that is the state this test draws.
 - From a start state in which the flag is 1 and the timed compute reset is
   already low, the flag holds its 1 through the reset. At the first edge
   after the reset ends the ingest counts a framing error that never came:
