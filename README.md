@@ -169,7 +169,7 @@ These items stand open or were not checked in full:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls (1,246 s of steps in a clean clone of commit ef9035e with an empty HOME, beside the release run: 21 passed, 0 failed): the model's tests, unit benches (the reset phase and `REGIONS` count benches among them), the top bench from 32 random start states of the engine and its failure on RTL with a register left out of reset, the reset path check and its failure on bad RTL, sign-off of function with coverage and mutants for the tile and the top, the tile and the top through placement and spares with their gates and floorplan checks, the spare cell checks' failures on bad inputs, equivalence of the placed tile with the RTL, and early sign-off of both placed levels. It ends with a line `N passed, N failed`. |
+| `make ci` | The test command, which `.ci/run` calls (675 s of steps in a clean clone of commit 0a28e10 with an empty HOME: 23 passed, 0 failed): the model's tests, unit benches (the reset phase and `REGIONS` count benches among them), the top bench from 32 random start states of the engine and its failure on RTL with a register left out of reset, the reset path check and its failure on bad RTL, sign-off of function with coverage and mutants for the tile and the top, the tile and the top through placement and spares with their gates and floorplan checks, the spare cell checks' failures on bad inputs, equivalence of the placed tile with the RTL, and early sign-off of both placed levels. It ends with a line `N passed, N failed`. |
 | `make synth`, `make floorplan`, `make place` | The flow's first stages for every level. |
 | `make iso_tile-final iso_tile-gds iso_tile-views` | The tile through routing, its GDS, and its LEF and Liberty for the top. |
 | `make iso_top-final iso_top-gds` | The top through routing, and its GDS with the tiles'. |
